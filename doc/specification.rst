@@ -1,0 +1,94 @@
+Fragment engine specification
+=============================
+
+The fragment engine is the transmit stage of one 400GbE tester port. It is one flat hardened block in ASAP7 at 1.125 GHz, with about 50,000 cells of logic, 22 SRAM macros, scan and memory BIST. The tester chip places eight copies. What the ports and registers do is defined in the interface note (*Fragment engine interface*). This note gives the units, the pipeline, the clocking, the floorplan and the main sizes.
+
+Units
+-----
+
+Each unit is one module in one file under ``rtl/``. Macros, clock gates and synchronizers sit behind wrappers.
+
+==================== =========================================================================
+Unit                 Job
+==================== =========================================================================
+request_input        Pacer handshake, request register, ready from queue credits, request slot for state accesses
+stream_state_unit    Reads a stream's state, computes the fragment and the next state with forwarding, writes it back
+descriptor_queue     ``DESCRIPTOR_QUEUE_DEPTH`` descriptors, two read pointers, empty-queue bypass
+header_builder       Reads the stream's header pair, patches it and recomputes the checksum
+template_reader      Schedules the beats, reads two consecutive template lines a cycle
+byte_rotator         Realigns payload bytes behind the header
+frame_packer         Joins header, payload and padding into beats at byte 0 or 32
+crc32_unit           CRC-32 over 512 bits, two frames a beat
+fcs_inserter         Places the FCS behind the last byte and owns the MAC output registers
+ahb_slave            AHB-Lite protocol, address decode, fabric registers
+config_bridge        Request and acknowledge handshake to the core, core-side access sequencing
+mbist_controller     March C- on all 22 macros at once
+template_ram         Collar of one ``fakeram_256x64``
+header_ram           Collar of one ``fakeram7_64x256``
+state_ram            Collar of one ``fakeregfile_128x64``
+clock_gate           Wrapper of the kit's integrated clock gate
+synchronizer         Two-stage synchronizer
+reset_synchronizer   Reset synchronizer of one domain
+==================== =========================================================================
+
+Pipeline
+--------
+
+Edges are counted from the edge that takes the request (E0). Half edges are falling edges.
+
+====== ======================================================================
+Edge   Stage
+====== ======================================================================
+E0     Request register
+E0.5   State read address, falling-edge register in the state collar
+E1     State macros read
+E2     State read-data registers
+E3     Fragment and next state computed with forwarding; write-back registered
+E3.5   State write registers, falling edge
+E4     State macros written; descriptor at the queue outputs (bypass when empty)
+E5     Header and template read addresses
+E6     The same, registered again in the collar channels
+E6.5   Falling-edge collar input registers
+E7     Header and template macros read
+E8     Read-data registers
+E9     Header patch and checksum, first rotation stage
+E10    Second rotation stage, packing
+E11    CRC data terms
+E12    CRC length correction
+E13    CRC running value
+E14    FCS insertion
+E15    MAC output registers
+====== ======================================================================
+
+The latency is 15 cycles against the limit of 20. The only one-cycle loops are the state unit's forwarding and the CRC's running value.
+
+Unit interfaces
+---------------
+
+Every internal register uses a synchronous reset, ``core_reset`` or ``ahb_reset`` (active high), from the domain's ``reset_synchronizer``. Registers that hold only data have no reset.
+
+**Descriptor.** ``fragment_engine_pkg::descriptor_t`` carries the stream, the template byte address of the first payload byte, the payload length, header length, IPv4 header offset, identification, fragment offset in 8-byte units and the more-fragments flag. The state unit writes one at E3.
+
+**Descriptor queue to the back end.** The queue has two heads, one for the header builder and one for the template reader, each a registered ``valid`` and ``descriptor`` with a ``take`` input. An entry is freed when both heads have taken it. A descriptor written at E3 into an empty queue is at both heads after E4. The queue returns a credit to ``request_input`` when an entry is freed.
+
+**Back-end timing.** A head taken in the cycle after edge ``t`` (the cycle in which it is shown, when the back end is idle) has its first beat launched at edge ``t + 11``. The back end takes a header head only in the cycle that its frame's first beat is formed, and a template head when the reader moves to that frame.
+
+**Collar reads.** A requester registers a read address at edge ``t``. The collar registers it again on the rising edge at ``t + 1``, then on the falling edge, the macro reads at ``t + 2``, and the read data is in the collar's read-data register after ``t + 3``. The read-data register keeps its value until the next read.
+
+**Configuration slot.** The bridge raises ``slot_request`` for an access to the template or header store and holds it. The template reader answers with a one-cycle ``slot_grant`` at a frame boundary and then issues no header or template read for the next 6 cycles. The bridge starts its read in the grant cycle and writes within that window.
+
+Clocks and resets
+-----------------
+
+==================== ================= ======================== ================
+Clock                func, bist        shift                    Uncertainty
+==================== ================= ======================== ================
+``core_clk``         0.888 ns          10 ns                    10 ps hold, 25 ps setup
+``ahb_clk``          2.0 ns, asynchronous  10 ns, same edges as core  10 ps hold, 25 ps setup
+==================== ================= ======================== ================
+
+The crossings are the bridge's request and acknowledge, each through a two-stage synchronizer with the data held stable while the request is up, the two reset synchronizers, the core-reset status into the fabric domain and ``test_mbist_start``.
+
+Only the request and acknowledge registers of the bridge and their synchronizers are reset. The held address, data, direction, size and read-return registers have no reset, so a reset on one side never changes a value that the other side is sampling. After either reset the fabric side starts no new access until it sees the acknowledge low.
+
+Clock gates cover the datapath stages E9 to E14 when no beat is in flight. The collar registers are not behind them. The read-data registers have their own gate, which opens in the cycle after a read and during shift, and is closed during capture (``test_mode`` high, ``test_scan_en`` low). The test enable of every gate is ``test_scan_en``.
