@@ -1,0 +1,111 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who took no part in it and read only the requirements and the plan. Each finding below was shown with a failing case. A second set of cases, found by reading the plan and the requirements, was added later and is listed after them. The test or run named in the last column is the one that covers the finding.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A 64-byte frame at byte 32 followed one cycle later by another: with one queue output for both header and template reads, the second frame's header read meets the first frame's last template read and the second frame is one cycle late.
+     - serious
+     - The descriptor queue has two read pointers, one for the header builder and one for the template reader. An entry is freed when both have taken it.
+     - Bench run ``test=latency`` (64 and 65 to 68-byte frames, a frame after a 1,500-byte one, position rule asserted)
+   * - R2
+     - A 32-bit AHB write to the state of a stream that is requested every cycle would be forwarded as a whole 128-bit word, of which 96 bits are stale.
+     - serious
+     - An AHB state access takes a request slot, reads like a request, merges its bytes over the forwarded value at E3 and writes back all 128 bits. The write mask is tied to ones.
+     - Bench run ``test=same_stream`` (state writes at forwarding distances 1, 2 and 3)
+   * - R3
+     - A reset of one domain clears bridge data that the other domain is sampling, giving a write to a half-cleared address or OKAY with cleared read data.
+     - serious
+     - Only the request and acknowledge registers and their synchronizers are reset. After either reset the fabric side starts no access until it sees the acknowledge low.
+     - Bench reset runs (each reset alone in each cycle of a bridge transfer, both together, random start, minimum length, access in the first cycle after reset)
+   * - R4
+     - Chains that begin on a falling-edge flop miss the 5.0 ns scan-in budget.
+     - serious
+     - Each chain begins and ends on a rising-edge flop. The falling-edge collar registers follow as one segment.
+     - Shift-mode timing at sign-off, scan shift simulation
+   * - R5
+     - Clock gates over the collar registers would freeze configuration reads and the March test, which run with no beat in flight.
+     - serious
+     - Clock gates cover only E9 to E14. Collar registers are outside them.
+     - Bench runs ``test=ahb`` (read-back with no traffic) and ``test=mbist``
+   * - R6
+     - Scan capture loads the macros' unknown outputs into the chains, and capture is timed in no mode.
+     - serious
+     - The read-data registers have their own clock gate, closed during capture. In shift mode ``test_scan_en`` is timed as an input.
+     - Shift-mode timing at sign-off, capture cycle of the scan simulation (no unknown at any scan output)
+   * - R7
+     - The header collars (about 510 um2 a pair) do not fit 8 to 10 um channels.
+     - minor
+     - Header channels of about 18 um.
+     - Floorplan check in CI (channel widths), placement density
+   * - R8
+     - The half-cycle path from the BIST controller to the farthest template collar has about 68 ps of slack with ideal clocks.
+     - minor
+     - Signals from distant units are registered on the rising edge inside the collar channel first.
+     - Placed timing at the slow corner
+   * - R9
+     - The latency was not fixed.
+     - minor
+     - Fixed at 15 cycles.
+     - Bench run ``test=latency`` (``FIGURE latency_cycles``, same latency asserted for every uncontended frame)
+   * - R10
+     - The serial BIST figure was wrong: 92,160 cycles, not 46,000.
+     - minor
+     - Figure corrected. All 22 macros are tested in parallel in about 5,200 cycles.
+     - Bench run ``test=mbist`` (``FIGURE mbist_cycles``)
+   * - R11
+     - The queue depth is chosen to reach a cell count.
+     - none
+     - No change. Every depth from 8 to 32 exceeds the credit round trip of about six entries.
+     - Workload run's beat rate at the chosen depth
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - An AHB write to the template store during a 1,518-byte frame takes a bank's port for a beat, so ``mac_valid`` falls inside the frame and the MAC, which has no FIFO, underruns.
+     - serious
+     - A frame that has started leaves without gaps. Template and header accesses are granted only at a frame boundary, holding back the next frame by at most 8 beats.
+     - Bench run ``test=config_traffic`` (no gap inside any frame, each frame all old or all new)
+   * - S2
+     - The tree has no arrival target shared with the MAC. Two trees that each meet 350 ps and 80 ps can still differ by 140 ps at the 512-bit interface, a hold or setup failure that block sign-off does not see.
+     - serious
+     - A nominal arrival at the east-edge output registers, with a tolerance, is stated for each corner in the integration notes. The tree is built to it and checked at sign-off.
+     - Own clock-arrival check at the east-edge registers on the final layout
+   * - S3
+     - A chain's first rising-edge flop followed directly by a falling-edge flop shifts twice in one cycle, so the first flop's captured value is lost and the two can't be loaded apart.
+     - serious
+     - A lockup latch, transparent while ``core_clk`` is low, between the first flop and the falling-edge segment.
+     - Scan shift simulation with independent bits in every position
+   * - S4
+     - In shift mode ``test_scan_en`` arrives at 5.0 ns, the instant at which the falling-edge registers sample it, so their scan-enable path has negative slack whatever the layout.
+     - serious
+     - The falling-edge registers' scan enable comes from a non-scan rising-edge register that samples ``test_scan_en``. Rising-edge registers and clock gates take the port directly.
+     - Shift-mode timing at sign-off, scan shift simulation
+
+Watch items
+-----------
+
+- Clock insertion to the farthest macro clock pin was estimated at 300 to 330 ps against the 350 ps cap. It is measured at the first clock tree.
+- The CRC's handling of the last, partial beat is covered by the bench at every end-byte position and in both frame slots.
