@@ -1,0 +1,1 @@
+set_max_transition -clock_path 20 [all_clocks]
