@@ -29,6 +29,7 @@ set utilization 0.53                        ;# cells and macros over the core
 set aspect_ratio 1.5                        ;# core height over width
 set core_space 2.16                         ;# core to die, a multiple of the M4 pitch and the row height
 set template_channel 9.0                    ;# between the pin edges of a facing template pair
+set template_row_gap 0.48                   ;# ten M4 pitches between the two template rows
 set header_channel 18.0
 set state_gap 10.0                          ;# between the two state macros, where the pacer pins enter
 set macro_halo 1.0                          ;# rows kept off every macro edge

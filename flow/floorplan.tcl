@@ -105,7 +105,9 @@ proc band_width {insts channel} {
 }
 
 # NORTH BAND: TEMPLATE STORE
-# Bank 1 (odd lines) is the top row and bank 0 the row under it.
+# Bank 1 (odd lines) is the top row and bank 0 the row under it. The rows stand
+# apart by a few M4 pitches, since abutting macros put their edge pins and
+# supply straps within the spacing rule of each other.
 set template_height [[[lindex $template 0] getMaster] getHeight]
 set template_width [band_width [lrange $template 0 7] [dbu $template_channel]]
 if {$template_width > [dbu $core_width]} {
@@ -113,7 +115,7 @@ if {$template_width > [dbu $core_width]} {
 }
 set band_x [expr {[dbu $core_llx] + ([dbu $core_width] - $template_width) / 2}]
 set bank1_y [snap_down [expr {[dbu $core_ury] - $template_height}] $y_grid]
-set bank0_y [expr {$bank1_y - $template_height}]
+set bank0_y [expr {$bank1_y - $template_height - [dbu $template_row_gap]}]
 place_facing_pairs [lrange $template 8 15] $band_x $bank1_y [dbu $template_channel]
 place_facing_pairs [lrange $template 0 7] $band_x $bank0_y [dbu $template_channel]
 
