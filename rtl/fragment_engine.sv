@@ -2,7 +2,7 @@
 module fragment_engine
   import fragment_engine_pkg::*;
 #(
-  parameter int DESCRIPTOR_QUEUE_DEPTH = 16
+  parameter int DESCRIPTOR_QUEUE_DEPTH = 8     // 8 to 32; 8 comes nearest 50,000 logic cells
 ) (
   // CORE CLOCK AND RESET
   input  logic         core_clk,
