@@ -157,6 +157,16 @@ if {$timing_mode ne "shift"} {
     set_false_path -hold -from [get_ports test_scan_in*]
   }
 
+  # Chains pass from core_clk to ahb_clk registers through lockup latches,
+  # which exist once the chains are stitched. Scan data are taken only while
+  # test_scan_en is high, so outside shift these paths carry nothing; like
+  # the other crossings they are bounded by one core cycle.
+  set scan_lockups [get_cells -quiet scan_lockup_*]
+  if {[llength $scan_lockups] > 0} {
+    set_max_delay 888 -ignore_clock_latency -from $scan_lockups -to [get_clocks ahb_clk]
+    set_false_path -hold -from $scan_lockups -to [get_clocks ahb_clk]
+  }
+
   # The test controller reads done through its own synchronizer and the fail
   # flags only after it has seen done, so both leave the block asynchronously.
   # One core cycle bounds them, which keeps the flags settled before done.
