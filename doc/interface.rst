@@ -52,7 +52,7 @@ Clocks and resets
 
 Each reset pin may fall and rise at any time. It is synchronized into its own domain, so it takes effect two or three cycles of its own clock after the pin falls and ends two or three cycles after the pin rises. Both clocks must run while either reset is low.
 
-**Minimum length.** Each reset must be held low for at least 32 ns, which is 16 cycles of ``ahb_clk`` or 36 cycles of ``core_clk``. This covers the other domain's two-stage synchronizer (three cycles), the bridge dropping its request (one ``ahb_clk`` cycle) and the core's request synchronizer seeing it low before the core leaves reset.
+**Minimum length.** Each reset must be held low for at least 32 ns, which is 16 cycles of ``ahb_clk`` or about 36 cycles of ``core_clk``. This covers the other domain's two-stage synchronizer (three cycles), the bridge dropping its request (one ``ahb_clk`` cycle) and the core's request synchronizer seeing it low before the core leaves reset.
 
 **Core reset alone** (``core_rst_n`` low):
 
@@ -64,8 +64,8 @@ Each reset pin may fall and rise at any time. It is synchronized into its own do
 
 **Fabric reset alone** (``ahb_rst_n`` low):
 
-- The AHB slave and the fabric half of the bridge are cleared. While the fabric is in reset the slave takes no transfer, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low.
-- Requests and frames carry on. An access that had reached the core before the reset completes there. The first access after the reset waits (``ahb_hreadyout`` low) until the core has finished any earlier access, so a write that was cut off by the reset either has taken full effect or none.
+- The AHB slave and the fabric half of the bridge are cleared. While the fabric is in reset the slave takes no transfer, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. A transfer whose address phase is sampled at the third ``ahb_clk`` edge after the pin rises, or later, is taken.
+- Requests and frames carry on. An access that had reached the core before the reset completes there. The first access after the reset waits (``ahb_hreadyout`` low) until the core has finished any earlier access, so a write that was cut off by the reset either has taken full effect or none, provided the master kept its write data on the bus until the reset took effect.
 
 Both resets together clear both domains. The memories keep their contents through every reset.
 
@@ -141,7 +141,7 @@ MAC beats
 
 The engine sends a stream of beats on the ``mac_`` outputs. A beat is valid when ``mac_valid`` is high, and the MAC takes every valid beat. When ``mac_valid`` is low every other ``mac_`` output is zero.
 
-Frames lie end to end in the beat stream. A frame starts at byte 0 or byte 32 of a beat and fills consecutive bytes, across beats, to its last FCS byte. In the beat where a frame starts, ``mac_start`` has the bit of that half set. In the beat that holds its last byte, ``mac_end`` is high and ``mac_end_byte`` gives that byte's index. A beat holds at most one frame start and at most one frame end, since every frame is at least 64 bytes long. Bytes of a valid beat that belong to no frame are zero.
+Frames lie end to end in the beat stream. Every valid beat holds at least one byte of a frame. A frame starts at byte 0 or byte 32 of a beat and fills consecutive bytes, across beats, to its last FCS byte. In the beat where a frame starts, ``mac_start`` has the bit of that half set. In the beat that holds its last byte, ``mac_end`` is high and ``mac_end_byte`` gives that byte's index. A beat holds at most one frame start and at most one frame end, since every frame is at least 64 bytes long. Bytes of a valid beat that belong to no frame are zero.
 
 **No gaps.** Every beat from a frame's first to its last is valid, with no idle cycle between them. A frame never waits for another once it has started.
 
@@ -158,13 +158,13 @@ The slave follows AHB-Lite. A transfer starts when ``ahb_hsel``, ``ahb_hready`` 
 
 The slave extends the data phase with ``ahb_hreadyout`` low until the access is done. Accesses to the fabric registers take no wait state. Accesses that need the core cross the bridge and take about 10 ``ahb_clk`` cycles, more when they wait for a frame boundary or a request slot. Only one access is in progress at a time. A write completes in the core before its response, so a later access or request sees it.
 
-An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given for:
+An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given for the following, starting in the first cycle of the data phase where no core access is involved:
 
 - an address outside the map below;
 - a size over 32 bits, or a transfer that is not aligned to its size;
 - an access that needs the core while the core is in reset or in BIST mode (``test_mbist_mode`` high).
 
-A write that gets ERROR changes nothing. ``ahb_hrdata`` is zero outside the last cycle of a read's data phase.
+A write that gets ERROR changes nothing. A read returns the whole aligned 32-bit word, and the master takes the lanes of its size. ``ahb_hrdata`` is zero outside the last cycle of a read's data phase. Outside this slave's data phases ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 **Address map**
 

@@ -52,15 +52,17 @@ E6.5   Falling-edge collar input registers
 E7     Header and template macros read
 E8     Read-data registers
 E9     Header patch and checksum, first rotation stage
-E10    Second rotation stage, packing
-E11    CRC data terms
-E12    CRC length correction
-E13    CRC running value
-E14    FCS insertion
-E15    MAC output registers
+E10    Second rotation stage
+E11    Packing at byte 0 or 32, padding
+E12    CRC data terms and running value
+E13    CRC correction for the last beat's length, first half
+E14    The same, second half
+E15    FCS insertion into the MAC output registers
 ====== ======================================================================
 
-The latency is 15 cycles against the limit of 20. The only one-cycle loops are the state unit's forwarding and the CRC's running value.
+The latency is 15 cycles against the limit of 20. The one-cycle loops are the state unit's forwarding, the CRC's running value and the template reader's beat schedule, which keeps the stream position of the frame being read.
+
+The CRC runs over whole beats. A beat holds the data of at most two frames, one in each half, so the data terms are formed for each half apart and the running value restarts at a frame's first beat from a constant for byte 0 or byte 32. The final beat of a frame ends anywhere, and its length is corrected once per frame after the loop, by a product of fixed matrices selected by the bits of the length. This keeps the loop to one 32-bit matrix and an XOR.
 
 Unit interfaces
 ---------------
@@ -92,3 +94,46 @@ The crossings are the bridge's request and acknowledge, each through a two-stage
 Only the request and acknowledge registers of the bridge and their synchronizers are reset. The held address, data, direction, size and read-return registers have no reset, so a reset on one side never changes a value that the other side is sampling. After either reset the fabric side starts no new access until it sees the acknowledge low.
 
 Clock gates cover the datapath stages E9 to E14 when no beat is in flight. The collar registers are not behind them. The read-data registers have their own gate, which opens in the cycle after a read and during shift, and is closed during capture (``test_mode`` high, ``test_scan_en`` low). The test enable of every gate is ``test_scan_en``.
+
+Sizes
+-----
+
+The first full synthesis set the queue depth. With the slow-corner LVT cells and registers kept, it gave these counts of logic cells, without buffers, ties and macros:
+
+===== ===========
+Depth Logic cells
+===== ===========
+8     49,334
+16    51,547
+32    56,650
+===== ===========
+
+We set ``DESCRIPTOR_QUEUE_DEPTH`` to 8, the value nearest 50,000. The credit round trip from the request register to the freeing of an entry is about six entries, so 8 still accepts a request every cycle. The workload run measures the beat rate at this depth. The synthesized netlist then holds 15,159 registers, 2,400 of them on the falling edge in the collars.
+
+Floorplan
+---------
+
+The outline follows from the synthesized area. With 7,857 um2 of cells and 18,022 um2 of macros at 53% utilization the core needs 48,800 um2. A 3:2 core with the long edges east and west is then 180.4 um wide and 270.5 um tall, in whole rows and sites, and the die adds 2.16 um on each side (184.7 by 274.9 um). ``flow/floorplan.tcl`` computes these figures at run time from the netlist.
+
+============== ===================================================================================
+Region         Contents
+============== ===================================================================================
+North band     Template store: bank 1 (odd lines) in the top row, bank 0 below, eight ``fakeram_256x64`` each. Facing pairs (MY and R0) put their pins into 9 um collar channels. The rows stand 0.48 um apart.
+South band     Header store: four ``fakeram7_64x256`` in two facing pairs across 18 um channels. Each pair's collars hold about 1,600 registers.
+West edge      The two ``fakeregfile_128x64`` state macros, pins facing east, with the pacer pins between them.
+Middle band    State unit and queue to the west, template reader and rotator under the template band, header builder over the header band, packer, CRC and FCS to the east.
+============== ===================================================================================
+
+The pins follow the data flow: ``pacer_`` on the west edge, ``mac_`` on the east edge with ``core_clk`` and ``core_rst_n`` at its middle, ``ahb_`` on the north edge and ``test_`` on the south edge. Macros block M1 to M4, so M5 to M7 route over them. Signals use M1 to M7, and M8 and M9 carry only the supply grid, whose M9 straps are the block's supply pins.
+
+Clock tree
+----------
+
+The tree of ``core_clk`` starts from a buffer at the die centre and runs on M5 to M7 with wider and spaced trunk rules. The macro clock pins hang on its leaves, balanced with the registers. The insertion delay is held below 350 ps to every flop and macro clock pin with at most 80 ps of skew, at every corner. The mean arrival at the east-edge output registers is given for each corner in the integration notes, so that the MAC's tree can be built to the same arrival.
+
+Scan and BIST
+-------------
+
+Scan flops replace the plain ones after the floorplan, and 16 chains are stitched by location after a first global placement. Each chain starts on a rising-edge flop, which a lockup latch, transparent while ``core_clk`` is low, separates from the falling-edge collar segment. The rising-edge rest of the chain follows, and the ``ahb_clk`` registers come last, behind another lockup latch. The falling-edge registers take their scan enable from a rising-edge register that samples ``test_scan_en``, so that it changes half a cycle before they sample it. The test access description gives the chains.
+
+The BIST controller runs March C- on all 22 macros at once, with a solid and then a checkerboard background, one operation a cycle over 256 addresses. Macros with fewer words act only on their own addresses. The run takes 5,130 cycles from the start edge to done.

@@ -8,5 +8,9 @@ foreach master {fakeram_256x64 fakeram7_64x256 fakeregfile_128x64} {
 }
 read_def $::env(PICTURE_DEF)
 
-# Cells, macros and pins, without the supply grid that would hide them
-save_image -width 800 -display_option {Nets/* false} $::env(PICTURE_PNG)
+# Cells, macros and pins, without the supply grid, taps and fill that would hide them
+set width 800
+if {[info exists ::env(PICTURE_WIDTH)]} {
+  set width $::env(PICTURE_WIDTH)
+}
+save_image -width $width -display_option {Nets/* false} -display_option {Instances/Physical/* false} $::env(PICTURE_PNG)
