@@ -87,3 +87,11 @@ layout-report: views
 	@for stage in cts route eco final; do cat $(PNR_BUILD)/$$stage/runtime.txt; \
 	  cat $(PNR_BUILD)/$$stage/reports/summary.txt; done
 	@cat $(ROUTE_FINAL)/gds_runtime.txt $(foreach corner,$(ROUTE_CORNERS),$(ROUTE_VIEWS)/clock_$(corner).txt)
+
+# PICTURE OF THE FINAL LAYOUT
+.PHONY: final-picture
+final-picture: $(PNR_BUILD)/final/$(PNR_DESIGN).png
+
+$(PNR_BUILD)/final/$(PNR_DESIGN).png: $(PNR_BUILD)/final/$(PNR_DESIGN).def scripts/layout_picture.tcl
+	@if ! PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen timeout 300 \
+	  $(OPENROAD) -no_init -exit scripts/layout_picture.tcl > $@.log 2>&1; then tail -5 $@.log; exit 1; fi
