@@ -162,6 +162,8 @@ module config_bridge
   logic [3:0]   header_select;
   logic [63:0]  template_word;
   logic [255:0] header_word;
+  logic [7:0]   template_byte_enable;
+  logic [31:0]  header_byte_enable;
   logic [63:0]  template_merged;
   logic [255:0] header_merged;
   logic [31:0]  template_lane;
@@ -232,21 +234,21 @@ module config_bridge
   assign header_lane = header_word[32*core_address[4:2] +: 32];
   assign state_lane = state_access_read_data[32*core_address[3:2] +: 32];
 
+  // Merge through a byte mask with fixed part-selects. One synthesis front
+  // end sized the write mask of a variable-offset part-select to the select
+  // itself, so every byte but byte 0 of the word was lost.
+  assign template_byte_enable = 8'(byte_enable) << (4 * core_address[2]);
+  assign header_byte_enable = 32'(byte_enable) << (4 * core_address[4:2]);
+
   always_comb begin
-    template_merged = template_word;
-    for (int i = 0; i < 4; i++) begin
-      if (byte_enable[i]) begin
-        template_merged[32*core_address[2] + 8*i +: 8] = core_write_data[8*i +: 8];
-      end
+    for (int i = 0; i < 8; i++) begin
+      template_merged[8*i +: 8] = template_byte_enable[i] ? core_write_data[8*(i%4) +: 8] : template_word[8*i +: 8];
     end
   end
 
   always_comb begin
-    header_merged = header_word;
-    for (int i = 0; i < 4; i++) begin
-      if (byte_enable[i]) begin
-        header_merged[32*core_address[4:2] + 8*i +: 8] = core_write_data[8*i +: 8];
-      end
+    for (int i = 0; i < 32; i++) begin
+      header_merged[8*i +: 8] = header_byte_enable[i] ? core_write_data[8*(i%4) +: 8] : header_word[8*i +: 8];
     end
   end
 
