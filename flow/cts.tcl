@@ -6,7 +6,8 @@ set block [ord::get_db_block]
 # PORT BUFFERS
 # Every port but the clocks meets one buffer of its own, placed at its pin. Those that
 # placement left bare get one here, by hand, since the resizer's call buffers every
-# output again and refuses a driver under dont_touch.
+# output again and refuses a driver under dont_touch. The buffers are kept from later
+# repairs, which removed three of them on the AHB inputs.
 set port_master [[ord::get_db] findMaster $port_buffer]
 set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
 set port_buffers 0
@@ -41,6 +42,7 @@ foreach bterm [$block getBTerms] {
   set pin [$bterm getBBox]
   $buffer setLocation [expr {([$pin xMin] + [$pin xMax]) / 2}] [expr {([$pin yMin] + [$pin yMax]) / 2}]
   $buffer setPlacementStatus PLACED
+  $buffer setDoNotTouch 1
   incr port_buffers
 }
 global_connect
@@ -99,7 +101,7 @@ read_timed_constraints $modes 1
 
 # REPAIR
 estimate_parasitics -placement
-repair_design
+repair_design -slew_margin $slew_margin -feeder_margin $feeder_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

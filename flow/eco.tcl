@@ -30,7 +30,7 @@ foreach inst [$block getInsts] {
 
 # REPAIR
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin -feeder_margin $feeder_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $routed_hold_margin
 detailed_placement

@@ -28,6 +28,11 @@ set clock_ndr_spacing {M2:M4 *2 M5 0.072 M6 0.096 M7 0.096}
 set setup_margin 10
 set hold_margin 10
 set routed_hold_margin 5
+# Sign-off extracts the routed wires afresh and read input slews up to 13% over the
+# router's own figures on nets into large cells, so the repairs keep that much in hand.
+set slew_margin 15
+set feeder_margin 10
+set cap_margin 10
 set slvt_share_limit 0.28
 # The clock is met in LVT after the tree, so repairs take no SLVT cells either; left to
 # them, the repair swaps thousands of cells on paths that already meet.
