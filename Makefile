@@ -1,0 +1,51 @@
+# Fragment engine: RTL to GDS, checks and sign-off
+
+SHELL := /bin/bash
+SIGNOFF ?= signoff
+CONFIG := signoff/fragment_engine.toml
+SIGNOFF_OUT := build/signoff
+
+.PHONY: help ci function early signoff signoff-command handoff clean
+
+help:
+	@echo "make ci        function checks, flow through global placement, equivalence, early sign-off"
+	@echo "make place     synthesis, floorplan, scan, placement, reports and picture"
+	@echo "make gds       clock tree, routing, ECO, final database and GDS"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "make signoff   every stage from the checkout, the sign-off command and the own checks"
+
+include tools/synth.mk
+include tools/pnr.mk
+include tools/route.mk
+include tools/scan.mk
+include tools/sim.mk
+include tools/checks.mk
+
+# FUNCTION
+function:
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+
+# EARLY SIGN-OFF ON THE GLOBAL PLACEMENT
+early: place-ci
+	$(SIGNOFF) run $(CONFIG) --early $(PNR_BUILD)/global/$(PNR_DESIGN).def --out $(SIGNOFF_OUT)/early
+
+# CONTINUOUS INTEGRATION
+ci: model function place-ci equiv-layout early
+
+# HAND-OFF VIEWS
+handoff: gds views east-pin-order
+
+# SIGN-OFF
+# The command runs first; the project's own checks follow even when it fails,
+# and the target fails if either did.
+signoff-command: gds
+	$(SIGNOFF) run $(CONFIG) -j 4
+
+signoff:
+	@status=0; \
+	$(MAKE) signoff-command || status=1; \
+	$(MAKE) signoff-own || status=1; \
+	exit $$status
+
+clean:
+	rm -rf build/$(PNR_DESIGN) $(SIGNOFF_OUT)

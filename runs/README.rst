@@ -1,0 +1,69 @@
+Runs
+====
+
+Each row is one run of the flow or of the sign-off command. Times are in ps at the slow corner unless marked, with 5% OCV and the 25 ps and 10 ps uncertainties. Macro paths rest on the macros' typical-only views, so figures on them are estimates. Records of the runs that decided something follow the table.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS setup
+     - TNS setup
+     - Worst hold (slow / fast)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+   * - R01
+     - ``f2dba24``
+     - detailed placement
+     - -89.4 (core_clk +28.8)
+     - -268
+     - not timed
+     - none (1% of the die locally over)
+     - not run
+     - 8,166 after synthesis
+   * - R02
+     - ``f2dba24``
+     - final, stopped by its own rule check
+     - -242.8 (core_clk +115.2)
+     - -715.9
+     - +27.3 / +9.1
+     - none
+     - 16
+     - 10,294
+   * - R03
+     - ``f75d1ef``
+     - GDS
+     - -257.4 (core_clk +105.2)
+     - -510.5
+     - +26.9 / +8.6
+     - none
+     - 0
+     - 9,706
+   * - R04
+     - ``8fdaf69``
+     - GDS
+     - +57.8
+     - 0
+     - +28.3 / +8.8
+     - none
+     - 0
+     - 9,706
+   * - R05
+     - ``8a95afe``
+     - whole sign-off on R04
+     - +66.5
+     - 0
+     - +26.3 / +8.4
+     - none
+     - 0 (95,153 markers of rules that stock blocks break)
+     - 9,727
+
+Records
+-------
+
+- `R01 and R02: first placement and first routing <r01_r02_first_layout.rst>`_
+- `R03 and R04: scan paths between the clocks <r03_r04_scan_crossing.rst>`_
+- `R05: first whole sign-off <r05_first_signoff.rst>`_
