@@ -5,7 +5,7 @@ SIGNOFF ?= signoff
 CONFIG := signoff/fragment_engine.toml
 SIGNOFF_OUT := build/signoff
 
-.PHONY: help ci function early signoff signoff-command handoff clean
+.PHONY: help ci function early equiv-global signoff signoff-command handoff clean
 
 help:
 	@echo "make ci        function checks, flow through global placement, equivalence, early sign-off"
@@ -23,14 +23,27 @@ include tools/checks.mk
 
 # FUNCTION
 function:
-	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/function
+	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
 
 # EARLY SIGN-OFF ON THE GLOBAL PLACEMENT
 early: place-ci
 	$(SIGNOFF) run $(CONFIG) --early $(PNR_BUILD)/global/$(PNR_DESIGN).def --out $(SIGNOFF_OUT)/early
 
 # CONTINUOUS INTEGRATION
-ci: model function place-ci equiv-layout early
+# Each step runs even when an earlier one failed; the closing line counts them.
+CI_STEPS := model function place-ci equiv-global early
+
+equiv-global:
+	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "ci: $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 # HAND-OFF VIEWS
 handoff: gds views east-pin-order

@@ -37,7 +37,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,mutants`, the flow through global placement with its checks, the equivalence of that netlist with the RTL, and the early sign-off of the placed design. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the equivalence of that netlist with the RTL, and the early sign-off of the placed design. Other targets:
 
 | Target | What it does |
 |---|---|
