@@ -1533,6 +1533,64 @@ module fragment_engine_tb;
                                         16'hF000, 16'hF008};
   int register_sizes[18] = '{2, 0, 0, 0, 0, 1, 1, 2, 0, 2, 0, 2, 0, 2, 2, 1, 2, 2};
 
+  // READ DATA HELD IN TEST MODE
+  // Two words of one macro: template macro k holds bytes 8 (k mod 8) to 8 (k mod 8) + 7 of
+  // the even (k < 8) or odd lines, header macro 2p + q bytes 32q to 32q + 31 of streams 64p
+  // to 64p + 63.
+  function automatic void macro_words(int macro, output bit [15:0] first, output bit [15:0] second);
+    if (macro < 16) begin
+      int parity = macro / 8;
+      int offset = 8 * (macro % 8) + 4 * ((macro / 3) % 2);
+      first = 16'(64 * (2 * (7 * macro + 3) + parity) + offset);
+      second = 16'(64 * (2 * (7 * macro + 90) + parity) + offset);
+    end else begin
+      int group = (macro - 16) / 2;
+      int half = (macro - 16) % 2;
+      int offset = 32 * half + 4 * (macro % 8);
+      first = 16'(HEADER_BASE + 64 * (64 * group + 5 + macro) + offset);
+      second = 16'(HEADER_BASE + 64 * (64 * group + 60 - macro % 16) + offset);
+    end
+  endfunction
+
+  // Both clocks keep running, and test_mode changes while core_clk is low.
+  task automatic set_test_mode(bit on);
+    @(negedge core_clk);
+    test_mode = on;
+    core_cycles(4);
+    ahb_cycles(2);
+  endtask
+
+  // With the core idle, a read in test mode returns the word that its macro read last
+  task automatic check_scan_hold();
+    for (int macro = 0; macro < 20; macro++) begin
+      bit [15:0] first;
+      bit [15:0] second;
+      bit [2:0] size = 3'(2 - macro % 3);
+      bit [15:0] address;
+      bit [31:0] mask;
+      bit [31:0] wanted;
+      ahb_transfer held;
+
+      macro_words(macro, first, second);
+      address = second + (size == 3'd1 ? 16'd2 : size == 3'd0 ? 16'(macro % 4) : 16'd0);
+      mask = lane_mask(lanes_of(address, size));
+      wanted = bus_image.read(first, 3'd2) & mask;
+      if (!bus_image.word_known(first, 3'd2) || !bus_image.word_known(address, size) || wanted == bus_image.read(address, size))
+        fail($sformatf("testbench: words 0x%h and 0x%h do not tell the held word from the new one", first, address));
+
+      ahb_wait(ahb_post(1'b0, first, 3'd2));
+      set_test_mode(1'b1);
+      held = ahb_post(1'b0, address, size);
+      held.check_data = 1'b0;
+      ahb_wait(held);
+      if (!held.error && (held.rdata & mask) != wanted)
+        fail($sformatf("read of %0d bytes at 0x%h in test mode returned 0x%h, expected 0x%h held from 0x%h (macro %0d)", 1 << size,
+                       address, held.rdata & mask, wanted, first, macro));
+      set_test_mode(1'b0);
+      ahb_wait(ahb_post(1'b0, address, size));
+    end
+  endtask
+
   task automatic test_ahb();
     bit [31:0] data;
     ahb_transfer transfer;
@@ -1619,6 +1677,10 @@ module fragment_engine_tb;
     end
     ahb_wait_all();
     ahb_read(FRAME_COUNT_ADDRESS, 3'd2, data);
+    check_phase();
+
+    // template and header reads in test mode, with no traffic
+    check_scan_hold();
     check_phase();
   endtask
 
@@ -1889,7 +1951,17 @@ module fragment_engine_tb;
   logic bist_done_now = 1'b0;
   logic [21:0] bist_fail_now = '0;
 
-  always @(negedge core_clk)
+  bit bist_started = 1'b0;            // a start edge since the core reset
+  bit bist_finished = 1'b0;           // done has risen since that start
+  longint bist_start_edge = 0;
+  bit bist_early_reported = 1'b0;
+
+  always @(negedge core_clk) begin
+    if (!core_rst_n) begin
+      bist_started = 1'b0;
+      bist_finished = 1'b0;
+      bist_early_reported = 1'b0;
+    end
     if (core_checks && !core_in_reset()) begin
       bist_done_now = test_mbist_done;
       bist_fail_now = test_mbist_fail;
@@ -1898,9 +1970,24 @@ module fragment_engine_tb;
         bist_done_edge = core_edge;
         bist_fail_seen = test_mbist_fail;
       end
-    end
 
-  task automatic set_bist_mode(bit on);
+      // done and fail stay low until a start, and done holds until the next one
+      if (core_rst_n && test_mbist_mode && !bist_started && !bist_early_reported
+          && (test_mbist_done !== 1'b0 || test_mbist_fail !== '0)) begin
+        bist_early_reported = 1'b1;
+        fail($sformatf("test_mbist_done is %b and test_mbist_fail 0x%h with no start since the core reset", test_mbist_done,
+                       test_mbist_fail));
+      end
+      if (bist_finished && test_mbist_done !== 1'b1) begin
+        bist_finished = 1'b0;
+        fail("test_mbist_done fell with no new start");
+      end
+      if (bist_started && test_mbist_done === 1'b1 && core_edge > bist_start_edge + 8)
+        bist_finished = 1'b1;
+    end
+  end
+
+  task automatic set_bist_mode(bit on, int settle = 12);
     realtime fall;
     set_core_reset(1'b1);
     fall = $realtime;
@@ -1908,15 +1995,18 @@ module fragment_engine_tb;
     test_mbist_mode = on;
     wait_until(fall + RESET_MINIMUM_NS);
     set_core_reset(1'b0);
-    core_cycles(12);
+    core_cycles(settle);
   endtask
 
-  task automatic run_bist(logic [21:0] wanted, output longint cycles);
+  task automatic run_bist(logic [21:0] wanted, output longint cycles, input int lead = 3);
     realtime start;
-    core_cycles(3);
+    core_cycles(lead);
     #(0.137);
     test_mbist_start = 1'b1;
     start = $realtime;
+    bist_started = 1'b1;
+    bist_finished = 1'b0;
+    bist_start_edge = core_edge;
     core_cycles(8);
     if (bist_done_now !== 1'b0 || bist_fail_now !== '0)
       fail("test_mbist_done or a fail flag stays high after the start");
@@ -1936,9 +2026,16 @@ module fragment_engine_tb;
     core_cycles(6);
   endtask
 
+  // Every run takes as long as the first
+  task automatic run_bist_again(longint cycles, string when, int lead = 3);
+    longint again;
+    run_bist('0, again, lead);
+    if (again != cycles)
+      fail($sformatf("a BIST run %s took %0d cycles, the first %0d", when, again, cycles));
+  endtask
+
   task automatic test_mbist();
     longint cycles;
-    longint again;
     bit [31:0] data;
 
     // no request and no core access in BIST mode
@@ -1953,11 +2050,16 @@ module fragment_engine_tb;
 
     run_bist('0, cycles);
     $display("FIGURE mbist_cycles %0d", cycles);
-    run_bist('0, again);
-    if (again != cycles)
-      fail($sformatf("a second BIST run took %0d cycles, the first %0d", again, cycles));
+    run_bist_again(cycles, "after a finished one", 40);
     if (scoreboard.requests.size() != 0)
       fail("a request was taken in BIST mode");
+
+    // core resets in BIST mode, with a late and an early start
+    set_bist_mode(1'b1, 0);
+    core_cycles(100);
+    run_bist_again(cycles, "100 cycles after a core reset");
+    set_bist_mode(1'b1, 0);
+    run_bist_again(cycles, "5 cycles after a core reset", 5);
 
     // back to functional traffic
     pacer_list.delete();
@@ -1974,6 +2076,12 @@ module fragment_engine_tb;
     core_cycles(200);
     drain();
     check_phase();
+
+    // into BIST mode again after a finished run
+    pacer_mode = PACER_IDLE;
+    set_bist_mode(1'b1, 0);
+    core_cycles(60);
+    run_bist_again(cycles, "after functional traffic");
   endtask
 
   task automatic test_stuck();
