@@ -33,6 +33,14 @@ global_route -start_incremental
 repair_design -slew_margin $slew_margin -feeder_margin $feeder_margin -cap_margin $cap_margin
 repair_timing -setup -setup_margin 0
 repair_timing -hold -hold_margin $routed_hold_margin
+
+# STATIC TEST INPUTS
+# Case analysis holds test_mode and test_mbist_mode in every mode, and the timer then
+# gives their nets no slew, so no repair touches them; sign-off reads their slew all the
+# same (0.46 ns against 0.32 ns on the BIST mode net). Their case analysis is lifted for
+# a last design-rule repair. They start no timed path, so setup and hold stay as repaired.
+unset_case_analysis [get_ports {test_mode test_mbist_mode}]
+repair_design -slew_margin $slew_margin -feeder_margin $feeder_margin -cap_margin $cap_margin
 detailed_placement
 check_placement -verbose
 

@@ -28,8 +28,8 @@ set clock_ndr_spacing {M2:M4 *2 M5 0.072 M6 0.096 M7 0.096}
 set setup_margin 10
 set hold_margin 10
 set routed_hold_margin 5
-# Sign-off extracts the routed wires afresh and read input slews up to 13% over the
-# router's own figures on nets into large cells, so the repairs keep that much in hand.
+# Sign-off extracts the routed wires afresh, so the repairs keep some of each limit in
+# hand.
 set slew_margin 15
 set feeder_margin 10
 set cap_margin 10
