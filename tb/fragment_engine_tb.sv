@@ -2100,6 +2100,8 @@ module fragment_engine_tb;
       end
       sram_fault_pkg::stuck_value = macro % 2;
       run_bist(22'(1) << macro, cycles);
+      $display("stuck %s bit %0d at %0d: fail 0x%06h", sram_fault_pkg::stuck_instance, sram_fault_pkg::stuck_bit,
+               sram_fault_pkg::stuck_value, bist_fail_seen);
     end
     sram_fault_pkg::stuck_instance = "";
     run_bist('0, cycles);
