@@ -43,7 +43,7 @@ Port                  Dir   Width Meaning
 ``test_mbist_fail``   out   22    One sticky fail flag for each memory macro
 ===================== ===== ===== ===========================================================
 
-In functional use ``test_mode``, ``test_scan_en``, ``test_mbist_mode`` and ``test_mbist_start`` are low. ``test_scan_out`` is low outside scan shift, and ``test_mbist_done`` and ``test_mbist_fail`` are low outside BIST mode.
+In functional use ``test_mode``, ``test_scan_en``, ``test_mbist_mode`` and ``test_mbist_start`` are low. ``test_scan_out`` is low while ``test_mode`` is low, and ``test_mbist_done`` and ``test_mbist_fail`` are low outside BIST mode.
 
 Clocks and resets
 -----------------

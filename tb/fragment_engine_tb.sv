@@ -784,10 +784,11 @@ module fragment_engine_tb;
   function automatic void mac_step();
     longint base = longint'(BEAT_BYTES) * core_edge;
 
-    if ($isunknown({pacer_ready, mac_valid, mac_start, mac_end, mac_end_byte, test_mbist_done, test_mbist_fail, test_scan_out}))
+    if ($isunknown({pacer_ready, mac_valid, mac_start, mac_end, mac_end_byte, test_mbist_done, test_mbist_fail}))
       fail("a control output of the core is unknown");
-    if (test_scan_out !== '0)
-      fail($sformatf("test_scan_out is 0x%h outside scan shift", test_scan_out));
+    // With test_mode high the scan outputs show the chain ends, once the chains are stitched
+    if (test_mode === 1'b0 && test_scan_out !== '0)
+      fail($sformatf("test_scan_out is 0x%h with test_mode low", test_scan_out));
     if (!test_mbist_mode && (test_mbist_done !== 1'b0 || test_mbist_fail !== '0))
       fail("test_mbist_done or test_mbist_fail is high outside BIST mode");
 
