@@ -1553,9 +1553,11 @@ module fragment_engine_tb;
     end
   endfunction
 
-  // Both clocks keep running, and test_mode changes while core_clk is low.
+  // Both clocks keep running, and test_mode changes while core_clk is low, clear of the
+  // falling edge at which the output checks sample.
   task automatic set_test_mode(bit on);
     @(negedge core_clk);
+    #(0.1);
     test_mode = on;
     core_cycles(4);
     ahb_cycles(2);
