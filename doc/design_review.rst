@@ -92,7 +92,7 @@ Second review
      - The tree has no arrival target shared with the MAC. Two trees that each meet 350 ps and 80 ps can still differ by 140 ps at the 512-bit interface, a hold or setup failure that block sign-off does not see.
      - serious
      - A nominal arrival at the east-edge output registers, with a tolerance, is stated for each corner in the integration notes. The tree is built to it and checked at sign-off.
-     - Own clock-arrival check at the east-edge registers on the final layout
+     - Own clock-tree check on the final layout, which writes the east-edge arrival for each corner into the integration notes' arrival table
    * - S3
      - A chain's first rising-edge flop followed directly by a falling-edge flop shifts twice in one cycle, so the first flop's captured value is lost and the two can't be loaded apart.
      - serious

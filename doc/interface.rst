@@ -118,15 +118,15 @@ A frame is made of:
 
 1. The first ``header_length`` bytes of the stream's stored header, with these IPv4 fields replaced (offsets from ``ip_offset``, big-endian as on the wire):
 
-   ============ ====== ===============================================================
-   Bytes        Field  Value
-   ============ ====== ===============================================================
-   2, 3         total length  ``20 + length``
-   4, 5         identification  the state's ``identification``
-   6 bit 5      more fragments  1 unless the fragment is the last
-   6 bits 4:0, 7 fragment offset  ``next_offset / 8``
-   10, 11       header checksum  recomputed over the 20 patched bytes
-   ============ ====== ===============================================================
+   ============== =============== ======================================
+   Bytes          Field           Value
+   ============== =============== ======================================
+   2, 3           total length    ``20 + length``
+   4, 5           identification  the state's ``identification``
+   6 bit 5        more fragments  1 unless the fragment is the last
+   6 bits 4:0, 7  fragment offset ``next_offset / 8``
+   10, 11         header checksum recomputed over the 20 patched bytes
+   ============== =============== ======================================
 
    Bits 7 and 6 of byte 6 (reserved and don't-fragment) are sent as stored. The checksum is the ones' complement of the ones' complement sum of the ten 16-bit big-endian words of the IPv4 header, with the checksum field taken as zero.
 

@@ -82,12 +82,12 @@ Every internal register uses a synchronous reset, ``core_reset`` or ``ahb_reset`
 Clocks and resets
 -----------------
 
-==================== ================= ======================== ================
-Clock                func, bist        shift                    Uncertainty
-==================== ================= ======================== ================
-``core_clk``         0.888 ns          10 ns                    10 ps hold, 25 ps setup
-``ahb_clk``          2.0 ns, asynchronous  10 ns, same edges as core  10 ps hold, 25 ps setup
-==================== ================= ======================== ================
+============ ======================== ============================ ========================
+Clock        func, bist               shift                        Uncertainty
+============ ======================== ============================ ========================
+``core_clk`` 0.888 ns                 10 ns                        10 ps hold, 25 ps setup
+``ahb_clk``  2.0 ns, asynchronous     10 ns, same edges as core    10 ps hold, 25 ps setup
+============ ======================== ============================ ========================
 
 The crossings are the bridge's request and acknowledge, each through a two-stage synchronizer with the data held stable while the request is up, the two reset synchronizers, the core-reset status into the fabric domain and ``test_mbist_start``.
 

@@ -61,9 +61,48 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0 (95,153 markers of rules that stock blocks break)
      - 9,727
 
+   * - R06
+     - ``867c2c1``
+     - GDS, timing sign-off only
+     - +63.7 (router)
+     - 0
+     - +24.6 / +9.5 (router)
+     - none
+     - 0
+     - 9,751
+   * - R07
+     - ``867c2c1`` with the tried option
+     - GDS
+     - +63.7 (router)
+     - 0
+     - +24.6 / +9.5 (router)
+     - none
+     - 0
+     - 9,751
+   * - R08
+     - ``e28e024``
+     - GDS, whole sign-off (R09)
+     - +71.6
+     - 0
+     - +26.0 / +7.3
+     - none
+     - 0
+     - 9,752
+   * - R10
+     - ``f0ce732``
+     - whole sign-off on R08's layout, SIGNOFF PASS
+     - +71.6
+     - 0
+     - +26.0 / +7.3
+     - none
+     - 0
+     - 9,752
+
 Records
 -------
 
 - `R01 and R02: first placement and first routing <r01_r02_first_layout.rst>`_
 - `R03 and R04: scan paths between the clocks <r03_r04_scan_crossing.rst>`_
 - `R05: first whole sign-off <r05_first_signoff.rst>`_
+- `R06 to R08: slew on the static test inputs <r06_r07_static_slew.rst>`_
+- `R09 and R10: gate simulation and the passing sign-off <r09_r10_signoff_pass.rst>`_

@@ -19,11 +19,11 @@ Case analysis holds that input in every mode (0 in func and shift, 1 in bist), s
 
 R07 tried the repair option that buffers nets of ports under case analysis. The final DEF came out byte for byte equal to R06's, so the option does not reach a net behind a port buffer, and we took it out again. R08 lifts the case analysis on ``test_mode`` and ``test_mbist_mode`` in the ECO for one last design-rule repair, after the setup and hold repairs. Neither input starts a timed path, so the slacks stay as repaired.
 
-============================================ ========= =========
-Figure                                       R06       R08
-============================================ ========= =========
-slew pins over their limit, plain session    7         0
-worst slew on the BIST mode net              0.469 ns  in limit
-cells                                        58,730    58,731
+============================================ ================ ================
+Figure                                       R06              R08
+============================================ ================ ================
+slew pins over their limit, plain session    7                0
+worst slew on the BIST mode net              0.469 ns         in limit
+cells                                        58,730           58,731
 setup, slow / hold, fast (router)            +63.7 / +9.5 ps  +63.7 / +9.5 ps
-============================================ ========= =========
+============================================ ================ ================

@@ -6,30 +6,35 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ## Targets and results
 
-Figures come from commit `8a95afe` unless a row says otherwise, run R05 in [runs/](runs/README.rst). Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Figures come from commit `f0ce732`, run R10 in [runs/](runs/README.rst): a whole sign-off of func, shift and bist at the slow, typical and fast corners, which gave **SIGNOFF PASS**, and the project's own checks on the same layout. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| Core clock, slow corner, every mode | 0.888 ns | met, +66.5 ps setup, +8.4 ps hold (fast corner) | R05 |
-| AHB clock | 2.0 ns | met | R05 |
-| Scan shift | 10 ns | met, +771 ps | R05 |
-| Latency, request to first beat | at most 20 cycles, constant | 15 cycles, constant | R05 bench |
-| Beat rate with the pacer always valid | at least 99.9% | 100.0% | R05 bench |
-| BIST, all 22 macros | under 40,000 cycles | 5,130 cycles; a stuck bit on each macro flags it alone | R05 bench |
-| Clock insertion delay | at most 350 ps | 266 ps (slow corner) | R05 |
-| Clock skew | at most 80 ps | 37 ps | R05 |
-| MAC output delay | 355 ps | met | R05 |
-| Outline | 3:2, long edges east and west, 53% start utilization | core 180.4 x 270.5 um, 53.0% at the floorplan, 57.3% final | R05 |
-| Routing layers | signals M1 to M7, M8 and M9 power | met | R05 |
-| Static IR drop | at most 2% per rail | 1.92% (estimate) | R05 |
-| SLVT share | at most 28% of cells | 0% | R05 |
-| Scan chains | 16, lengths within 5% | 16, 947 to 948 flops | R04 |
-| Logic cells | about 50,000 | 49,334 | R05 |
-| DRC, LVS | clean | clean | R05 |
+| Target | Limit | Result |
+|---|---|---|
+| Core clock, every mode, slow and fast corners | 0.888 ns, 25 ps setup and 10 ps hold uncertainty, 5% OCV | met: setup +71.6 ps, hold +7.3 ps |
+| AHB clock | 2.0 ns | met |
+| Scan shift | 10 ns | met: setup +739.9 ps |
+| Port budgets | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns | met |
+| Latency, request to first beat | constant, at most 20 cycles | 15 cycles, constant |
+| Beat rate with the pacer always valid | at least 99.9% | 100.0% |
+| BIST of all 22 macros at the core clock | under 40,000 cycles; a stuck bit flags its collar | 5,130 cycles; each of 22 stuck bits flagged alone |
+| Clock insertion delay, every corner and mode | at most 350 ps | 298.5 ps at most (slow corner) |
+| Clock skew | at most 80 ps | 35.0 ps at most |
+| Outline | 3:2, long edges east and west, 53% at the start | core 180.4 x 270.5 um, 53.0% at the floorplan, 57.4% final |
+| Routing layers | signals M1 to M7, M8 and M9 power | met |
+| Static IR drop | at most 2% per rail | 1.92% (estimate) |
+| SLVT share | at most 28% of cells | 0% |
+| Scan chains | 16, lengths within 5% | 16 chains of 947 to 948 flops, 13 lockup latches |
+| Logic cells | about 50,000 | 49,350 |
+| DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) |
+| Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 30 of 30 and 20 of 20 |
 
 ## Status
 
-The design is **not signed off**. The last whole sign-off run (R05) gave SIGNOFF FAIL with 26 checks passed and three failed: `electrical` (slew on 11 pins and three port buffers), `mutants` (the bench failed on the RTL as the mutation check's front end reads it) and `record`. The open items stand in [signoff/pending](signoff/pending). The RTL is not frozen yet.
+The block is signed off: sign-off run R10 gave SIGNOFF PASS with 28 checks passed and 5 not applicable, and `make signoff-own` passed all 8 of the project's own checks (four-state reset, clock tree, clock slew, utilization and SLVT, BIST, chain lengths, scan shift simulation, floorplan). No item is open, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+
+The RTL is frozen at commit `bcc9f72`. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
+
+Noted and not done: the clock-path slew check has nothing to judge, because the constraints set no clock-path transition limit (sign-off's own clock-pin slew limit of 60 ps is met at 40 ps). The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
 
 ## Use
 
