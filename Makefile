@@ -20,6 +20,7 @@ include tools/route.mk
 include tools/scan.mk
 include tools/sim.mk
 include tools/checks.mk
+include tools/tools.mk
 
 # FUNCTION
 function:
@@ -31,7 +32,7 @@ early: place-ci
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the closing line counts them.
-CI_STEPS := model function place-ci equiv-global early
+CI_STEPS := tools-present model function place-ci equiv-global early
 
 equiv-global:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
