@@ -64,3 +64,9 @@ max = 20
 [[goal]]
 figure = "bench_mbist_cycles"
 max = 39999
+
+# Outline at 53% starting utilization, 3:2 with the long edges east and west
+[[goal]]
+figure = "die_area_um2"
+min = 50500
+max = 51000
