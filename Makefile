@@ -4,6 +4,7 @@ SHELL := /bin/bash
 SIGNOFF ?= signoff
 CONFIG := signoff/fragment_engine.toml
 SIGNOFF_OUT := build/signoff
+SIGNOFF_FLAGS ?=
 
 .PHONY: help ci function early equiv-global signoff signoff-command handoff clean
 
@@ -53,7 +54,7 @@ handoff: gds views east-pin-order
 # The command runs first; the project's own checks follow even when it fails,
 # and the target fails if either did.
 signoff-command: gds
-	$(SIGNOFF) run $(CONFIG) -j 4
+	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 signoff:
 	@status=0; \

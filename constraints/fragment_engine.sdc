@@ -21,6 +21,10 @@ if {$timing_mode eq "shift"} {
 set_clock_uncertainty -setup 25 [all_clocks]
 set_clock_uncertainty -hold 10 [all_clocks]
 
+# Clock-path transition, the tree's aim at the slow corner
+set clock_path_transition 60
+set_max_transition $clock_path_transition -clock_path [all_clocks]
+
 # DERATES
 set_timing_derate -early 0.95
 set_timing_derate -late 1.05

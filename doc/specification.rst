@@ -129,7 +129,7 @@ The pins follow the data flow: ``pacer_`` on the west edge, ``mac_`` on the east
 Clock tree
 ----------
 
-The tree of ``core_clk`` starts from a buffer at the die centre and runs on M5 to M7 with wider and spaced trunk rules. The macro clock pins hang on its leaves, balanced with the registers. The insertion delay is held below 350 ps to every flop and macro clock pin with at most 80 ps of skew, at every corner. The mean arrival at the east-edge output registers is given for each corner in the integration notes, so that the MAC's tree can be built to the same arrival.
+The tree of ``core_clk`` starts from a buffer at the die centre and runs on M5 to M7 with wider and spaced trunk rules. The macro clock pins hang on its leaves, balanced with the registers. The insertion delay is held below 350 ps to every flop and macro clock pin with at most 80 ps of skew, at every corner. The constraints limit the transition on every clock path, in every mode, to 60 ps, and the tree is built to that limit at the slow corner. Sign-off holds the clock pins to 60 ps at the typical corner, where the same tree gives about four fifths of its slow-corner slew (45.5 against 57.7 ps at the worst pin of run R10), so the slow-corner aim leaves about 12 ps of that limit in hand. The fast corner is faster still. No transition limit is set on data paths beyond the cells' own. The mean arrival at the east-edge output registers is given for each corner in the integration notes, so that the MAC's tree can be built to the same arrival.
 
 Scan and BIST
 -------------

@@ -60,18 +60,16 @@ set root [insert_buffer -buffer_cell $clock_root_cell -net core_clk -location $c
 set_dont_touch $root
 
 # CLOCK TREE
-# A slew limit on the clock paths, in this session alone, holds every pin of the tree to
-# the aim: clock gates and trunk buffers as well as the sinks.
-foreach mode $modes {
-  set_mode $mode
-  set_max_transition $clock_max_slew -clock_path [all_clocks]
+# The constraints' clock-path transition limit is the tree's aim at the slow corner.
+if {![info exists clock_path_transition]} {
+  error "the constraints set no clock_path_transition"
 }
 
 # Macro clock pins stay connected. The builder hangs them on leaf buffers of the register
 # tree and balances them with the registers: 25 ps of skew, against 58 ps with the pins
 # detached first and joined to the nearest register leaf after the tree.
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_cell \
-  -max_slew $clock_max_slew -max_skew $clock_max_skew -apply_ndr none
+  -max_slew $clock_path_transition -max_skew $clock_max_skew -apply_ndr none
 report_cts -out_file $build_dir/cts/clock_tree.rpt
 
 # Trunk nets, from the port to the last buffer ahead of the sinks, get wide wires at

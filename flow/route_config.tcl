@@ -12,7 +12,6 @@ set port_buffer BUFx2_ASAP7_75t_L
 set clock_root_cell BUFx24_ASAP7_75t_L
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L
   BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
-set clock_max_slew 60                       ;# ps at the slow corner, about 40 ps at typical
 set clock_max_skew 30                       ;# ps, the tree's own share of the 80 ps limit
 set clock_insertion_limit 350
 set clock_skew_limit 80
