@@ -335,6 +335,11 @@ module fragment_engine_tb;
     longint undefined_frames = 0;       // sent for states outside the defined ones, not compared
     bit [127:0] possible_states[STREAMS][$];
     bit uncertain[STREAMS];
+    bus_event memory_events[$];         // template and header writes of the phase, in bus order
+    int memory_due[$];                  // writes done before each request of the phase
+    int memory_applied = 0;             // writes already in the model
+    longint distance_pairs[4];          // same-stream request pairs by distance in cycles
+    longint distance_written[4];        // of those, pairs that a state write of the stream may fall between
 
     function bit in_config_window(longint beat_edge);
       foreach (window_from[index])
@@ -387,11 +392,11 @@ module fragment_engine_tb;
     function bit frame_agrees(int stream, int position, bit [127:0] state);
       int index = stream_requests[position];
       bytes_t wanted;
+      int carried;
       bit known;
       if (index >= frames.size() || !state_defined(state))
         return 1'b1;
-      frame_model.build_frame(stream, state, wanted, known);
-      return same_bytes(wanted, frames[index].bytes);
+      return frame_fits(index, state, memory_due[index], wanted, carried, known);
     endfunction
 
     function bit search_placements(int stream, int item, int position, bit [127:0] state);
@@ -487,28 +492,30 @@ module fragment_engine_tb;
 
     // Each write that the frame may or may not carry is decided by the frame bytes that it
     // changes. Later writes are decided first, so that an earlier one is judged only on the
-    // bytes that no carried later write overrides. The whole frame is then compared.
-    function void compare_frame(int index, bus_event memory_events[$], int memory_next);
-      request_t request = requests[index];
+    // bytes that no carried later write overrides. The whole frame is then compared. Writes
+    // from memory_applied up to due are done before the request but not yet in the model.
+    function bit frame_fits(int index, bit [127:0] state, int due, ref bytes_t wanted, output int carried_count, output bit known);
+      int stream = requests[index].stream;
       seen_frame frame = frames[index];
-      fragment_t fragment = fragment_of(frame_model.state[request.stream]);
+      fragment_t fragment = fragment_of(state);
+      bus_event done_writes[$];
       bus_event candidates[$];
       bus_event carried[$];
       bus_event trial[$];
       bytes_t without;
       bytes_t carrying;
-      bit known;
-      for (int item = memory_next; item < memory_events.size(); item++)
-        if (memory_events[item].address_edge <= frame.start_edge + 1
-            && touches_frame(memory_events[item], request.stream, frame_model.state[request.stream]))
+      for (int item = memory_applied; item < due; item++)
+        done_writes.push_back(memory_events[item]);
+      for (int item = due; item < memory_events.size(); item++)
+        if (memory_events[item].address_edge <= frame.start_edge + 1 && touches_frame(memory_events[item], stream, state))
           candidates.push_back(memory_events[item]);
       for (int item = candidates.size() - 1; item >= 0; item--) begin
         int differing = 0;
         int agreeing = 0;
-        build_with(request.stream, carried, without, known);
+        build_with(stream, state, done_writes, carried, without, known);
         trial = carried;
         trial.push_front(candidates[item]);
-        build_with(request.stream, trial, carrying, known);
+        build_with(stream, state, done_writes, trial, carrying, known);
         for (int position = 0; position < carrying.size() - 4 && position < frame.bytes.size(); position++)
           if (carrying[position] != without[position] && position != fragment.ip_offset + 10 && position != fragment.ip_offset + 11) begin
             differing++;
@@ -518,29 +525,46 @@ module fragment_engine_tb;
         if (differing > 0 && agreeing == differing)
           carried = trial;
       end
-      build_with(request.stream, carried, carrying, known);
+      build_with(stream, state, done_writes, carried, wanted, known);
+      carried_count = carried.size();
+      return same_bytes(wanted, frame.bytes);
+    endfunction
+
+    function void compare_frame(int index);
+      request_t request = requests[index];
+      seen_frame frame = frames[index];
+      bit [127:0] state = frame_model.state[request.stream];
+      bytes_t wanted;
+      int carried;
+      bit known;
+      bit fits = frame_fits(index, state, memory_applied, wanted, carried, known);
       if (!known)
         fail($sformatf("testbench: frame %0d of stream %0d reads memory that was never loaded", index, request.stream));
-      if (!same_bytes(carrying, frame.bytes)) begin
+      if (!fits) begin
         fail($sformatf("frame %0d (stream %0d, taken at edge %0d, start %0d%s): %s", index, request.stream, request.accepted,
-                       frame.start_position, carried.size() > 0 ? $sformatf(", with %0d of the writes during it", carried.size()) : "",
-                       frame_difference(carrying, frame.bytes)));
+                       frame.start_position, carried > 0 ? $sformatf(", with %0d of the writes during it", carried) : "",
+                       frame_difference(wanted, frame.bytes)));
         foreach (memory_events[item])
-          if (touches_frame(memory_events[item], request.stream, frame_model.state[request.stream]))
+          if (touches_frame(memory_events[item], request.stream, state))
             $display("  write 0x%h of %0d bytes at 0x%h, edges %0d to %0d%s", memory_events[item].data,
                      1 << memory_events[item].size, memory_events[item].address, memory_events[item].address_edge,
-                     memory_events[item].response_edge, item < memory_next ? ", applied before the request" : "");
+                     memory_events[item].response_edge, item < memory_applied ? ", applied before the request" : "");
       end
     endfunction
 
-    // The frame of the current state with some writes applied for the moment
-    function void build_with(int stream, bus_event writes[$], ref bytes_t frame, output bit known);
+    // The frame of a state with some writes applied for the moment
+    function void build_with(int stream, bit [127:0] state, bus_event first_writes[$], bus_event later_writes[$], ref bytes_t frame,
+                             output bit known);
       byte unsigned saved[$];
-      foreach (writes[item])
-        apply_write(writes[item], saved);
-      frame_model.build_frame(stream, frame_model.state[stream], frame, known);
-      for (int item = writes.size() - 1; item >= 0; item--)
-        undo_write(writes[item], saved);
+      foreach (first_writes[item])
+        apply_write(first_writes[item], saved);
+      foreach (later_writes[item])
+        apply_write(later_writes[item], saved);
+      frame_model.build_frame(stream, state, frame, known);
+      for (int item = later_writes.size() - 1; item >= 0; item--)
+        undo_write(later_writes[item], saved);
+      for (int item = first_writes.size() - 1; item >= 0; item--)
+        undo_write(first_writes[item], saved);
     endfunction
 
     function void apply_write(bus_event write, ref byte unsigned saved[$]);
@@ -554,14 +578,46 @@ module fragment_engine_tb;
         frame_model.put_byte({write.address[15:2], 2'(lane)}, saved.pop_back());
     endfunction
 
+    function void apply_memory_write();
+      frame_model.write(memory_events[memory_applied].address, memory_events[memory_applied].size, memory_events[memory_applied].data);
+      memory_applied++;
+    endfunction
+
+    // Pairs of consecutive requests of one stream taken 1 to 3 cycles apart, counted from the
+    // accepting edges. A pair is also counted as written when a state write of the stream
+    // may be placed between its two requests, from the write's address phase to its response.
+    function void count_distances(bus_event state_events[$]);
+      int previous[STREAMS];
+      foreach (previous[stream])
+        previous[stream] = -1;
+      foreach (requests[index]) begin
+        int stream = requests[index].stream;
+        int earlier = previous[stream];
+        longint distance;
+        bit written = 1'b0;
+        previous[stream] = index;
+        if (earlier < 0)
+          continue;
+        distance = requests[index].accepted - requests[earlier].accepted;
+        if (distance < 1 || distance > 3)
+          continue;
+        distance_pairs[distance]++;
+        foreach (state_events[item])
+          if (state_events[item].kind == EVENT_STATE_WRITE && state_events[item].stream == stream
+              && state_events[item].first <= index && earlier < state_events[item].last)
+            written = 1'b1;
+        if (written)
+          distance_written[distance]++;
+      end
+    endfunction
+
     // Check everything recorded since the last call. A core reset cuts the phase at fall_edge.
     function void check_phase(bit cut = 1'b0, longint fall_edge = 0);
       int requested = requests.size();
       int sent = frames.size();
-      bus_event memory_events[$];
       bus_event state_events[$];
       bus_event count_events[$];
-      int memory_next = 0;
+      int due;
 
       if (!cut && sent != requested)
         fail($sformatf("%0d requests were taken and %0d frames sent", requested, sent));
@@ -595,6 +651,8 @@ module fragment_engine_tb;
       end
 
       // events by kind, with their candidate requests
+      memory_events.delete();
+      memory_applied = 0;
       foreach (events[index]) begin
         bus_event item = events[index];
         item.first = first_request(item.address_edge - 1);
@@ -606,14 +664,21 @@ module fragment_engine_tb;
         endcase
       end
 
+      count_distances(state_events);
+
       // contents
       for (int stream = 0; stream < STREAMS; stream++) begin
         possible_states[stream].delete();
         uncertain[stream] = 1'b0;
       end
-      while (memory_next < memory_events.size() && (requested == 0 || memory_events[memory_next].response_edge + 1 < requests[0].accepted)) begin
-        frame_model.write(memory_events[memory_next].address, memory_events[memory_next].size, memory_events[memory_next].data);
-        memory_next++;
+      while (memory_applied < memory_events.size() && (requested == 0 || memory_events[memory_applied].response_edge + 1 < requests[0].accepted))
+        apply_memory_write();
+      memory_due.delete();
+      due = memory_applied;
+      for (int index = 0; index < requested; index++) begin
+        while (due < memory_events.size() && memory_events[due].response_edge + 1 < requests[index].accepted)
+          due++;
+        memory_due.push_back(due);
       end
       for (int stream = 0; stream < STREAMS; stream++)
         place_stream_events(stream, state_events);
@@ -623,16 +688,14 @@ module fragment_engine_tb;
             frame_model.state[state_events[item].stream] = apply_state(state_events[item], frame_model.state[state_events[item].stream]);
         if (index == requested)
           break;
-        while (memory_next < memory_events.size() && memory_events[memory_next].response_edge + 1 < requests[index].accepted) begin
-          frame_model.write(memory_events[memory_next].address, memory_events[memory_next].size, memory_events[memory_next].data);
-          memory_next++;
-        end
+        while (memory_applied < memory_due[index])
+          apply_memory_write();
         if (index < sent && !state_defined(frame_model.state[requests[index].stream])) begin
           undefined_frames++;
         end else if (index < sent) begin
           if (frames[index].bytes.size() < MINIMUM_FRAME)
             fail($sformatf("frame %0d is %0d bytes long", index, frames[index].bytes.size()));
-          compare_frame(index, memory_events, memory_next);
+          compare_frame(index);
         end else if (index == sent && state_defined(frame_model.state[requests[index].stream])) begin
           longint rule = start_position(previous_end, requests[index].accepted);
           longint finish = (rule + frame_length(frame_model.state[requests[index].stream]) - 1) / BEAT_BYTES;
@@ -648,10 +711,8 @@ module fragment_engine_tb;
         end
         frame_model.state[requests[index].stream] = next_state(frame_model.state[requests[index].stream]);
       end
-      while (memory_next < memory_events.size()) begin
-        frame_model.write(memory_events[memory_next].address, memory_events[memory_next].size, memory_events[memory_next].data);
-        memory_next++;
-      end
+      while (memory_applied < memory_events.size())
+        apply_memory_write();
 
       // FRAME_COUNT reads
       foreach (count_events[index]) begin
@@ -1472,6 +1533,23 @@ module fragment_engine_tb;
     endcase
   endfunction
 
+  // State accesses that keep the frames of the directed stream at 64 bytes
+  function automatic ahb_transfer forwarding_access(int stream, int kind);
+    bit [15:0] base = 16'(STATE_BASE + 16 * stream);
+    bit [15:0] identification = 16'(random_word());
+    int remaining = 24 * (1 + random_below(3));
+    case (kind)
+      0: return ahb_post(1'b1, base + 4, 3'd1, {16'h0, identification});
+      1: return ahb_post(1'b1, base + 6, 3'd1, {16'(8 * (1 + random_below(3))), 16'h0});
+      2: return ahb_post(1'b1, base + 0, 3'd2, {16'(remaining), 16'(72 - remaining)});
+      3: return ahb_post(1'b1, base + 5, 3'd0, {16'h0, identification[15:8], 8'h0});
+      4: return ahb_post(1'b1, base + 4, 3'd2, {16'(8 * (1 + random_below(3))), identification});
+      5: return ahb_post(1'b1, base + 14, 3'd1, {identification, 16'h0});
+      6: return ahb_post(1'b0, base + 4, 3'd2);
+      default: return ahb_post(1'b1, base + 8, 3'd0, {24'h0, 8'(8 + random_below(2))});
+    endcase
+  endfunction
+
   task automatic test_same_stream();
     int variable_streams[3] = '{3, 4, 5};
     load_template(0, 14);
@@ -1506,6 +1584,40 @@ module fragment_engine_tb;
         void'(ahb_post(1'b0, 16'(STATE_BASE + 16 * variable_streams[index] + 4 * word), 3'd2));
     ahb_wait_all();
     check_phase();
+
+    // Frames of 64 bytes keep pacer_ready high but for the state slots, so stream 6 is taken
+    // exactly every period cycles and each state write spans several pairs at that distance.
+    add_stream(6, 14, 72, 24, 8);
+    add_stream(7, 18, 40, 16, 10);
+    add_stream(8, 22, 32, 16, 11);
+    configure_streams();
+    check_phase();
+    for (int period = 1; period <= 3; period++) begin
+      for (int slot = 0; slot < 320; slot++)
+        pacer_push(6 + slot % period);
+      core_cycles(8);
+      for (int kind = 0; kind < 8; kind++) begin
+        ahb_cycles(1 + random_below(4));
+        ahb_wait(forwarding_access(6, kind));
+      end
+      if (pacer_list.size() == 0)
+        fail("testbench: the state accesses outlasted the requests");
+      pacer_wait_list();
+      drain();
+      for (int word = 0; word < 4; word++)
+        void'(ahb_post(1'b0, 16'(STATE_BASE + 16 * 6 + 4 * word), 3'd2));
+      ahb_wait_all();
+      check_phase();
+    end
+
+    for (int distance = 1; distance <= 3; distance++) begin
+      $display("FIGURE same_stream_distance_%0d_pairs %0d", distance, scoreboard.distance_pairs[distance]);
+      $display("FIGURE same_stream_distance_%0d_written %0d", distance, scoreboard.distance_written[distance]);
+      if (scoreboard.distance_pairs[distance] == 0)
+        fail($sformatf("no two requests of one stream were taken at distance %0d", distance));
+      if (scoreboard.distance_written[distance] == 0)
+        fail($sformatf("no state write fell between two requests of its stream taken at distance %0d", distance));
+    end
   endtask
 
   function automatic bit [31:0] ahb_pattern(bit [15:0] address);
@@ -1725,6 +1837,33 @@ module fragment_engine_tb;
     ahb_read(FRAME_COUNT_ADDRESS, 3'd2, data);
     check_phase();
     $display("FIGURE held_frames %0d", scoreboard.held_frames);
+
+    // Template lines 4 to 8, header words and state of stream 1 written while it is requested
+    pacer_random('{1, 1, 1, 2, 3}, 40, 30);
+    core_cycles(40);
+    for (int access = 0; access < 48; access++) begin
+      bit [15:0] line_word = 16'(64 * (4 + random_below(5)) + 4 * random_below(16));
+      bit [15:0] header_word = 16'(HEADER_BASE + 64 + 4 * random_below(10));
+      ahb_transfer transfer;
+      case (random_below(12))
+        0, 1: transfer = ahb_post(1'b1, line_word, 3'd2, random_word());
+        2: transfer = ahb_post(1'b1, line_word + 16'(random_below(4)), 3'd0, random_word());
+        3, 4: transfer = ahb_post(1'b1, header_word, 3'd2, random_word());
+        5: transfer = ahb_post(1'b1, header_word + 16'(2 * random_below(2)), 3'd1, random_word());
+        6: transfer = ahb_post(1'b1, 16'(STATE_BASE + 16 + 8), 3'd0, {24'h0, 8'(4 + random_below(2))});   // start_line
+        7, 8, 9: transfer = state_access(1);
+        10: transfer = ahb_post(1'b0, line_word, 3'd2);
+        default: transfer = ahb_post(1'b0, header_word, 3'd2);
+      endcase
+      if (random_below(3) != 0)
+        ahb_wait(transfer);
+    end
+    ahb_wait_all();
+    drain();
+    for (int word = 0; word < 4; word++)
+      void'(ahb_post(1'b0, 16'(STATE_BASE + 16 + 4 * word), 3'd2));
+    ahb_wait_all();
+    check_phase();
   endtask
 
   // RESET SWEEPS
