@@ -231,4 +231,4 @@ Template macro ``k`` holds bytes ``8 (k mod 8)`` to ``8 (k mod 8) + 7`` of the l
 Scan
 ----
 
-With ``test_mode`` high the engine's registers form 16 scan chains from ``test_scan_in[i]`` to ``test_scan_out[i]``, shifted while ``test_scan_en`` is high at up to 100 MHz. Both clocks are then driven with the same edges. The chains' lengths lie within 5% of each other. The read-data registers of the macros do not capture while ``test_mode`` is high and ``test_scan_en`` low, so a capture cycle never loads a macro's output into a chain. An AHB read of the template or header store in that state returns the bytes, at the read's own byte offset, of the word that the same macro last read before ``test_mode`` rose. The chains' order and lengths are given with the netlist in the BIST and scan access description.
+With ``test_mode`` high the engine's registers form 16 scan chains from ``test_scan_in[i]`` to ``test_scan_out[i]``, shifted while ``test_scan_en`` is high at up to 100 MHz. Both clocks are then driven with the same edges. The chains' lengths lie within 5% of each other. The read-data registers of the macros do not capture while ``test_mode`` is high and ``test_scan_en`` low, so a capture cycle never loads a macro's output into a chain. An AHB read of the template, header or state store in that state returns the bytes, at the read's own byte offset, of the word that the same macro last read before ``test_mode`` rose. The two state macros are always read together, so with the core idle a read of the state store returns the state of the stream that the last request or state access before ``test_mode`` rose read, as the macros held it at that read. The chains' order and lengths are given with the netlist in the BIST and scan access description.
