@@ -6,16 +6,16 @@ fragment_engine,bench_latency_cycles,15
 fragment_engine,bench_mbist_cycles,5130
 fragment_engine,bench_traffic_end_ns,20387.7
 fragment_engine,bench_traffic_start_ns,17200.6
-fragment_engine,cell_area_um2,9751.77
+fragment_engine,cell_area_um2,9754.53
 fragment_engine,core_area_um2,48809.2
 fragment_engine,die_area_um2,50776
 fragment_engine,excepted_endpoints,478
 fragment_engine,exceptions,29
-fragment_engine,hold_slack_ns,0.007319
+fragment_engine,hold_slack_ns,0.008578
 fragment_engine,max_delays_ns,0.888
 fragment_engine,period_ns,0.888
-fragment_engine,power_mw,164.603
-fragment_engine,setup_slack_ns,0.071625
+fragment_engine,power_mw,164.671
+fragment_engine,setup_slack_ns,0.066326
 fragment_engine,synth_cells,49450
 fragment_engine,timed_endpoints,115096
-fragment_engine,wire_length_um,680105
+fragment_engine,wire_length_um,681115
