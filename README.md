@@ -6,20 +6,21 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ## Targets and results
 
-Figures come from commit `f0ce732`, run R10 in [runs/](runs/README.rst): a whole sign-off of func, shift and bist at the slow, typical and fast corners, which gave **SIGNOFF PASS**, and the project's own checks on the same layout. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Figures come from commit `35c87cd`, run R11 in [runs/](runs/README.rst): one `make signoff` from a clean checkout, which built every stage from synthesis to GDS, ran the whole sign-off of func, shift and bist at the slow, typical and fast corners with **SIGNOFF PASS**, and passed the project's own checks on the same layout. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 | Target | Limit | Result |
 |---|---|---|
-| Core clock, every mode, slow and fast corners | 0.888 ns, 25 ps setup and 10 ps hold uncertainty, 5% OCV | met: setup +71.6 ps, hold +7.3 ps |
+| Core clock, every mode, slow and fast corners | 0.888 ns, 25 ps setup and 10 ps hold uncertainty, 5% OCV | met: setup +66.3 ps, hold +8.6 ps |
 | AHB clock | 2.0 ns | met |
-| Scan shift | 10 ns | met: setup +739.9 ps |
+| Scan shift | 10 ns | met: setup +737.3 ps |
 | Port budgets | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns | met |
 | Latency, request to first beat | constant, at most 20 cycles | 15 cycles, constant |
 | Beat rate with the pacer always valid | at least 99.9% | 100.0% |
 | BIST of all 22 macros at the core clock | under 40,000 cycles; a stuck bit flags its collar | 5,130 cycles; each of 22 stuck bits flagged alone |
-| Clock insertion delay, every corner and mode | at most 350 ps | 298.5 ps at most (slow corner) |
-| Clock skew | at most 80 ps | 35.0 ps at most |
-| Outline | 3:2, long edges east and west, 53% at the start | core 180.4 x 270.5 um, 53.0% at the floorplan, 57.4% final |
+| Clock insertion delay, every corner and mode | at most 350 ps | 296.7 ps at most (slow corner) |
+| Clock skew | at most 80 ps | 28.4 ps at most |
+| Clock-path slew, every corner and mode | at most 60 ps (constraints); 60 ps at clock pins, typical (sign-off) | 52.2 ps at the slow corner; 41.3 ps at clock pins, typical |
+| Outline | 3:2, long edges east and west, 53% at the start; die 50,500 to 51,000 um2 | die 184.7 x 274.9 um (50,776 um2), core 180.4 x 270.5 um, 53.0% at the floorplan, 57.4% final |
 | Routing layers | signals M1 to M7, M8 and M9 power | met |
 | Static IR drop | at most 2% per rail | 1.92% (estimate) |
 | SLVT share | at most 28% of cells | 0% |
@@ -30,11 +31,11 @@ Figures come from commit `f0ce732`, run R10 in [runs/](runs/README.rst): a whole
 
 ## Status
 
-The block is signed off: sign-off run R10 gave SIGNOFF PASS with 28 checks passed and 5 not applicable, and `make signoff-own` passed all 8 of the project's own checks (four-state reset, clock tree, clock slew, utilization and SLVT, BIST, chain lengths, scan shift simulation, floorplan). No item is open, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+The block is signed off: `make signoff` from a clean checkout (run R11) gave SIGNOFF PASS with 28 checks passed and 5 not applicable, and passed all 8 of the project's own checks (four-state reset, clock tree, clock slew, utilization and SLVT, BIST, chain lengths, scan shift simulation, floorplan). No item is open, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 The RTL is frozen at commit `bcc9f72`. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
 
-Noted and not done: the clock-path slew check has nothing to judge, because the constraints set no clock-path transition limit (sign-off's own clock-pin slew limit of 60 ps is met at 40 ps). The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
+Open: the read-back checks of the hand-off views, the release faults of the own checks and the release run. The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
 
 ## Use
 
