@@ -102,3 +102,77 @@ reason = "A chain can end on an ahb_clk flop, while the scan-out budget is timed
 what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite distinguishes NONSEQ from SEQ only by this bit; the slave takes every burst beat as a single transfer, so it reads only bit 1."
+
+# OWN CHECKS
+# Each check of make signoff-own must fail on a copy that holds its kept bad input.
+# make -o takes the netlists and layouts as built, because every checked-out file of a
+# copy may be newer than the build, and the flow would otherwise run again there.
+
+[[fault]]
+name = "reset_credit_count_unreset"
+build = "patch -s -p1 -i tests/checks/reset_credit_count_unreset.patch"
+command = "make -o build/fragment_engine/synth/fragment_engine.v check-reset"
+says = "FAIL  reset (rtl): RESET FAIL"
+needs = ["build/fragment_engine/final/fragment_engine.v"]
+release = true
+
+[[fault]]
+name = "clock_tree_state_macro_wire"
+build = """make -o build/fragment_engine/final/fragment_engine.def \
+  build/fragment_engine/checks/parasitics/fragment_engine.spef \
+  && python3 tests/checks/spef_scale_net.py 'g_state[1].u_collar.u_macro/rclk' 2000 \
+  build/fragment_engine/checks/parasitics/fragment_engine.spef build/fragment_engine/checks/parasitics/scaled.spef \
+  && mv build/fragment_engine/checks/parasitics/scaled.spef build/fragment_engine/checks/parasitics/fragment_engine.spef"""
+command = "make -o build/fragment_engine/final/fragment_engine.def check-clock-tree"
+says = "FAIL  clock tree (typical): insertion"
+needs = ["build/fragment_engine/checks/parasitics/fragment_engine.spef"]
+release = true
+
+[[fault]]
+name = "clock_slew_tight_limit"
+build = "cat tests/checks/clock_slew_tight.sdc >> constraints/fragment_engine.sdc"
+command = "make -o build/fragment_engine/final/fragment_engine.def check-clock-slew"
+says = "FAIL  clock slew (typical): worst"
+needs = ["build/fragment_engine/checks/parasitics/fragment_engine.spef"]
+release = true
+
+[[fault]]
+name = "utilization_slvt_share"
+build = """python3 tests/checks/def_swap_vt.py 0.3 build/fragment_engine/place/fragment_engine.def \
+  build/fragment_engine/place/swapped.def \
+  && mv build/fragment_engine/place/swapped.def build/fragment_engine/place/fragment_engine.def"""
+command = "make -o build/fragment_engine/place/fragment_engine.def check-utilization"
+says = "placed: FAIL  utilization: SLVT"
+needs = ["build/fragment_engine/place/fragment_engine.def"]
+release = true
+
+[[fault]]
+name = "bist_template_collar_unflagged"
+patch = "tests/faults/bist_template_collar_unflagged.patch"
+command = "make check-bist"
+says = "a stuck bit flagged alone on 21 of 22 macros"
+release = true
+
+[[fault]]
+name = "scan_chain_output_broken"
+build = "tests/faults/scan_case.sh output_inverted"
+command = "make -o build/fragment_engine/scan/fragment_engine.v -o build/fragment_engine/scan/chains.txt scan-check"
+says = "FAIL: chain 0: the trace reaches"
+needs = ["build/fragment_engine/scan/fragment_engine.v", "build/fragment_engine/scan/chains.txt"]
+release = true
+
+[[fault]]
+name = "scan_lockup_latches_removed"
+build = "tests/faults/scan_case.sh no_lockup"
+command = "make -o build/fragment_engine/scan/fragment_engine.v -o build/fragment_engine/scan/chains.txt scan-sim"
+says = "mismatches"
+needs = ["build/fragment_engine/scan/fragment_engine.v", "build/fragment_engine/scan/chains.txt"]
+release = true
+
+[[fault]]
+name = "floorplan_state_macro_off_core"
+build = "python3 tests/faults/def_move_macro.py 'g_state[0].u_collar.u_macro' -12 0 build/fragment_engine/place/fragment_engine.def"
+command = "make -o build/fragment_engine/synth/fragment_engine.v -o build/fragment_engine/place/fragment_engine.def floorplan-check"
+says = "FAIL  macros/g_state\\[0\\].u_collar.u_macro/inside"
+needs = ["build/fragment_engine/place/fragment_engine.def"]
+release = true
