@@ -176,3 +176,24 @@ command = "make -o build/fragment_engine/synth/fragment_engine.v -o build/fragme
 says = "FAIL  macros/g_state\\[0\\].u_collar.u_macro/inside"
 needs = ["build/fragment_engine/place/fragment_engine.def"]
 release = true
+
+# BENCH
+# Each breaks one behaviour that a bench check added for it must catch.
+
+[[fault]]
+name = "bench_no_distance_one"
+patch = "tests/faults/bench_no_distance_one.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "forward_after_access"
+patch = "tests/faults/forward_after_access.patch"
+fails = "bench"
+release = true
+
+[[fault]]
+name = "config_window_short"
+patch = "tests/faults/config_window_short.patch"
+fails = "bench"
+release = true
