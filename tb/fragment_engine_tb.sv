@@ -1706,6 +1706,50 @@ module fragment_engine_tb;
     end
   endtask
 
+  // State reads of one stream, compared on their lanes with the stored state of expected_stream
+  task automatic read_state(int stream, int expected_stream, int offsets[4], int sizes[4], string when);
+    for (int index = 0; index < 4; index++) begin
+      bit [2:0] size = 3'(sizes[index]);
+      bit [15:0] address = 16'(STATE_BASE + 16 * stream + offsets[index]);
+      bit [31:0] mask = lane_mask(lanes_of(address, size));
+      bit [31:0] wanted = frame_model.read(16'(STATE_BASE + 16 * expected_stream + offsets[index]), size);
+      ahb_transfer transfer = ahb_post(1'b0, address, size);
+      transfer.logged = 1'b0;
+      ahb_wait(transfer);
+      if (!transfer.error && (transfer.rdata & mask) != wanted)
+        fail($sformatf("state read of %0d bytes at 0x%h %s returned 0x%h, expected 0x%h of stream %0d", 1 << size, address, when,
+                       transfer.rdata & mask, wanted, expected_stream));
+    end
+  endtask
+
+  // Both state macros are read together, so with the core idle a state read in test mode
+  // returns the state of the stream read last before test_mode rose.
+  task automatic check_state_hold();
+    int held_streams[2] = '{19, 83};
+    int read_streams[2] = '{106, 42};
+    int offsets[2][4] = '{'{0, 12, 6, 9}, '{4, 8, 2, 14}};
+    int sizes[2][4] = '{'{2, 2, 1, 0}, '{2, 2, 0, 1}};
+    for (int pair = 0; pair < 2; pair++) begin
+      int held = held_streams[pair];
+      int other = read_streams[pair];
+      for (int index = 0; index < 4; index++) begin
+        bit [15:0] offset = 16'(offsets[pair][index]);
+        bit [2:0] size = 3'(sizes[pair][index]);
+        bit [31:0] mask = lane_mask(lanes_of(offset, size));
+        for (int lane = 0; lane < 4; lane++)
+          if (mask[8*lane] && frame_model.get_byte(16'(STATE_BASE + 16 * held + 4 * (offset / 4) + lane))
+                              == frame_model.get_byte(16'(STATE_BASE + 16 * other + 4 * (offset / 4) + lane)))
+            fail($sformatf("testbench: streams %0d and %0d share state byte %0d", held, other, 4 * (offset / 4) + lane));
+      end
+
+      read_state(held, held, offsets[pair], sizes[pair], "before test mode");
+      set_test_mode(1'b1);
+      read_state(other, held, offsets[pair], sizes[pair], "in test mode");
+      set_test_mode(1'b0);
+      read_state(other, other, offsets[pair], sizes[pair], "after test mode");
+    end
+  endtask
+
   task automatic test_ahb();
     bit [31:0] data;
     ahb_transfer transfer;
@@ -1794,8 +1838,9 @@ module fragment_engine_tb;
     ahb_read(FRAME_COUNT_ADDRESS, 3'd2, data);
     check_phase();
 
-    // template and header reads in test mode, with no traffic
+    // store reads in test mode, with no traffic
     check_scan_hold();
+    check_state_hold();
     check_phase();
   endtask
 
