@@ -24,7 +24,7 @@ First review
      - A 32-bit AHB write to the state of a stream that is requested every cycle would be forwarded as a whole 128-bit word, of which 96 bits are stale.
      - serious
      - An AHB state access takes a request slot, reads like a request, merges its bytes over the forwarded value at E3 and writes back all 128 bits. The write mask is tied to ones.
-     - Bench run ``test=same_stream`` (state writes at forwarding distances 1, 2 and 3)
+     - Bench run ``test=same_stream``, which counts same-stream request pairs at distances 1, 2 and 3 from the ports, with and without a state write between them, and fails if any count is zero
    * - R3
      - A reset of one domain clears bridge data that the other domain is sampling, giving a write to a half-cleared address or OKAY with cleared read data.
      - serious
