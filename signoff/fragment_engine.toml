@@ -183,7 +183,7 @@ release = true
 [[fault]]
 name = "bench_no_distance_one"
 patch = "tests/faults/bench_no_distance_one.patch"
-fails = "bench"
+fails = "bench:run/test=same_stream,ahb_phase_ns=0.717,seed=2"
 release = true
 
 [[fault]]
@@ -196,4 +196,10 @@ release = true
 name = "config_window_short"
 patch = "tests/faults/config_window_short.patch"
 fails = "bench"
+release = true
+
+[[fault]]
+name = "state_held_read"
+patch = "tests/faults/state_held_read.patch"
+fails = "bench:run/test=ahb,ahb_phase_ns=1.591"
 release = true
