@@ -95,6 +95,14 @@ puts [read $text]
 close $text
 
 # ABSTRACT
+# The writer leaves out SYMMETRY, which a LEF reader then takes as R0 alone. SYMMETRY X is
+# added because the integration notes let the chip mirror copies about the horizontal axis.
 if {$view_corner eq "typical"} {
   write_abstract_lef -bloat_occupied_layers $views/$design.lef
+  set handle [open $views/$design.lef]
+  set abstract [read $handle]
+  close $handle
+  set handle [open $views/$design.lef w]
+  puts -nonewline $handle [regsub -line {^(\s*)CLASS BLOCK ;$} $abstract "&\n\\1SYMMETRY X ;"]
+  close $handle
 }
