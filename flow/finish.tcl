@@ -45,8 +45,17 @@ foreach {corner tag} [concat $timing_corners typical $typical_corner] {
 read_spef $final/${design}_slow.spef
 
 # CONSTRAINTS
+# The writer names the slow corner's library in every set_driving_cell, which a session
+# of another corner cannot find, so the library is taken out again.
 foreach mode $modes {
-  write_sdc -mode $mode $final/${design}_$mode.sdc
+  set sdc_file $final/${design}_$mode.sdc
+  write_sdc -mode $mode $sdc_file
+  set handle [open $sdc_file]
+  set written [read $handle]
+  close $handle
+  set handle [open $sdc_file w]
+  puts -nonewline $handle [regsub -all -line {(set_driving_cell) -library \S+} $written {\1}]
+  close $handle
 }
 
 report_stage final
