@@ -12,7 +12,8 @@ help:
 	@echo "make ci        function checks, flow through global placement, equivalence, early sign-off"
 	@echo "make place     synthesis, floorplan, scan, placement, reports and picture"
 	@echo "make gds       clock tree, routing, ECO, final database and GDS"
-	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF and SDC for integration"
+	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and the pin, clock and chain tables"
+	@echo "make handoff-check   read the views back against the final layout"
 	@echo "make signoff   every stage from the checkout, the sign-off command and the own checks"
 
 include tools/synth.mk
@@ -22,6 +23,7 @@ include tools/scan.mk
 include tools/sim.mk
 include tools/checks.mk
 include tools/tools.mk
+include tools/handoff.mk
 
 # FUNCTION
 function:
@@ -48,12 +50,13 @@ ci:
 	test $$failed -eq 0
 
 # HAND-OFF VIEWS
-handoff: gds views east-pin-order
+# The views, and the tables of the integration notes built from them into the build folder
+handoff: gds views handoff-tables
 
 # SIGN-OFF
 # The command runs first; the project's own checks follow even when it fails,
 # and the target fails if either did.
-signoff-command: gds
+signoff-command: gds handoff-tables
 	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
 
 signoff:

@@ -103,6 +103,19 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite distinguishes NONSEQ from SEQ only by this bit; the slave takes every burst beat as a single transfer, so it reads only bit 1."
 
+# GENERATED TABLES OF THE INTEGRATION NOTES
+[[rebuilt]]
+committed = "doc/east_pin_order.rst"
+built = "build/fragment_engine/handoff/east_pin_order.rst"
+
+[[rebuilt]]
+committed = "doc/clock_arrival.rst"
+built = "build/fragment_engine/handoff/clock_arrival.rst"
+
+[[rebuilt]]
+committed = "doc/scan_chains.rst"
+built = "build/fragment_engine/handoff/scan_chains.rst"
+
 # OWN CHECKS
 # Each check of make signoff-own must fail on a copy that holds its kept bad input.
 # make -o takes the netlists and layouts as built, because every checked-out file of a
