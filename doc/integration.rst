@@ -25,11 +25,11 @@ We write every view from the final layout. Figures in the timing views that invo
      - ``build/fragment_engine/final/fragment_engine.v``
      - With the scan chains, lockup latches and clock tree
    * - LEF abstract
-     - ``build/fragment_engine/final/``
-     - Outline, pins, obstructions and the M9 supply pins
+     - ``build/fragment_engine/views/fragment_engine.lef``
+     - Outline, pins, obstructions and the M9 supply pins, mirrorable about X
    * - Liberty
-     - ``build/fragment_engine/final/``
-     - One view for each corner (slow, typical, fast)
+     - ``build/fragment_engine/views/fragment_engine_CORNER.lib``
+     - One view for each corner (slow, typical, fast), each written in a session of its own
    * - Parasitics (SPEF)
      - ``build/fragment_engine/final/fragment_engine_CORNER.spef``
      - One file for each corner (slow, typical, fast)
@@ -39,15 +39,27 @@ We write every view from the final layout. Figures in the timing views that invo
    * - Chain description
      - ``build/fragment_engine/scan/chains.txt``
      - Order of every chain, flop by flop
+   * - Tables
+     - ``build/fragment_engine/handoff/``
+     - East-edge pin order, clock arrival and scan chains, as committed in the notes
 
 Placing the copies
 ------------------
 
-The outline is a 3:2 rectangle with its long edges east and west. Signals inside the block use M1 to M7, and M8 and M9 carry its power grid. The block's supply pins are its M9 straps.
+The outline is a 3:2 rectangle with its long edges east and west, 184.734 um wide and 274.860 um tall (50,776 um2). Signals inside the block use M1 to M7, and M8 and M9 carry its power grid. The block's supply pins are its M9 straps. The pins lie on the sides that the data flow gives:
+
+====== ============================================================
+Edge   Pins
+====== ============================================================
+East   ``mac_*`` outputs, ``core_clk`` and ``core_rst_n``
+West   ``pacer_*``
+North  ``ahb_*``, with ``ahb_clk`` and ``ahb_rst_n``
+South  ``test_*``
+====== ============================================================
 
 The east edge must face the MAC, so a copy may be placed as drawn (R0) or mirrored about its horizontal axis (MX). A mirrored copy has its east-edge pin order reversed, position 1 of the pin order table then being the north-east corner. Every other orientation would turn the MAC pins away from the MAC. Place the copies with the chip's macro placer, so that their pins land on the routing tracks, mirrored copies too.
 
-The 524 pins of the east edge (the 522 ``mac_`` outputs, ``core_clk`` and ``core_rst_n``) are spread over the middle band of the edge on M4 and M6. Their order and positions are in the table *East-edge pin order*, which ``make east-pin-order`` generates from the final layout. The MAC's input registers should follow the same order, so that the 512 data wires run straight and at even lengths.
+The 524 pins of the east edge (the 522 ``mac_`` outputs, ``core_clk`` and ``core_rst_n``) are spread over the middle band of the edge on M4 and M6. Their order and positions are in the table *East-edge pin order*, which ``make handoff`` generates from the final layout. The MAC's input registers should follow the same order, so that the 512 data wires run straight and at even lengths.
 
 Clocks
 ------
@@ -74,7 +86,7 @@ The clock uncertainty is 25 ps for setup and 10 ps for hold in every mode. The b
 Balance with the MAC
 ~~~~~~~~~~~~~~~~~~~~
 
-The MAC takes the 512-bit output synchronously, with no FIFO, so the chip's tree must clock the MAC's input registers at the same time as the block's east-edge output registers. The table *Core clock arrival at the east edge*, which ``make clock-arrival-table`` generates from the clock tree check of the final layout, gives their mean arrival from the ``core_clk`` pin at each corner. The chip's clock should therefore reach the MAC's registers later than the block's ``core_clk`` pin by that arrival, at each corner.
+The MAC takes the 512-bit output synchronously, with no FIFO, so the chip's tree must clock the MAC's input registers at the same time as the block's east-edge output registers. The table *Core clock arrival at the east edge*, which ``make handoff`` generates from the clock tree check of the final layout, gives their mean arrival from the ``core_clk`` pin at each corner: 256.1 ps at the slow, 192.0 ps at the typical and 155.5 ps at the fast corner (run R11). The chip's clock must therefore reach the MAC's registers later than the block's ``core_clk`` pin by that arrival, at each corner. Sign-off's port skew check puts every port register within 13 ps of the block's mean clock arrival at the slow corner, against its limit of 44 ps.
 
 The port budgets below follow from this. Counted from the mean arrival at the block's registers, each ``mac_`` output is valid 355 ps before the next rising edge and holds for 0 ps after it. The chip's wiring from a ``mac_`` pin to the MAC's register, the MAC's setup time and any lateness of the MAC's clock against that mean must together fit in 355 ps at the slow corner. The MAC's hold time and any earliness of its clock must be covered by the shortest of those wires at the fast corner.
 
@@ -112,11 +124,98 @@ The 22 macros have no reset and keep their contents through either reset. Their 
 Power
 -----
 
-The block is fed at its M9 straps (``VDD`` and ``VSS``). We hold its own static IR drop within 2% of the supply on each rail at the typical corner, taking 3 mW for each macro at full rate. That macro power is an estimate. The drops of the levels add, so the chip's grid from the bumps to these straps must keep within what the chip's budget leaves after the block's 2%.
+The block is fed at its M9 straps (``VDD`` and ``VSS``). In the functional workload at the typical corner one copy draws 164.7 mW, of which 141.5 mW is in the macros (run R11). The macro figure rests on the macros' typical-only Liberty with 3 mW added for each macro, so it is an estimate, and so are the figures below that build on it.
 
-BIST runs all 22 macros every cycle, and the functional workload nearly as many, so a copy draws about 66 mW in its macros alone by the same estimate. If the test controller starts BIST on all eight copies at once, the chip's grid carries about 0.53 W of macro power by that estimate.
+The block's own static IR drop at the typical corner is 1.51% on ``VDD`` and 1.92% on ``VSS``, against 2% on each rail, worst at the state macro ``g_state[0]`` on the west edge. The drops of the levels add, so the chip's grid from the bumps to these straps must keep within what the chip's budget leaves after the block's 2%.
+
+BIST runs all 22 macros every cycle, and the functional workload nearly as many, so a copy draws about as much in BIST as in the workload. Eight copies in the workload, or in BIST at once, draw about 1.3 W by this estimate.
 
 Test
 ----
 
 Each copy has 16 scan chains and its own BIST start, done and fail ports, so the copies can be tested one at a time or together. The chain lengths lie within 5% of each other, to match the chip's compression channels for each port. *BIST and scan access* gives the procedures and timing for the test controller.
+
+Read-back checks
+----------------
+
+We read every view back as the chip will read it and compare it with the final layout that it was written from. ``make handoff-check`` runs four checks with openroad on the build folder that ``PNR_BUILD`` names and fails if any of them fails. ``make handoff`` builds the three generated tables into ``handoff/`` of that folder, where the sign-off command compares them with the committed ones, and ``make handoff-docs`` copies them into ``doc/``. Each check fails on a bad input of its own (``make handoff-cases``, inputs in ``tests/handoff/``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 30 28 28
+
+   * - Check
+     - Reads
+     - Against
+     - Fails when
+   * - LEF abstract
+     - The abstract with the kit's technology LEF alone
+     - The final DEF and the committed east-edge pin order
+     - The outline differs from the die or lacks ``SYMMETRY X``, a pin differs in direction, layer, position or side, the east pins leave the table's order, ``VDD`` or ``VSS`` is not exactly the M9 straps, or a macro or the core is left open on a layer below M9
+   * - Timing views
+     - Each corner's Liberty, loaded into a top of its own with the abstract
+     - Flat timing of the final netlist with that corner's parasitics under the written functional constraints
+     - A figure lies outside the tolerances below, or one side has a path that the other lacks
+   * - Constraints
+     - Each mode's source constraints, and the file that the final stage wrote for it
+     - The final netlist with the slow corner's parasitics, and the written file against the source
+     - A constraint names nothing or is dropped, an endpoint has no required time, a register has no clock, or the written file differs from the source in its clocks, its transition limits or its slacks
+   * - Tables
+     - The east-edge pin order, clock arrival and scan chain tables built from the layout
+     - The committed tables
+     - Any word differs
+
+An endpoint that only a maximum delay bounds (a reset pin, or a scan input outside shift) has a slack and counts as constrained, as in the flow's reports. So does a pin that the constraints set don't-care (the read-data clock gates' enables in shift). Slacks between registers of the written and the source constraints must agree within 0.2 ps. Slacks at the ports may differ by 10 ps, since the written file fixes the register nearest the mean clock arrival as the router's timer found it, and that timer puts the mean up to 5 ps from openroad's at the slow corner.
+
+Timing views
+~~~~~~~~~~~~
+
+Both sides are timed under the same port conditions: every input driven by a ``BUFx2_ASAP7_75t_L``, every output loaded with 3 fF, 5% derates early and late, no clock uncertainty, and port delays of zero against each clock in turn. A figure is the worst slack at one port for one edge at the port, setup or hold, against one clock. We compare every figure of the ports that the constraints time against a clock edge (``pacer_*``, ``mac_*`` and ``ahb_h*``), 2,480 at each corner. The reset pins, ``test_mbist_start``, ``test_scan_in``, ``test_mbist_done`` and ``test_mbist_fail`` are bounded by maximum delays in the constraints, which a view cannot hold, so for them only the presence of arcs is compared. No compared path starts or ends at a macro, so no figure rests on the macros' typical-only view.
+
+The views carry the 5% derates in their setup and hold values and not in their delays. The chip must therefore apply its own derates to the block's view, as its sign-off does to every cell, and the two sides agree only when the derates are set on both.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - Figures
+     - Tolerance
+     - Reason
+   * - Outputs
+     - 2 ps either way
+     - Each clock-to-output arc is the flat path itself, interpolated only along the load
+   * - Inputs, view optimistic
+     - 5 ps
+     - The view lumps the wire from a port to its first cell into a pin capacitance, which moves the driver's delay and slew by a few ps either way. A view that counts the clock port's driving cell into its arcs is 25 ps off, and one that takes another corner's clock-to-output tens of ps.
+   * - Inputs, view pessimistic
+     - 20 ps
+     - The view gives each input one setup and one hold value against all the registers that it reaches, which can only make it pessimistic
+
+The final stage writes the constraints with the drivers named by cell alone, so that a session at any corner can read them.
+
+Results
+~~~~~~~
+
+We built the views with ``make handoff`` from the final database of run R11 (clean checkout) and ran ``make handoff-check`` on them. Each bad input of ``tests/handoff/`` fails its check (``make handoff-cases``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 12 70
+
+   * - Check
+     - Result
+     - Figures
+   * - LEF abstract
+     - Pass
+     - 184.734 by 274.860 um, 684 signal pins, 524 east pins in the table's order, 9 straps each of ``VDD`` and ``VSS`` on M9, 22 macros and the core covered on M1 to M8
+   * - Timing views
+     - Pass
+     - Outputs within 0.6 ps at every corner, pacer inputs within 0.4 ps. AHB inputs at most 3.3 ps optimistic (``ahb_haddr[9]`` hold at the typical corner, a pin with 10.4 fF of wire behind it) and 14.1 ps pessimistic (``ahb_haddr[12]`` setup at the slow corner).
+   * - Constraints
+     - Pass
+     - Every mode, source and written. The written files count the ``core_clk`` port budgets from ``u_frame_packer.packed_data[135]``, 6 ps from the source's register at the slow corner.
+   * - Tables
+     - Pass
+     - The committed east-edge pin order, clock arrival and scan chain tables equal the ones built from the layout. Sign-off compares them too (``[[rebuilt]]``).
+
+Not checked: the GDS, which the sign-off's DRC and LVS read, the clock pins' insertion and pulse-width arcs of the timing views, and the views' figures at the scan and BIST modes.
