@@ -108,6 +108,16 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,755
 
+   * - R12
+     - ``aca18ba``
+     - hand-off views of R11's layout, built and read back
+     - +66.3 (R11)
+     - 0
+     - +27.0 / +8.6 (R11)
+     - none
+     - 0
+     - 9,755
+
 Records
 -------
 
@@ -117,3 +127,4 @@ Records
 - `R06 to R08: slew on the static test inputs <r06_r07_static_slew.rst>`_
 - `R09 and R10: gate simulation and the passing sign-off <r09_r10_signoff_pass.rst>`_
 - `R11: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
+- `R12: hand-off views built and read back <r12_handoff_views.rst>`_
