@@ -4,6 +4,12 @@ fragment_engine,bench_frames,1061
 fragment_engine,bench_held_frames,59
 fragment_engine,bench_latency_cycles,15
 fragment_engine,bench_mbist_cycles,5130
+fragment_engine,bench_same_stream_distance_1_pairs,457
+fragment_engine,bench_same_stream_distance_1_written,250
+fragment_engine,bench_same_stream_distance_2_pairs,607
+fragment_engine,bench_same_stream_distance_2_written,221
+fragment_engine,bench_same_stream_distance_3_pairs,615
+fragment_engine,bench_same_stream_distance_3_written,90
 fragment_engine,bench_traffic_end_ns,20387.7
 fragment_engine,bench_traffic_start_ns,17200.6
 fragment_engine,cell_area_um2,9754.53
