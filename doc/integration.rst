@@ -138,7 +138,7 @@ Each copy has 16 scan chains and its own BIST start, done and fail ports, so the
 Read-back checks
 ----------------
 
-We read every view back as the chip will read it and compare it with the final layout that it was written from. ``make handoff-check`` runs four checks with openroad on the build folder that ``PNR_BUILD`` names and fails if any of them fails. ``make handoff`` builds the three generated tables into ``handoff/`` of that folder, where the sign-off command compares them with the committed ones, and ``make handoff-docs`` copies them into ``doc/``. Each check fails on a bad input of its own (``make handoff-cases``, inputs in ``tests/handoff/``).
+We read every view back as the chip will read it and compare it with the final layout that it was written from. ``make handoff-check`` runs four checks with openroad on the build folder that ``PNR_BUILD`` names and fails if any of them fails. ``make handoff`` builds the three generated tables into ``handoff/`` of that folder, where the sign-off command compares them with the committed ones, and ``make handoff-docs`` copies them into ``doc/``. Each check fails on a bad input of its own (``make handoff-cases``, inputs in ``tests/cases/handoff/``).
 
 .. list-table::
    :header-rows: 1
@@ -196,7 +196,7 @@ The final stage writes the constraints with the drivers named by cell alone, so 
 Results
 ~~~~~~~
 
-We built the views with ``make handoff`` from the final database of run R11 (clean checkout) and ran ``make handoff-check`` on them. Each bad input of ``tests/handoff/`` fails its check (``make handoff-cases``).
+We built the views with ``make handoff`` from the final database of run R11 (clean checkout) and ran ``make handoff-check`` on them. Each bad input of ``tests/cases/handoff/`` fails its check (``make handoff-cases``).
 
 .. list-table::
    :header-rows: 1

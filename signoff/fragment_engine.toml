@@ -123,7 +123,7 @@ built = "build/fragment_engine/handoff/scan_chains.rst"
 
 [[fault]]
 name = "reset_credit_count_unreset"
-build = "patch -s -p1 -i tests/checks/reset_credit_count_unreset.patch"
+build = "patch -s -p1 -i tests/cases/checks/reset_credit_count_unreset.patch"
 command = "make -o build/fragment_engine/synth/fragment_engine.v check-reset"
 says = "FAIL  reset (rtl): RESET FAIL"
 needs = ["build/fragment_engine/final/fragment_engine.v"]
@@ -133,7 +133,7 @@ release = true
 name = "clock_tree_state_macro_wire"
 build = """make -o build/fragment_engine/final/fragment_engine.def \
   build/fragment_engine/checks/parasitics/fragment_engine.spef \
-  && python3 tests/checks/spef_scale_net.py 'g_state[1].u_collar.u_macro/rclk' 2000 \
+  && python3 tests/cases/checks/spef_scale_net.py 'g_state[1].u_collar.u_macro/rclk' 2000 \
   build/fragment_engine/checks/parasitics/fragment_engine.spef build/fragment_engine/checks/parasitics/scaled.spef \
   && mv build/fragment_engine/checks/parasitics/scaled.spef build/fragment_engine/checks/parasitics/fragment_engine.spef"""
 command = "make -o build/fragment_engine/final/fragment_engine.def check-clock-tree"
@@ -143,7 +143,7 @@ release = true
 
 [[fault]]
 name = "clock_slew_tight_limit"
-build = "cat tests/checks/clock_slew_tight.sdc >> constraints/fragment_engine.sdc"
+build = "cat tests/cases/checks/clock_slew_tight.sdc >> constraints/fragment_engine.sdc"
 command = "make -o build/fragment_engine/final/fragment_engine.def check-clock-slew"
 says = "FAIL  clock slew (typical): worst"
 needs = ["build/fragment_engine/checks/parasitics/fragment_engine.spef"]
@@ -151,7 +151,7 @@ release = true
 
 [[fault]]
 name = "utilization_slvt_share"
-build = """python3 tests/checks/def_swap_vt.py 0.3 build/fragment_engine/place/fragment_engine.def \
+build = """python3 tests/cases/checks/def_swap_vt.py 0.3 build/fragment_engine/place/fragment_engine.def \
   build/fragment_engine/place/swapped.def \
   && mv build/fragment_engine/place/swapped.def build/fragment_engine/place/fragment_engine.def"""
 command = "make -o build/fragment_engine/place/fragment_engine.def check-utilization"
@@ -161,14 +161,14 @@ release = true
 
 [[fault]]
 name = "bist_template_collar_unflagged"
-patch = "tests/faults/bist_template_collar_unflagged.patch"
+patch = "tests/cases/faults/bist_template_collar_unflagged.patch"
 command = "make check-bist"
 says = "a stuck bit flagged alone on 21 of 22 macros"
 release = true
 
 [[fault]]
 name = "scan_chain_output_broken"
-build = "tests/faults/scan_case.sh output_inverted"
+build = "tests/cases/faults/scan_case.sh output_inverted"
 command = "make -o build/fragment_engine/scan/fragment_engine.v -o build/fragment_engine/scan/chains.txt scan-check"
 says = "FAIL: chain 0: the trace reaches"
 needs = ["build/fragment_engine/scan/fragment_engine.v", "build/fragment_engine/scan/chains.txt"]
@@ -176,7 +176,7 @@ release = true
 
 [[fault]]
 name = "scan_lockup_latches_removed"
-build = "tests/faults/scan_case.sh no_lockup"
+build = "tests/cases/faults/scan_case.sh no_lockup"
 command = "make -o build/fragment_engine/scan/fragment_engine.v -o build/fragment_engine/scan/chains.txt scan-sim"
 says = "mismatches"
 needs = ["build/fragment_engine/scan/fragment_engine.v", "build/fragment_engine/scan/chains.txt"]
@@ -184,7 +184,7 @@ release = true
 
 [[fault]]
 name = "floorplan_state_macro_off_core"
-build = "python3 tests/faults/def_move_macro.py 'g_state[0].u_collar.u_macro' -12 0 build/fragment_engine/place/fragment_engine.def"
+build = "python3 tests/cases/faults/def_move_macro.py 'g_state[0].u_collar.u_macro' -12 0 build/fragment_engine/place/fragment_engine.def"
 command = "make -o build/fragment_engine/synth/fragment_engine.v -o build/fragment_engine/place/fragment_engine.def floorplan-check"
 says = "FAIL  macros/g_state\\[0\\].u_collar.u_macro/inside"
 needs = ["build/fragment_engine/place/fragment_engine.def"]
@@ -195,24 +195,24 @@ release = true
 
 [[fault]]
 name = "bench_no_distance_one"
-patch = "tests/faults/bench_no_distance_one.patch"
+patch = "tests/cases/faults/bench_no_distance_one.patch"
 fails = "bench:run/test=same_stream,ahb_phase_ns=0.717,seed=2"
 release = true
 
 [[fault]]
 name = "forward_after_access"
-patch = "tests/faults/forward_after_access.patch"
+patch = "tests/cases/faults/forward_after_access.patch"
 fails = "bench"
 release = true
 
 [[fault]]
 name = "config_window_short"
-patch = "tests/faults/config_window_short.patch"
+patch = "tests/cases/faults/config_window_short.patch"
 fails = "bench"
 release = true
 
 [[fault]]
 name = "state_held_read"
-patch = "tests/faults/state_held_read.patch"
+patch = "tests/cases/faults/state_held_read.patch"
 fails = "bench:run/test=ahb,ahb_phase_ns=1.591"
 release = true
