@@ -151,7 +151,7 @@ scan-chain-table: $(CHECK_CHAINS)
 	$(PYTHON) scripts/scan_chain_table.py $(CHECK_CHAINS) doc/scan_chains.rst
 
 # BAD INPUTS
-# Each case of tests/checks/expect.txt runs one check on a bad input, which must fail
+# Each case of tests/cases/checks/expect.txt runs one check on a bad input, which must fail
 # with the text given there. The clock cases time one corner in one mode, since only
 # the failure matters. CHECK_CASE_DEF and CHECK_CASE_SPEF name the routed layout they
 # start from.
@@ -162,28 +162,28 @@ CHECK_CASE_CLOCK := CHECK_MODES=func
 
 check-case-reset-rtl: $(CHECK_CELL_MODELS)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@ && cp -r rtl $(CHECK_CASE_DIR)/$@/
-	@patch -s -p1 -d $(CHECK_CASE_DIR)/$@ < tests/checks/reset_credit_count_unreset.patch \
+	@patch -s -p1 -d $(CHECK_CASE_DIR)/$@ < tests/cases/checks/reset_credit_count_unreset.patch \
 	  > $(CHECK_CASE_DIR)/$@/log 2>&1 && \
 	  $(call reset_simulate,$(CHECK_RTL_CELL_MODELS),$(addprefix $(CHECK_CASE_DIR)/$@/,$(CHECK_RTL)),,$(CHECK_CASE_DIR)/$@/log); \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-reset-netlist: $(CHECK_CELL_MODELS) $(CHECK_SYNTH_NETLIST)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(PYTHON) tests/checks/netlist_drop_reset.py 'u_request_input\.reserved' $(CHECK_SYNTH_NETLIST) \
+	@$(PYTHON) tests/cases/checks/netlist_drop_reset.py 'u_request_input\.reserved' $(CHECK_SYNTH_NETLIST) \
 	  $(CHECK_CASE_DIR)/$@/netlist.v > $(CHECK_CASE_DIR)/$@/log 2>&1 && \
 	  $(call reset_simulate,$(CHECK_CELL_MODELS),$(CHECK_CASE_DIR)/$@/netlist.v,-nospecify,$(CHECK_CASE_DIR)/$@/log); \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-clock-tree: $(CHECK_CASE_DEF) $(CHECK_CASE_SPEF)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(PYTHON) tests/checks/spef_scale_net.py 'g_state[1].u_collar.u_macro/rclk' 2000 $(CHECK_CASE_SPEF) \
+	@$(PYTHON) tests/cases/checks/spef_scale_net.py 'g_state[1].u_collar.u_macro/rclk' 2000 $(CHECK_CASE_SPEF) \
 	  $(CHECK_CASE_DIR)/$@/parasitics.spef > $(CHECK_CASE_DIR)/$@/setup.log 2>&1 && \
 	  $(call clock_check,scripts/check_clock_tree.tcl,$(CHECK_CASE_DEF),$(CHECK_CASE_DIR)/$@/parasitics.spef,typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK)); \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-clock-slew: $(CHECK_CASE_DEF) $(CHECK_CASE_SPEF)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(call clock_check,scripts/check_clock_slew.tcl,$(CHECK_CASE_DEF),$(CHECK_CASE_SPEF),typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK) CHECK_EXTRA_SDC=tests/checks/clock_slew_tight.sdc); \
+	@$(call clock_check,scripts/check_clock_slew.tcl,$(CHECK_CASE_DEF),$(CHECK_CASE_SPEF),typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK) CHECK_EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc); \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-clock-no-layout: $(CHECK_CASE_SPEF)
@@ -193,7 +193,7 @@ check-case-clock-no-layout: $(CHECK_CASE_SPEF)
 
 check-case-utilization: $(CHECK_PLACED_DEF)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(PYTHON) tests/checks/def_swap_vt.py 0.3 $(CHECK_PLACED_DEF) $(CHECK_CASE_DIR)/$@/placed.def \
+	@$(PYTHON) tests/cases/checks/def_swap_vt.py 0.3 $(CHECK_PLACED_DEF) $(CHECK_CASE_DIR)/$@/placed.def \
 	  > $(CHECK_CASE_DIR)/$@/log 2>&1 && \
 	  CHECK_DEF=$(CHECK_CASE_DIR)/$@/placed.def $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit \
 	    scripts/check_utilization.tcl >> $(CHECK_CASE_DIR)/$@/log 2>&1; \
@@ -201,12 +201,12 @@ check-case-utilization: $(CHECK_PLACED_DEF)
 
 check-case-bist-missed:
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(PYTHON) scripts/check_bist.py tests/checks/bist_missed_macro.txt > $(CHECK_CASE_DIR)/$@/log 2>&1; \
+	@$(PYTHON) scripts/check_bist.py tests/cases/checks/bist_missed_macro.txt > $(CHECK_CASE_DIR)/$@/log 2>&1; \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-bist-long:
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(PYTHON) scripts/check_bist.py tests/checks/bist_too_long.txt > $(CHECK_CASE_DIR)/$@/log 2>&1; \
+	@$(PYTHON) scripts/check_bist.py tests/cases/checks/bist_too_long.txt > $(CHECK_CASE_DIR)/$@/log 2>&1; \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-cases:
@@ -220,7 +220,7 @@ check-cases:
 	  else \
 	    echo "check case $$name: did not fail with '$$text', see $$log"; failed=$$((failed + 1)); \
 	  fi; \
-	done < tests/checks/expect.txt; \
+	done < tests/cases/checks/expect.txt; \
 	echo "check cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # OWN SIGN-OFF CHECKS

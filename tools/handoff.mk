@@ -129,13 +129,13 @@ handoff-check:
 	echo "read-back checks: $$passed passed, $$failed failed"; test $$failed -eq 0
 
 # BAD INPUTS
-# Each case of tests/handoff/expect.txt runs one check on a bad input made from the build,
+# Each case of tests/cases/handoff/expect.txt runs one check on a bad input made from the build,
 # which must fail with the text given there.
 HANDOFF_CASE_DIR := $(HANDOFF_OUT)/cases
 
 handoff-case-lef-pin-moved:
 	@rm -rf $(HANDOFF_CASE_DIR)/$@ && mkdir -p $(HANDOFF_CASE_DIR)/$@
-	@$(PYTHON) tests/handoff/lef_move_pin.py 'mac_data[7]' 0.144 $(HANDOFF_LEF) $(HANDOFF_CASE_DIR)/$@/abstract.lef \
+	@$(PYTHON) tests/cases/handoff/lef_move_pin.py 'mac_data[7]' 0.144 $(HANDOFF_LEF) $(HANDOFF_CASE_DIR)/$@/abstract.lef \
 	  > $(HANDOFF_CASE_DIR)/$@/log 2>&1 && \
 	  HANDOFF_LEF=$(HANDOFF_CASE_DIR)/$@/abstract.lef HANDOFF_DEF=$(HANDOFF_DEF) \
 	  HANDOFF_PIN_ORDER=$(HANDOFF_DOC)/east_pin_order.rst \
@@ -153,7 +153,7 @@ handoff-case-lef-missing:
 handoff-case-liberty-driver-counted:
 	@rm -rf $(HANDOFF_CASE_DIR)/$@ && mkdir -p $(HANDOFF_CASE_DIR)/$@
 	@folder=$(HANDOFF_CASE_DIR)/$@; \
-	$(PYTHON) tests/handoff/liberty_shift_arcs.py core_clk 25 $(HANDOFF_VIEWS)/$(PNR_DESIGN)_typical.lib \
+	$(PYTHON) tests/cases/handoff/liberty_shift_arcs.py core_clk 25 $(HANDOFF_VIEWS)/$(PNR_DESIGN)_typical.lib \
 	  $$folder/view.lib > $$folder/log 2>&1 && \
 	{ $(call handoff_timing,flat,typical,$$folder); $(call handoff_timing,view,typical,$$folder,$$folder/view.lib); \
 	  $(PYTHON) scripts/check_handoff_liberty.py $(call handoff_figures,$$folder,typical) >> $$folder/log 2>&1; }; \
@@ -162,7 +162,7 @@ handoff-case-liberty-driver-counted:
 handoff-case-sdc-unconstrained:
 	@rm -rf $(HANDOFF_CASE_DIR)/$@ && mkdir -p $(HANDOFF_CASE_DIR)/$@
 	@folder=$(HANDOFF_CASE_DIR)/$@; \
-	$(PYTHON) tests/handoff/sdc_damage.py --drop-port mac_end $(HANDOFF_FINAL)/$(PNR_DESIGN)_func.sdc \
+	$(PYTHON) tests/cases/handoff/sdc_damage.py --drop-port mac_end $(HANDOFF_FINAL)/$(PNR_DESIGN)_func.sdc \
 	  $$folder/func.sdc > $$folder/log 2>&1 && \
 	  $(call handoff_sdc,$$folder/func.sdc,func,$$folder/summary.txt,none,$$folder/check.log); status=$$?; \
 	  cat $$folder/check.log >> $$folder/log; echo "exit $$status" >> $$folder/log
@@ -170,7 +170,7 @@ handoff-case-sdc-unconstrained:
 handoff-case-sdc-unmatched:
 	@rm -rf $(HANDOFF_CASE_DIR)/$@ && mkdir -p $(HANDOFF_CASE_DIR)/$@
 	@folder=$(HANDOFF_CASE_DIR)/$@; \
-	$(PYTHON) tests/handoff/sdc_damage.py --stale-cell 'u_request_input.credits[9]$$_DFF_P_' \
+	$(PYTHON) tests/cases/handoff/sdc_damage.py --stale-cell 'u_request_input.credits[9]$$_DFF_P_' \
 	  $(HANDOFF_FINAL)/$(PNR_DESIGN)_func.sdc $$folder/func.sdc > $$folder/log 2>&1 && \
 	  $(call handoff_sdc,$$folder/func.sdc,func,$$folder/summary.txt,none,$$folder/check.log); status=$$?; \
 	  cat $$folder/check.log >> $$folder/log; echo "exit $$status" >> $$folder/log
@@ -178,7 +178,7 @@ handoff-case-sdc-unmatched:
 handoff-case-tables-stale: handoff-tables
 	@rm -rf $(HANDOFF_CASE_DIR)/$@ && mkdir -p $(HANDOFF_CASE_DIR)/$@
 	@folder=$(HANDOFF_CASE_DIR)/$@; \
-	$(PYTHON) tests/handoff/table_swap_rows.py 1 2 $(HANDOFF_OUT)/east_pin_order.rst $$folder/east_pin_order.rst \
+	$(PYTHON) tests/cases/handoff/table_swap_rows.py 1 2 $(HANDOFF_OUT)/east_pin_order.rst $$folder/east_pin_order.rst \
 	  > $$folder/log 2>&1 && \
 	  $(PYTHON) scripts/check_handoff_tables.py $(HANDOFF_OUT)/east_pin_order.rst $$folder/east_pin_order.rst \
 	  >> $$folder/log 2>&1; echo "exit $$?" >> $$folder/log
@@ -194,5 +194,5 @@ handoff-cases:
 	  else \
 	    echo "handoff case $$name: did not fail with '$$text', see $$log"; failed=$$((failed + 1)); \
 	  fi; \
-	done < tests/handoff/expect.txt; \
+	done < tests/cases/handoff/expect.txt; \
 	echo "handoff cases: $$passed passed, $$failed failed"; test $$failed -eq 0
