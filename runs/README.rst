@@ -118,6 +118,25 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,755
 
+   * - R13
+     - ``aca18ba``
+     - release run on R11's layout, failed on the record of new bench figures
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,755
+   * - R14
+     - ``0aebe32``
+     - release run on R11's layout, SIGNOFF PASS
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,755
+
 Records
 -------
 
@@ -128,3 +147,4 @@ Records
 - `R09 and R10: gate simulation and the passing sign-off <r09_r10_signoff_pass.rst>`_
 - `R11: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
+- `R13 to R15: release runs <r13_r15_release.rst>`_
