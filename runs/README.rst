@@ -137,6 +137,16 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,755
 
+   * - R15
+     - ``3b22f24``
+     - release run on R11's layout, SIGNOFF PASS (release 1.0)
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,755
+
 Records
 -------
 

@@ -38,6 +38,18 @@ state_held_read                   bench run ``ahb``: state read in test mode ret
 config_window_short               bench run ``config_traffic``: a frame byte differs from the model
 ================================= =================================================================
 
-The figures equal R11's, since the layout is the same: setup +66.3 ps, hold +8.6 ps at the fast corner, shift +737.3 ps, clock insertion 267 ps, skew 29 ps, clock-pin slew 41.3 ps at the typical corner, IR drop 1.92% and power 164.7 mW (both estimates), 58,967 placed cells at 57.4%, die 50,776 um2, no DRC or router marker, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20.
+R15 repeated the release run at commit ``3b22f24``, after the project's own test inputs had moved under ``tests/cases/``, and passed in 1,537 s:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  slack        54 of 54 items passed, 564 s
+   PASS  coverage     3 of 3 items passed, 564 s
+   PASS  faults       12 of 12 items passed, 224 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine: 31 passed; not applicable: frozen, antenna, levels
+
+The figures of R14 and R15 equal R11's, since the layout is the same: setup +66.3 ps, hold +8.6 ps at the fast corner, shift +737.3 ps, clock insertion 267 ps, skew 29 ps, clock-pin slew 41.3 ps at the typical corner, IR drop 1.92% and power 164.7 mW (both estimates), 58,967 placed cells at 57.4%, die 50,776 um2, no DRC or router marker, coverage 100% of lines and branches, mutants 30 of 30 and 20 of 20.
 
 Not run in these runs: the project's own checks on a clean checkout (R11 ran them), and the hand-off read-back (R12). Some own-check faults take the netlists and layouts as built (``make -o``), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged.

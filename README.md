@@ -6,7 +6,7 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ## Targets and results
 
-Figures come from commit `35c87cd`, run R11 in [runs/](runs/README.rst): one `make signoff` from a clean checkout, which built every stage from synthesis to GDS, ran the whole sign-off of func, shift and bist at the slow, typical and fast corners with **SIGNOFF PASS**, and passed the project's own checks on the same layout. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.0 is commit `3b22f24`. Its figures come from run R15 in [runs/](runs/README.rst), the release run (`signoff run --release`) at that commit on the layout that run R11 built with one `make signoff` from a clean checkout: **SIGNOFF PASS** with nothing open, in func, shift and bist at the slow, typical and fast corners, with the project's own checks passed on the same layout (R11) and each of them shown failing on its kept bad input (R15). A fresh clone of that commit rebuilds the same final layout, with an equal DEF, in about 5 minutes. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 | Target | Limit | Result |
 |---|---|---|
@@ -28,14 +28,20 @@ Figures come from commit `35c87cd`, run R11 in [runs/](runs/README.rst): one `ma
 | Logic cells | about 50,000 | 49,350 |
 | DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 30 of 30 and 20 of 20 |
+| Hand-off views | read back as their users read them | LEF, Liberty (3 corners), SDC (3 modes) and tables agree with the final layout (R12) |
 
 ## Status
 
-The block is signed off: `make signoff` from a clean checkout (run R11) gave SIGNOFF PASS with 28 checks passed and 5 not applicable, and passed all 8 of the project's own checks (four-state reset, clock tree, clock slew, utilization and SLVT, BIST, chain lengths, scan shift simulation, floorplan). No item is open, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Release 1.0. The release run R15 gave SIGNOFF PASS with 31 checks passed and 3 not applicable (frozen, antenna, levels), the 12 release faults among them: each of the 8 own checks (four-state reset, clock tree, clock slew, utilization and SLVT, BIST, chain check, scan shift simulation, floorplan) fails on its kept bad input, and the bench fails on 4 broken copies (forwarding after a state access, a short configuration window, held state reads in test mode, and a stimulus without same-stream pairs at distance 1). `make signoff` from a clean checkout (R11) passed the sign-off command and all 8 own checks. The three generated tables of the integration notes are compared with the layout by sign-off. No item is open, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 The RTL is frozen at commit `bcc9f72`. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
 
-Open: the read-back checks of the hand-off views, the release faults of the own checks and the release run. The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
+What was not run or stays an estimate:
+
+- The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
+- The GDS is read back only by sign-off's DRC and LVS; the hand-off read-back leaves out the views' clock insertion and pulse-width arcs and the scan and BIST modes.
+- The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
+- Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro).
 
 ## Use
 
@@ -49,8 +55,10 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 |---|---|
 | `make place` | synthesis, floorplan, scan insertion, placement, reports, picture |
 | `make gds` | clock tree, routing, ECO, final database and GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC and the east-edge pin order |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables |
+| `make handoff-check` | reads the views back against the final layout (`make handoff-cases` shows each check failing on a bad input) |
 | `make signoff` | all stages, then the sign-off command and the project's own checks |
+| `signoff run signoff/fragment_engine.toml --release` | the release run, which adds the faults of the own checks and the bench |
 
 Make `build/` a link to a folder with room (the layout takes about 2 GB). Every stage reruns only when the content of its inputs changes.
 
