@@ -41,6 +41,8 @@ What was not run or stays an estimate:
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
 - The GDS is read back only by sign-off's DRC and LVS; the hand-off read-back leaves out the views' clock insertion and pulse-width arcs and the scan and BIST modes.
 - The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
+- Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode.
+- Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged.
 - Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro).
 
 ## Use
