@@ -147,6 +147,16 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,755
 
+   * - R16
+     - ``3b22f24``
+     - whole ``make signoff`` from a clean checkout at the release commit, SIGNOFF PASS
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,755
+
 Records
 -------
 
@@ -155,6 +165,6 @@ Records
 - `R05: first whole sign-off <r05_first_signoff.rst>`_
 - `R06 to R08: slew on the static test inputs <r06_r07_static_slew.rst>`_
 - `R09 and R10: gate simulation and the passing sign-off <r09_r10_signoff_pass.rst>`_
-- `R11: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
+- `R11 and R16: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
 - `R13 to R15: release runs <r13_r15_release.rst>`_

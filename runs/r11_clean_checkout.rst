@@ -46,3 +46,14 @@ Two margins stay thin, and the clean rebuild moved neither much:
 - Static IR drop (1.92% of 2%) is set on VSS at the state macro ``g_state[0]`` on the west edge, far from the nearest feed. The grid, the macro placement and the 3 mW macro estimate are unchanged, so the figure is unchanged, and it remains an estimate.
 
 Not run in R11: the hand-off views and their read-back checks, and the release faults.
+
+R16 repeated the clean checkout at the release commit ``3b22f24``: ``make gds handoff-tables`` on a fresh clone with an empty build folder (5 min 18 s), whose final DEF equals R11's byte for byte, then ``make signoff`` in the same tree (37 minutes). Sign-off now also compares the three generated tables with the layout:
+
+.. code-block:: text
+
+   PASS  rebuilt      3 of 3 items passed, 0 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: 8 passed, 0 failed
+
+The release faults are planted only in a release run (R15), so R16 lists them as not applicable.

@@ -6,7 +6,7 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ## Targets and results
 
-Release 1.0 is commit `3b22f24`. Its figures come from run R15 in [runs/](runs/README.rst), the release run (`signoff run --release`) at that commit on the layout that run R11 built with one `make signoff` from a clean checkout: **SIGNOFF PASS** with nothing open, in func, shift and bist at the slow, typical and fast corners, with the project's own checks passed on the same layout (R11) and each of them shown failing on its kept bad input (R15). A fresh clone of that commit rebuilds the same final layout, with an equal DEF, in about 5 minutes. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.0 is commit `3b22f24`. Its figures come from run R15 in [runs/](runs/README.rst), the release run (`signoff run --release`) at that commit on the layout that run R11 built with one `make signoff` from a clean checkout: **SIGNOFF PASS** with nothing open, in func, shift and bist at the slow, typical and fast corners, with the project's own checks passed on the same layout (R11) and each of them shown failing on its kept bad input (R15). A fresh clone of that commit rebuilds the same final layout, with an equal DEF, in about 5 minutes, and its `make signoff` (R16) gave SIGNOFF PASS and passed all 8 own checks. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 | Target | Limit | Result |
 |---|---|---|
