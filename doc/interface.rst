@@ -184,13 +184,15 @@ Address         Size            Domain       Contents
 ============= ====== ===== ============ ==========================================================
 Register      Bits   Reset Access       Meaning
 ============= ====== ===== ============ ==========================================================
-ID            31:0   —     read-only    0x4645_0100
+ID            31:0   —     read-only    0x4645_0101 (revision 1.1)
 STATUS        0      —     read-only    ``core_reset``: the core domain is in reset
 STATUS        31:1   0     read-only    Zero
-FRAME_COUNT   31:0   0     read-only    Frames whose last beat has been sent, modulo 2^32; cleared by core reset
+FRAME_COUNT   31:0   0     read, clear  Frames whose last beat has been sent, modulo 2^32; cleared by core reset and by a write
 ============= ====== ===== ============ ==========================================================
 
-Writes to read-only registers are ignored with an OKAY response.
+Writes to ID and STATUS are ignored with an OKAY response. A write of any size to FRAME_COUNT (a byte, halfword or word at 0xF008 to 0xF00B) clears all 32 bits, whatever the write data. The write crosses into the core like a read, and its OKAY comes after the clear has taken effect, so a read that follows it sees the cleared count plus the frames that ended since. A write that gets ERROR (unaligned, core in reset, BIST mode) clears nothing.
+
+The count steps its upper half one cycle after the lower half wraps, through a flag that is high while the lower half is 0xFFFF. A clear clears the flag too: after a clear at 0x0000_FFFF, one frame end reads 1.
 
 Where requests meet
 -------------------
@@ -208,6 +210,8 @@ Two AHB accesses                                            Served one at a time
 Core reset during an AHB access that needs the core         ERROR response. A write has taken full effect or none.
 Fabric reset during an AHB access                           The access ends without response. A write has taken full effect or none. The next access waits for it.
 FRAME_COUNT read during traffic                             Counts the frames that ended before some cycle between the address phase and the response.
+FRAME_COUNT write during traffic                            The count is cleared in some cycle between the address phase and the response. A read after the response counts the frames that ended after that cycle.
+FRAME_COUNT write and a frame end in the same core cycle    The clear wins: that frame is not counted, and the next frame end makes the count 1.
 BIST mode and functional traffic                            See `Memory BIST`_. No request is taken and no core access is served in BIST mode.
 =========================================================== =======================================================================
 
@@ -232,3 +236,13 @@ Scan
 ----
 
 With ``test_mode`` high the engine's registers form 16 scan chains from ``test_scan_in[i]`` to ``test_scan_out[i]``, shifted while ``test_scan_en`` is high at up to 100 MHz. Both clocks are then driven with the same edges. The chains' lengths lie within 5% of each other. The read-data registers of the macros do not capture while ``test_mode`` is high and ``test_scan_en`` low, so a capture cycle never loads a macro's output into a chain. An AHB read of the template, header or state store in that state returns the bytes, at the read's own byte offset, of the word that the same macro last read before ``test_mode`` rose. The two state macros are always read together, so with the core idle a read of the state store returns the state of the stream that the last request or state access before ``test_mode`` rose read, as the macros held it at that read. The chains' order and lengths are given with the netlist in the BIST and scan access description.
+
+Revision history
+----------------
+
+============ ===============================================================================================
+Revision     Change
+============ ===============================================================================================
+1.0          First release. ID reads 0x4645_0100. A write to FRAME_COUNT is ignored with an OKAY response; only a core reset clears the count.
+1.1          ID reads 0x4645_0101. A write of any size to FRAME_COUNT clears the count and its carry flag; the clear wins over a frame end in the same cycle. Applied as an ECO on the released layout; no register is added, renamed or removed.
+============ ===============================================================================================
