@@ -45,6 +45,31 @@ What was not run or stays an estimate:
 - Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged.
 - Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro).
 
+## What sign-off did not judge
+
+The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of the release run R15. The clean-checkout run R16 gave the same ones, apart from those of the release faults. The record of R15 in [runs/](runs/README.rst) quotes them.
+
+| Check | Not judged | What stands in |
+|---|---|---|
+| rtl | 119 of 48,615 compare points rest on 20,000 random cycles, not a proof. All are CRC unit registers (`u_crc32_unit.fcs_value`, `running`, `last_value_e12`, `middle_e13`) | `make equiv-synth` proves the synthesized netlist equal to the RTL at its outputs, and sign-off's `equiv` proves the final netlist equal to the synthesized one, so RTL to final is proved in functional mode. `make equiv-synth` is in neither CI nor `make signoff` and was run once by hand on R15's synthesized netlist (pass) |
+| equiv, rtl | Shift and the scan outputs. Both compare only with `test_scan_en` and every `SDFL*/SE` at 0, and leave out the 16 `test_scan_out` outputs | `make scan-check` and `make scan-sim` (R16), on the netlist stitched at global placement. The final netlist's chains are not simulated |
+| crossings | Paths along the scan chains, since `test_scan_en` and `test_scan_in` are taken as 0 | Sign-off's timing of the shift mode (setup +737.3 ps, hold +8.6 ps) and the scan shift simulation |
+| crossings | The shift-mode entries of scheme other (`other/core_rst_n`, `other/*`), taken on their reasons | Sign-off's timing of the shift mode, in which both clocks have the same edges |
+| crossings | Inputs that the constraints time against a clock are taken as synchronous | Their port budgets, met in sign-off's timing |
+| crossings | Gray coding, pulse widths and the data's stability | The bench's AHB, configuration and reset runs against the model. The design has no Gray-coded crossing |
+| constrained | A port budget for the 25 ports bounded by a maximum delay alone (`core_rst_n`, `ahb_rst_n`, `test_mbist_done`, `test_mbist_fail`) | The crossing check's reset scheme in func and bist, and the BIST runs of `make check-bist`. The integration notes ask the test controller to synchronize `test_mbist_done`. No budget is set at the chip |
+| electrical | Fanout, since neither Liberty nor the constraints limit it | Nothing |
+| corners | RC variation, since one set of RC rules serves the slow and the fast corner | Nothing. The kit has one set of extraction rules |
+| routing | The spacing of the clock trunks' non-default rule, since their nets were held to the LEF's spacing | Nothing |
+| power | Glitch power (activity from a run without cell delays), and macro power beyond Liberty's and the 3 mW a macro of `power.macro_mw` | Nothing. Power is an estimate |
+| ir | Dynamic drop and the supply beyond the block's pins, since the analysis is static with ideal supplies at the 9 M9 pin shapes of `VDD` and of `VSS` | Nothing. The 1.92% is an estimate |
+| slack | Macro paths at the slow and fast corners, from typical-only views | A 10% derate on macro cell delays in the constraints. Such paths are estimates |
+| drc | The macros' layout (black boxes taken as their LEF pins), 425 of the die's 532 windows, and 94,961 markers in 14 rules that stock blocks break | The router's rule check of the whole final layout (0 markers), with the LEF's rules only |
+| lvs | Devices, since the kit has no LVS deck and only metal and vias were traced to the cells' pins. Macros are black boxes | Nothing |
+| antenna | Antenna ratios, since the kit has no antenna rules | Nothing |
+| coverage | 13 points in constant functions, or in code that constants switch off | Nothing |
+| structure | The 13 lockup latches and the unread input `ahb_htrans[0]`, taken on their listed reasons | `make scan-check` holds the lockup latches to the chain rules |
+
 ## Use
 
 Required tools: the machine's sign-off command `signoff`, and the synthesis, layout, simulation and equivalence tools that [tools/](tools/README.rst) lists with their versions. The test command, which CI runs, is
