@@ -225,8 +225,8 @@ check-cases:
 
 # OWN SIGN-OFF CHECKS
 # Run after the sign-off command. Every check runs, and the target fails if any failed.
-SIGNOFF_OWN := check-reset check-clock-tree check-clock-slew check-utilization check-bist scan-check scan-sim \
-  floorplan-check
+SIGNOFF_OWN := equiv-synth check-reset check-clock-tree check-clock-slew check-utilization check-bist scan-check \
+  scan-sim floorplan-check
 
 signoff-own:
 	@passed=0; failed=0; missed=""; \

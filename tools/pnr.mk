@@ -41,8 +41,11 @@ define pnr_sdc_check
 endef
 
 # STAGES
-# Arguments: stage, script, inputs besides the settings, the previous stage's DEF.
+# Arguments: stage, script, inputs besides the settings, the previous stage's DEF. Where
+# PNR_FINAL_FROM names another maker of this build's layout (the ECO of a revision), a
+# stage's DEF is only looked for.
 define pnr_stage
+ifeq ($(PNR_FINAL_FROM),)
 $(eval $(call pnr_hash,$(PNR_BUILD)/$(1)/inputs.sha256,$(PNR_SETTINGS) $(2) $(3) $(4)))
 
 $(call pnr_def,$(1)): $(PNR_BUILD)/$(1)/inputs.sha256
@@ -52,6 +55,10 @@ $(call pnr_def,$(1)): $(PNR_BUILD)/$(1)/inputs.sha256
 	  tail -20 $(PNR_BUILD)/$(1)/$(1).log; rm -f $$@; exit 1; fi; \
 	echo "$(1) $$$$(( $$$$(date +%s) - start )) s" > $(PNR_BUILD)/$(1)/runtime.txt
 $(call pnr_sdc_check,$(PNR_BUILD)/$(1)/$(1).log,$$@)
+else
+$(call pnr_def,$(1)):
+	@test -f $$@ || { echo "$$@ is missing: $(PNR_FINAL_FROM) builds it"; exit 1; }
+endif
 endef
 
 $(eval $(call pnr_stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(PNR_SDC) $(PNR_SCAN_SWAP),))

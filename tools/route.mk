@@ -68,13 +68,13 @@ $(ROUTE_VIEWS)/$(PNR_DESIGN).lef: $(ROUTE_VIEWS)/$(PNR_DESIGN)_typical.lib
 	@test -f $@ || { echo "$@ is missing after the typical view"; exit 1; }
 
 # TARGETS
-.PHONY: cts route eco final gds views layout-report
+.PHONY: cts route route-eco final gds views layout-report
 
 cts: $(call pnr_def,cts)
 
 route: $(call pnr_def,route)
 
-eco: $(call pnr_def,eco)
+route-eco: $(call pnr_def,eco)
 
 final: $(call pnr_def,final) $(ROUTE_HANDOFF)
 
