@@ -6,15 +6,16 @@ CONFIG := signoff/fragment_engine.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci function early equiv-global signoff signoff-command handoff clean
+.PHONY: help ci function eco-function early equiv-global signoff signoff-command handoff clean
 
 help:
-	@echo "make ci        function checks, flow through global placement, equivalence, early sign-off"
+	@echo "make ci        function checks of both revisions, flow through global placement, equivalence, early sign-off"
 	@echo "make place     synthesis, floorplan, scan, placement, reports and picture"
-	@echo "make gds       clock tree, routing, ECO, final database and GDS"
+	@echo "make gds       clock tree, routing, repair, final database and GDS"
+	@echo "make eco       revision 1.1 as an ECO on the final database of release 1.0, to GDS"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and the pin, clock and chain tables"
 	@echo "make handoff-check   read the views back against the final layout"
-	@echo "make signoff   every stage from the checkout, the sign-off command and the own checks"
+	@echo "make signoff   every stage of both revisions from the checkout, the sign-off command and the own checks"
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -24,10 +25,15 @@ include tools/sim.mk
 include tools/checks.mk
 include tools/tools.mk
 include tools/handoff.mk
+include tools/eco.mk
 
 # FUNCTION
 function:
 	$(SIGNOFF) run $(CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/function
+
+# FUNCTION OF REVISION 1.1
+eco-function: eco-src
+	$(SIGNOFF) run $(ECO_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/eco-function
 
 # EARLY SIGN-OFF ON THE GLOBAL PLACEMENT
 early: place-ci
@@ -35,7 +41,7 @@ early: place-ci
 
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the closing line counts them.
-CI_STEPS := tools-present model function place-ci equiv-global early
+CI_STEPS := tools-present model function place-ci equiv-global early eco-function eco-bridge-test eco-cases
 
 equiv-global:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
@@ -51,19 +57,30 @@ ci:
 
 # HAND-OFF VIEWS
 # The views, and the tables of the integration notes built from them into the build folder
-handoff: gds views handoff-tables
+handoff: gds views handoff-tables eco-handoff
 
 # SIGN-OFF
-# The command runs first; the project's own checks follow even when it fails,
-# and the target fails if either did.
-signoff-command: gds handoff-tables
-	$(SIGNOFF) run $(CONFIG) -j 4 $(SIGNOFF_FLAGS)
+# Release 1.0 and revision 1.1 are judged side by side, each run with its own threads and
+# log; the project's own checks follow on both layouts even when a run fails, and the
+# target fails if anything did.
+SIGNOFF_JOBS ?= 4
+SIGNOFF_LOGS := build/signoff-logs
+
+signoff-command: gds handoff-tables eco-gds eco-handoff-tables
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
+	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/revision.log 2>&1 & revision=$$!; \
+	wait $$release || status=1; wait $$revision || status=1; \
+	for log in release revision; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
+	exit $$status
 
 signoff:
 	@status=0; \
 	$(MAKE) signoff-command || status=1; \
-	$(MAKE) signoff-own || status=1; \
+	echo "== own checks, release 1.0"; $(MAKE) signoff-own || status=1; \
+	echo "== own checks, revision 1.1"; $(MAKE) eco-signoff-own || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/$(PNR_DESIGN) $(SIGNOFF_OUT)
+	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(SIGNOFF_OUT)
