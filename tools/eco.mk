@@ -39,8 +39,9 @@ eco-synth: eco-src
 
 
 # CHANGED REGISTERS
-# The release's and the revision's synthesized netlists, register by register. A
-# difference is expected (exit 1); an equal pair or no answer stops the ECO.
+# The release's and the revision's synthesized netlists, register by register, in one
+# sweep of every compare point, which ends with the points left (exit 2). Any other end,
+# or a point left undecided, stops the ECO.
 $(eval $(call pnr_hash,$(ECO_BUILD)/diff/inputs.sha256,$(SYNTH_NETLIST) $(ECO_NETLIST) tools/eqcheck/revision.yaml tools/eqcheck/changed_registers.py))
 
 $(ECO_BUILD)/diff/changed_registers.txt: $(ECO_BUILD)/diff/inputs.sha256

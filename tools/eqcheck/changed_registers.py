@@ -1,5 +1,10 @@
 #!/usr/bin/env python3
-"""Registers whose next state differs, from the report of a register-paired equivalence run."""
+"""Registers whose next state differs, from the report of a register-paired equivalence run.
+
+The run sweeps every compare point once (search: points) and lists each one that is left,
+with its verdict. The list of differences that a full search prints can leave points out:
+on the revision 1.1 netlists it named 33 registers, and the sweep 34.
+"""
 
 import json
 import sys
@@ -7,26 +12,24 @@ import sys
 
 def main():
     report = json.load(open(sys.argv[1]))
-    comparison = report.get("comparison", {})
-    diagnosis = report.get("diagnosis", {})
-    if report.get("verdict") != "NOT-EQUIVALENT" or report.get("exit_code") != 1:
-        sys.exit(f"changed_registers: the run ended {report.get('verdict')} (exit {report.get('exit_code')}), "
-                 "so no list of changed registers can be read")
-    if comparison.get("differences_truncated"):
-        sys.exit("changed_registers: the report lists only part of the differences")
-    if diagnosis.get("undecided", 0) != 0:
-        sys.exit(f"changed_registers: {diagnosis.get('undecided')} points were left undecided")
+    reasons = [reason for reason in report.get("reasons", []) if reason.get("code") == "points-left"]
+    if report.get("exit_code") != 2 or len(reasons) != 1:
+        sys.exit(f"changed_registers: the run ended {report.get('verdict')} (exit {report.get('exit_code')}) "
+                 "without one list of points left, so no list of changed registers can be read")
+    objects = reasons[0].get("objects", [])
+    if len(objects) != reasons[0].get("objects_count"):
+        sys.exit("changed_registers: the report lists only part of the points left")
     names = set()
-    for difference in comparison.get("differences", []):
-        golden, candidate = difference["golden"], difference["candidate"]
-        if golden != candidate:
-            sys.exit(f"changed_registers: {golden} is paired with {candidate}")
-        name, _, point = golden.rpartition(":")
-        if point != "data":
-            sys.exit(f"changed_registers: {golden} is not a register's next state")
+    for item in objects:
+        verdict, _, point = item.partition(" ")
+        if verdict != "differs":
+            sys.exit(f"changed_registers: a point is left as '{verdict}', not as a difference: {point}")
+        name, _, pin = point.rpartition(":")
+        if pin != "data":
+            sys.exit(f"changed_registers: {point} is not a register's next state")
         names.add(name)
-    if len(names) != comparison.get("differences_found"):
-        sys.exit("changed_registers: the count of differences does not match the list")
+    if not names:
+        sys.exit("changed_registers: no register differs")
     for name in sorted(names):
         print(name)
 
