@@ -104,6 +104,36 @@ Second review
      - The falling-edge registers' scan enable comes from a non-scan rising-edge register that samples ``test_scan_en``. Rising-edge registers and clock gates take the port directly.
      - Shift-mode timing at sign-off, scan shift simulation
 
+Revision 1.1 review
+-------------------
+
+Revision 1.1 (FRAME_COUNT cleared by a write, ID 0x4645_0101) was reviewed as an ECO on the released layout, against the plan, the released bridge and AHB slave, the interface note and the sign-off command's notes on ECOs and frozen checks. No failing case was found in the function itself: a normal write, a read after it, a clear meeting a frame end, an ERROR write, either reset, BIST and test mode all held. The findings concern the ECO and its tests.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - An incremental route also moves neighbouring nets and the clock trunks, whatever their wire type, while every frozen check passes, since the clock tree check compares cells, places and sinks only. The ``core_clk`` trunks could then change while the integration notes still promise release 1.0's east-edge arrival to the MAC.
+     - serious
+     - The ECO's nets are routed in a scratch session from the patched DEF in which every other net, the clock nets included, is held as special wiring, and only their wiring is spliced back. Nets rerouted is bounded by the ECO's own nets.
+     - The revision's sign-off configuration: rebuilt check of the clock arrival table against the committed one of release 1.0, and the goal on ``nets_rerouted``
+   * - E2
+     - Copying the read return's cone, whose next state does not change, duplicates the template and header read selection and gives every template and header read-data register a second load.
+     - serious
+     - Only the cones of registers whose next state changes are copied. They are found by an equivalence run of the two synthesized netlists, register by register, not assumed.
+     - The changed-register list of that run (``make eco``) and the goal on ``cells_added``
+   * - E3
+     - The carry flag is high while the lower half is 0xFFFF, so a design that forgets to clear it still reads 0 right after a clear at 0x0000_FFFF. Only the next frame end shows 0x0001_0001, and the top bench cannot reach 0xFFFF within its time.
+     - minor
+     - The case is a clear at 0x0000_FFFF followed by one frame end, which must read 1. It is tested on the bridge alone with ``frame_sent`` driven directly, together with the clear meeting a frame end.
+     - Bridge test (``make eco-bridge-test``), shown failing on a copy that does not clear the carry flag and on one that counts the frame meeting the clear (``make eco-cases``)
+
 Watch items
 -----------
 

@@ -72,7 +72,7 @@ foreach source $eco_sources {
     }
     set net [$bterm getNet]
     set loads [signal_iterms $net]
-    if {[llength $loads] == 1 && [string match BUF* [[[lindex $loads 0] getInst] getMaster] getName]]} {
+    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
       set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
     }
   }
@@ -262,9 +262,82 @@ proc release_start_cells {block statuses} {
   }
 }
 
+# BUSY SITES
+# The scratch route reaches the new cells' pins on M2 between wires that it must leave
+# alone. Where several such M2 wires cross a site, a cell placed there can be left with no
+# legal access, so those sites are blocked while the new cells are legalized.
+set lower_x 1e12
+set lower_y 1e12
+set upper_x -1e12
+set upper_y -1e12
+foreach inst $new_cells {
+  lassign $position($inst) x y
+  set lower_x [expr {min($lower_x, $x)}]
+  set lower_y [expr {min($lower_y, $y)}]
+  set upper_x [expr {max($upper_x, $x)}]
+  set upper_y [expr {max($upper_y, $y)}]
+}
+set margin [dbu $eco_busy_margin]
+set lower_x [expr {$lower_x - $margin}]
+set lower_y [expr {$lower_y - $margin}]
+set upper_x [expr {$upper_x + $margin}]
+set upper_y [expr {$upper_y + $margin}]
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
+lassign [[lindex [$block getRows] 0] getOrigin] row_x row_y
+foreach row [$block getRows] {
+  lassign [$row getOrigin] x y
+  set row_x [expr {min($row_x, $x)}]
+  set row_y [expr {min($row_y, $y)}]
+}
+set m2 [[$db getTech] findLayer M2]
+set shape [odb::dbShape]
+set walker [odb::dbWireShapeItr]
+array set crossings {}
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {$wire eq "NULL" || [dict exists $eco_nets [$net getName]]} {
+    continue
+  }
+  $walker begin $wire
+  while {[$walker next $shape]} {
+    if {[$shape isVia] || [$shape getTechLayer] ne $m2} {
+      continue
+    }
+    if {[$shape xMax] < $lower_x || [$shape xMin] > $upper_x || [$shape yMax] < $lower_y || [$shape yMin] > $upper_y} {
+      continue
+    }
+    set row [expr {([$shape yMin] - $row_y) / $row_height}]
+    set first [expr {([$shape xMin] - $row_x) / $site_width}]
+    set last [expr {([$shape xMax] - $row_x) / $site_width}]
+    for {set site $first} {$site <= $last} {incr site} {
+      incr crossings($row,$site)
+    }
+  }
+}
+set busy_blockages {}
+set busy_sites 0
+foreach key [array names crossings] {
+  if {$crossings($key) >= $eco_busy_wires} {
+    lassign [split $key ,] row site
+    set x [expr {$row_x + $site * $site_width}]
+    set y [expr {$row_y + $row * $row_height}]
+    lappend busy_blockages [odb::dbBlockage_create $block $x $y [expr {$x + $site_width}] [expr {$y + $row_height}]]
+    incr busy_sites
+  }
+}
+puts "eco: $busy_sites busy sites blocked for the new cells"
+
+# A free site on each side of a new cell leaves its pins room for access between the held
+# wires of the scratch route.
+set_placement_padding -instances [get_cells [lmap inst $new_cells {$inst getName}]] -left $eco_padding -right $eco_padding
 set statuses [lock_start_cells $block $start_cells]
 detailed_placement
 release_start_cells $block $statuses
+foreach blockage $busy_blockages {
+  odb::dbBlockage_destroy $blockage
+}
 
 # REPAIR ON THE NEW CELLS
 # The start cells and their nets are held, so only the copy and its own nets are sized or
@@ -286,6 +359,15 @@ repair_timing -hold -hold_margin $hold_margin
 unset_dont_touch [get_cells *]
 unset_dont_touch [get_nets *]
 
+set repair_cells {}
+foreach inst [$block getInsts] {
+  if {![dict exists $start_cells [$inst getName]] && [$inst getName] ni $new_names} {
+    lappend repair_cells [$inst getName]
+  }
+}
+if {[llength $repair_cells] > 0} {
+  set_placement_padding -instances [get_cells $repair_cells] -left $eco_padding -right $eco_padding
+}
 set statuses [lock_start_cells $block $start_cells]
 detailed_placement
 release_start_cells $block $statuses

@@ -54,10 +54,20 @@ puts "eco route: $held nets held as special wiring with $shapes shapes, [dict si
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_trunk_layers -]
 set_global_routing_layer_adjustment [join $signal_layers -] $layer_adjustment
 global_route -congestion_report_file $reports/congestion.rpt -verbose
-detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration \
-  -droute_time_limit $route_time_limit -bottom_routing_layer [lindex $signal_layers 0] \
-  -top_routing_layer [lindex $signal_layers 1] -verbose 1
-set markers [drc_markers $reports/route_drc.rpt]
+# A call that ends with markers left is followed by more, each going on from the wires of
+# the last, as in the release's routing.
+set route_call 0
+while {1} {
+  detailed_route -output_drc $reports/route_drc.rpt -droute_end_iter $route_end_iteration \
+    -droute_time_limit $route_time_limit -bottom_routing_layer [lindex $signal_layers 0] \
+    -top_routing_layer [lindex $signal_layers 1] -verbose 1
+  incr route_call
+  set markers [drc_markers $reports/route_drc.rpt]
+  puts "eco route: detailed route call $route_call, $markers markers"
+  if {$markers == 0 || $route_call == $route_calls} {
+    break
+  }
+}
 set unrouted {}
 foreach name [dict keys $eco_nets] {
   set net [$block findNet $name]

@@ -108,39 +108,41 @@ reason = "AHB-Lite distinguishes NONSEQ from SEQ only by this bit; the slave tak
 [frozen]
 start = "build/fragment_engine/final/fragment_engine.def"
 keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
-reason = "Gates of the release's cones of frame_count and low_full that fed nothing else drive nothing once the copied cones take over those registers' inputs, so the ECO removes them. No other start cell moves or goes."
+reason = "Gates of the release's cones of frame_count, low_full and the AHB read data bit 0 that fed nothing else drive nothing once the copied cones take over those registers' inputs, so the ECO removes them. No other start cell moves or goes."
 # BEGIN REMOVED CELLS (make eco-frozen-except writes this list from the patch stage's cells_removed.txt)
 except = [
-  "_061586_", "_061587_", "_061588_", "_061589_", "_061590_", "_061591_", "_061592_", "_061593_",
-  "_061594_", "_061595_", "_061596_", "_061597_", "_061598_", "_061599_", "_061600_", "_061601_",
-  "_061602_", "_061603_", "_061604_", "_061605_", "_061606_", "_061611_", "_061612_", "_061613_",
-  "_061614_", "_061615_", "_061616_", "_061617_", "_061618_", "_061619_", "_061620_", "_061621_",
-  "_061622_", "_061623_", "_061624_", "_061625_", "_061626_", "_061627_", "_061628_", "_061629_",
-  "_061630_", "_061631_", "_061632_", "_061633_", "_061634_", "_061635_", "_061636_", "_061637_",
-  "_061638_", "_061639_", "_061640_", "_061641_", "_061642_", "_061643_", "_061644_", "_061645_",
-  "_061646_", "_061647_", "_061648_", "_061649_", "_061650_", "_061651_", "_061652_", "_061653_",
-  "_061654_", "_061655_", "_061656_", "_061657_", "_061658_", "_061659_", "_061660_", "_061661_",
-  "_061662_", "_061663_", "_061664_", "_061665_", "_061666_", "_061667_", "_061668_", "_061669_",
-  "_061670_", "_061671_", "_061672_", "_061673_", "_061674_", "_061675_", "_061676_", "_061677_",
-  "_061678_", "_061679_", "_061680_", "_061681_", "_061682_", "_061683_", "_061684_", "_061685_",
-  "_061686_", "_061687_", "_061688_", "_061689_", "_061690_", "_061691_", "_061692_", "_061693_",
-  "_061694_", "_061695_", "_061696_", "_061697_", "_061698_", "_061699_", "_061700_", "_061701_",
-  "_061702_", "_061703_", "_061704_", "_061705_", "_061706_", "_061707_", "_061708_", "_061709_",
-  "_061710_", "_061711_", "_061712_", "_061713_", "_061714_", "_061715_", "_061716_", "_061717_",
-  "_061718_", "_061719_", "_085212_", "_085213_", "_085214_", "rebuffer6458", "rebuffer6465", "rebuffer7009",
+  "_059930_", "_059942_", "_059943_", "_059944_", "_059945_", "_059946_", "_061586_", "_061587_",
+  "_061588_", "_061589_", "_061590_", "_061591_", "_061592_", "_061593_", "_061594_", "_061595_",
+  "_061596_", "_061597_", "_061598_", "_061599_", "_061600_", "_061601_", "_061602_", "_061603_",
+  "_061604_", "_061605_", "_061606_", "_061611_", "_061612_", "_061613_", "_061614_", "_061615_",
+  "_061616_", "_061617_", "_061618_", "_061619_", "_061620_", "_061621_", "_061622_", "_061623_",
+  "_061624_", "_061625_", "_061626_", "_061627_", "_061628_", "_061629_", "_061630_", "_061631_",
+  "_061632_", "_061633_", "_061634_", "_061635_", "_061636_", "_061637_", "_061638_", "_061639_",
+  "_061640_", "_061641_", "_061642_", "_061643_", "_061644_", "_061645_", "_061646_", "_061647_",
+  "_061648_", "_061649_", "_061650_", "_061651_", "_061652_", "_061653_", "_061654_", "_061655_",
+  "_061656_", "_061657_", "_061658_", "_061659_", "_061660_", "_061661_", "_061662_", "_061663_",
+  "_061664_", "_061665_", "_061666_", "_061667_", "_061668_", "_061669_", "_061670_", "_061671_",
+  "_061672_", "_061673_", "_061674_", "_061675_", "_061676_", "_061677_", "_061678_", "_061679_",
+  "_061680_", "_061681_", "_061682_", "_061683_", "_061684_", "_061685_", "_061686_", "_061687_",
+  "_061688_", "_061689_", "_061690_", "_061691_", "_061692_", "_061693_", "_061694_", "_061695_",
+  "_061696_", "_061697_", "_061698_", "_061699_", "_061700_", "_061701_", "_061702_", "_061703_",
+  "_061704_", "_061705_", "_061706_", "_061707_", "_061708_", "_061709_", "_061710_", "_061711_",
+  "_061712_", "_061713_", "_061714_", "_061715_", "_061716_", "_061717_", "_061718_", "_061719_",
+  "_085212_", "_085213_", "_085214_", "rebuffer6458", "rebuffer6465", "rebuffer7009",
 ]
 # END REMOVED CELLS
 
-# The copied cones of the 33 changed registers hold 143 cells and 143 nets and read 41
-# sources; the release's cones of the same registers hold 146 cells and 146 nets and read
-# 35 sources. The derivation is in the run record of revision 1.1.
+# The copied cones of the 34 changed registers hold 170 cells and 170 nets and read 72
+# sources; the release's cones of the same registers hold 215 cells and 215 nets and read
+# 66 sources. The ECO may add the copy, remove the old cones and route the nets of both
+# with their sources, and nothing else. The derivation is in the run record of revision 1.1.
 [[goal]]
 figure = "cells_added"
-max = 143
+max = 170
 
 [[goal]]
 figure = "cells_removed"
-max = 146
+max = 215
 
 [[goal]]
 figure = "cells_resized"
@@ -152,7 +154,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 365
+max = 523
 
 # GENERATED TABLES OF THE INTEGRATION NOTES
 # The ECO leaves the east edge, the clock tree and the chains as they were, so its tables
