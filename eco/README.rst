@@ -1,0 +1,29 @@
+Revision 1.1 ECO
+================
+
+Revision 1.1 changes one function of the released block: a write of any size to ``FRAME_COUNT`` clears the count and its carry flag, and ``ID`` reads 0x4645_0101 (see the interface note, Registers and Revision history). The chip has already integrated release 1.0, so the change is made as an ECO on the release's routed database. The released RTL, bench, constraints and flow stay as they are, and ``make gds`` still rebuilds the 1.0 database exactly.
+
+``revision_1_1.patch`` holds the whole RTL and bench change: the clear in ``config_bridge.sv``, the ID in the package, the bench's frame count run and its model, and the bridge test ``tb/config_bridge_tb.sv``. Make applies it to a copy of ``rtl/``, ``tb/`` and ``design.json`` in ``build/fragment_engine_eco/src``, never to the checkout.
+
+Steps
+-----
+
+``make eco`` builds the 1.0 final database first, then:
+
+1. Synthesizes the patched copy with the released synthesis script and settings.
+2. Finds the registers whose next state changes, by an equivalence run of the 1.0 and 1.1 synthesized netlists, register by register. It lists ``frame_count[31:0]``, ``low_full`` and the AHB read data bit 0 (34 registers). The read return's next state does not change, so its cone is not copied.
+3. Extracts the fan-in cones of those registers from the 1.1 netlist, back to registers and ports (``scripts/eco_cones.py``).
+4. Copies the cones into the 1.0 final database (``flow/eco_patch.tcl``). Register names match between the netlists; gate and net names do not, so the copy's names take the prefix ``eco_``. A port is read behind its input buffer. The registers' D pins move to the copy, and the gates of the old cones that then drive nothing are removed, back to the registers and ports. Nets that keep other loads are routed again.
+5. Places the new cells with every start cell locked: each starts at the mean of the pins it connects to and is legalized into free sites, one free site on each side, and off sites that two or more M2 wires of other nets cross. Setup and hold are repaired with every start cell and net held, so only the new cells and their own nets may change. The fillers are taken out for this and put back by the final stage, under the same names where their gaps stay.
+6. Routes the ECO's nets in a scratch session from the patched DEF (``flow/eco_route.tcl``), in which every other net, the clock nets included, is turned into special wiring that the router only steers around. The router moves neighbouring wires and clock trunks on an incremental route, whatever their wire type, which this avoids.
+7. Splices the routed nets' wiring into the patched DEF (``scripts/eco_splice.py``), reads it into a database (``flow/eco_join.tcl``), and runs the release's final stage on it: fill, the router's rule and antenna checks, DEF, netlist, parasitics, constraints by mode and GDS.
+
+Every stage is redone only when the content of its inputs changes, like the release's.
+
+Checks
+------
+
+- ``signoff/fragment_engine_eco.toml``: the same locked limits, the patched design and bench, the 1.1 synthesized netlist as ``files.synth``, a frozen table against the 1.0 final DEF (ports, pins, pin order, outline, clock tree, placement; the removed cells listed with their reason by ``make eco-frozen-except``), goals on the cells added and removed and the nets rerouted, and the three integration tables compared with the committed 1.0 ones.
+- ``make eco-signoff-own``: the release's own checks on the revision's sources, netlists and layout; the chains are traced and shifted through the 1.1 final netlist.
+- ``make eco-bridge-test``: the bridge alone, with ``frame_sent`` driven directly, for the carry case and the clear meeting a frame end.
+- ``make eco-cases``: the bridge test or the bench fails on each broken copy in ``tests/cases/eco``.
