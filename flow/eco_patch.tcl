@@ -55,7 +55,36 @@ foreach inst [$block getInsts] {
 puts "eco: $fillers fillers taken out"
 
 # SOURCES OF THE CONES
-# A cone reads registers and ports by name. A port is read behind its input buffer.
+# A cone reads registers and ports by name. A port is read behind the buffer, or the pair
+# of inverters that repair made of it, that its pin drives alone, so that no new cell
+# loads a pin.
+proc behind_port {net} {
+  set inverted 0
+  while {1} {
+    set loads {}
+    foreach iterm [signal_iterms $net] {
+      if {[$iterm isInputSignal]} {
+        lappend loads $iterm
+      }
+    }
+    if {[llength $loads] != 1 || [llength [$net getBTerms]] > 1} {
+      break
+    }
+    set master [[[lindex $loads 0] getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![string match INV* [$master getName]]} {
+      break
+    }
+    if {[string match INV* [$master getName]]} {
+      set inverted [expr {!$inverted}]
+    }
+    set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
+    if {!$inverted} {
+      return $net
+    }
+  }
+  return NULL
+}
+
 set eco_nets {}
 foreach source $eco_sources {
   lassign $source key kind name pin
@@ -70,10 +99,9 @@ foreach source $eco_sources {
     if {$bterm eq "NULL"} {
       error "eco: port $name of a cone is not in the layout"
     }
-    set net [$bterm getNet]
-    set loads [signal_iterms $net]
-    if {[llength $loads] == 1 && [string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
-      set net [[output_iterm [[lindex $loads 0] getInst]] getNet]
+    set net [behind_port [$bterm getNet]]
+    if {$net eq "NULL"} {
+      error "eco: port $name drives no buffer of its own that a cone can read"
     }
   }
   if {$net eq "NULL"} {
