@@ -43,6 +43,11 @@ We write every view from the final layout. Figures in the timing views that invo
      - ``build/fragment_engine/handoff/``
      - East-edge pin order, clock arrival and scan chains, as committed in the notes
 
+Revision 1.1
+~~~~~~~~~~~~
+
+Revision 1.1 (see the revision history in the interface note) is an ECO on the final database of release 1.0. Its views lie under ``build/fragment_engine_eco/`` with the same names as above, in ``final/``, ``views/`` and ``handoff/``, and its chains are those of ``build/fragment_engine/scan/chains.txt``. ``make handoff`` builds the views of both revisions, and ``make handoff-check`` reads both back. The revision keeps the outline, the pins and their order, the clock tree and every cell of release 1.0 in its place, which sign-off's frozen check compares with the release's final DEF. Its east-edge pin order, clock arrival and scan chain tables equal the release's, so the MAC's tree, the chip's pin plan and the test controller need no change. Only the netlist, GDS, parasitics and the timing of the AHB read data change. The figures in these notes are release 1.0's unless a figure names revision 1.1.
+
 Placing the copies
 ------------------
 

@@ -137,3 +137,8 @@ Scan and BIST
 Scan flops replace the plain ones after the floorplan, and 16 chains are stitched by location after a first global placement. Each chain starts on a rising-edge flop, which a lockup latch, transparent while ``core_clk`` is low, separates from the falling-edge collar segment. The rising-edge rest of the chain follows, and the ``ahb_clk`` registers come last, behind another lockup latch. The falling-edge registers take their scan enable from a rising-edge register that samples ``test_scan_en``, so that it changes half a cycle before they sample it. The test access description gives the chains.
 
 The BIST controller runs March C- on all 22 macros at once, with a solid and then a checkerboard background, one operation a cycle over 256 addresses. Macros with fewer words act only on their own addresses. The run takes 5,130 cycles from the start edge to done.
+
+Revision 1.1
+------------
+
+Revision 1.1 lets a write to ``FRAME_COUNT`` clear the count and reports ID 0x4645_0101. The bridge decodes the clear in its DECODE step from the core copy of the held direction and address, the same cycle in which a read of the count is taken, so the clear takes effect before the acknowledge rises and no register is added. The clear and the core reset act alike on the count and its carry flag, and both win over a frame end in the same cycle. The change is applied as an ECO on release 1.0's final database: the cones of the 34 registers whose next state changes (the count, its carry flag and the AHB read data bit 0) are copied from the synthesized 1.1 netlist, and their nets are routed with every other net held. The ECO notes in ``eco/`` give the steps.

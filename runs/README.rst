@@ -157,6 +157,38 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,755
 
+   * - R17
+     - ``136f93a``
+     - ECO of revision 1.1 with 33 changed registers; sign-off stopped after equivalence failed at ``u_ahb_slave.hrdata[0]``
+     - not reached
+     - 
+     - 
+     - none
+     - 0 (router)
+     - 9,755
+
+   * - R18
+     - ``6cb3b17``
+     - ECO with 34 registers; whole sign-off, SIGNOFF FAIL on one port buffer
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,757
+
+   * - R19
+     - ``fa21edf``
+     - ECO with ports read behind their buffers; whole sign-off of revision 1.1, SIGNOFF PASS
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,757
+
+Records
+-------
 Records
 -------
 
@@ -168,3 +200,4 @@ Records
 - `R11 and R16: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
 - `R13 to R15: release runs <r13_r15_release.rst>`_
+- `R17 to R19: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_

@@ -25,3 +25,29 @@ fragment_engine,setup_slack_ns,0.066326
 fragment_engine,synth_cells,49450
 fragment_engine,timed_endpoints,115096
 fragment_engine,wire_length_um,681115
+fragment_engine_eco,bench_beat_rate_pct,100
+fragment_engine_eco,bench_frames,1061
+fragment_engine_eco,bench_held_frames,59
+fragment_engine_eco,bench_latency_cycles,15
+fragment_engine_eco,bench_mbist_cycles,5130
+fragment_engine_eco,bench_same_stream_distance_1_pairs,457
+fragment_engine_eco,bench_same_stream_distance_1_written,250
+fragment_engine_eco,bench_same_stream_distance_2_pairs,607
+fragment_engine_eco,bench_same_stream_distance_2_written,221
+fragment_engine_eco,bench_same_stream_distance_3_pairs,615
+fragment_engine_eco,bench_same_stream_distance_3_written,90
+fragment_engine_eco,bench_traffic_end_ns,20387.7
+fragment_engine_eco,bench_traffic_start_ns,17200.6
+fragment_engine_eco,cell_area_um2,9756.75
+fragment_engine_eco,core_area_um2,48809.2
+fragment_engine_eco,die_area_um2,50776
+fragment_engine_eco,excepted_endpoints,478
+fragment_engine_eco,exceptions,29
+fragment_engine_eco,hold_slack_ns,0.008578
+fragment_engine_eco,max_delays_ns,0.888
+fragment_engine_eco,period_ns,0.888
+fragment_engine_eco,power_mw,164.676
+fragment_engine_eco,setup_slack_ns,0.066326
+fragment_engine_eco,synth_cells,49273
+fragment_engine_eco,timed_endpoints,115096
+fragment_engine_eco,wire_length_um,682548

@@ -1,0 +1,106 @@
+Revision 1.1: the ECO on release 1.0
+=====================================
+
+Revision 1.1 clears ``FRAME_COUNT`` on a write and reads ID 0x4645_0101 (interface note, Revision history). It is applied by ``make eco`` to the final database of release 1.0, as the ECO notes in ``eco/`` describe, and judged by ``signoff/fragment_engine_eco.toml``. Each run below rebuilt the ECO from the release's final database of run R11, which a fresh build reproduces with an equal DEF.
+
+R17: a register missing from the list
+-------------------------------------
+
+At commit ``136f93a`` the changed registers were read from the equivalence run's list of differences, which named 33: ``frame_count[31:0]`` and ``low_full``. The ECO copied their cones (143 cells) and routed clean, but sign-off's equivalence of the final netlist with the 1.1 synthesized netlist failed:
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 1028 s
+         fail registers: 1 of 15165 registers' next states differ from the synthesised netlist: u_ahb_slave.hrdata[0]
+
+The AHB read data bit 0 does change, since the ID's bit 0 does. The same equivalence tool, asked for one sweep of every compare point (``search: points``), lists 34 points left, the read data bit among them, where its full search had reported 33 differences and no truncation. The ECO now reads its list from that sweep and stops on any other end or any undecided point (``tools/eqcheck/changed_registers.py``); the excerpt is in the tools notes. The run was stopped after the equivalence check.
+
+R18: a copied gate on a port pin
+--------------------------------
+
+At commit ``6cb3b17`` the ECO copied the 34 cones. The first scratch route ended with three end-of-line markers between ``net5387`` and ``net6955`` (``ahb_haddr[12]`` and ``[13]`` behind their buffers) at the pins of the new ``OA21x2`` ``eco__059891_``. Three held M2 wires crossed its site, which left its pins too few tracks. New cells are now kept off sites that two or more held M2 wires cross, during their legalization only, and the route closed in one call. A second pass of the router alone had not mended it (three calls, three markers).
+
+The whole sign-off then failed one item:
+
+.. code-block:: text
+
+   FAIL  electrical   18 of 19 items passed, 1396 s
+         fail port_buffers: 1 ports meet logic with no buffer or pad between: ahb_haddr[0]
+   SIGNOFF FAIL fragment_engine_eco (not signed off): 29 passed; failed: electrical; not applicable: antenna, levels, faults, record
+
+The patch stage read a port behind its input buffer only when that buffer was a ``BUF`` cell. Repair had made the buffer of ``ahb_haddr[0]`` a pair of inverters (``rebuffer7312``, ``rebuffer7313``), so the copy loaded the port pin itself. A port is now read behind the buffer or inverter pair that its pin drives alone, and the stage stops where there is none. Every other check passed, with the figures of R19.
+
+R19: the ECO signed off
+-----------------------
+
+At commit ``fa21edf``, ``signoff run signoff/fragment_engine_eco.toml -j 4 --record`` passed in 2,703 s and wrote the revision's figures into ``runs/signoff.csv``:
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed, 762 s
+   PASS  electrical   19 of 19 items passed, 889 s
+   PASS  slack        54 of 54 items passed, 893 s
+   PASS  goals        10 of 10 items passed, 0 s
+   N/A   record       26 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS fragment_engine_eco: 30 passed; not applicable: antenna, levels, faults, record
+
+The ECO's own records (``build/fragment_engine_eco/patch/reports``) and sign-off's frozen figures:
+
+======================== ======== ======== =====================================================
+Figure                   Goal     Result   Bound from
+======================== ======== ======== =====================================================
+cells_added              170      170      the copied cones: 170 cells, no repair buffer
+cells_removed            215      142      the release's cones of the 34 registers: 215 cells
+cells_resized            0        0        no start cell may change
+cells_moved              0        0        no start cell may move
+nets_rerouted            523      397      the copy's 170 nets and 72 sources, the release cones' 215 nets and 66 sources
+======================== ======== ======== =====================================================
+
+The release's cones hold 215 cells in its final netlist, counted with ``scripts/eco_cones.py`` on that netlist and the same 34 registers; 73 of them, such as the AHB address decode and the port buffers, feed other logic and stay. The 397 rerouted nets are the 255 nets that the scratch session routed (the copy's 170 new nets and 85 existing nets that gained or lost a load: the copy's sources and the inputs of removed gates) and the 142 nets of the removed cells. The scratch session held 62,721 nets as 1,365,510 shapes of special wiring and routed the 255 in one call, 3,765 um of wire and 4,457 vias, with no marker. The final stage found 0 rule markers and 0 antenna faults.
+
+The frozen table kept ports, pins, pin order, outline, clock tree and placement, with the 142 removed cells under ``except``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 224 s
+         note: placement: frozen.except allows 142 changes
+   PASS  rebuilt      3 of 3 items passed, 0 s
+
+The clock arrival table built from the 1.1 layout equals the committed 1.0 table (256.1, 192.0 and 155.5 ps at the east edge), and so do the east pin order and the scan chains.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+==================================== ================= =================
+Figure                               Release 1.0 (R15) Revision 1.1 (R19)
+==================================== ================= =================
+Setup slack, slow corner             +66.3 ps          +66.3 ps
+Hold slack, fast corner              +8.6 ps           +8.6 ps
+Shift setup slack                    +737.3 ps         +736.2 ps
+Clock insertion, skew (own check)    296.7, 28.4 ps    296.7, 28.4 ps
+Power, workload (estimate)           164.7 mW          164.7 mW
+Static IR drop (estimate)            1.92%             1.92%
+Placed cells                         58,967            58,995
+Logic cells at synthesis             49,350            49,165
+Router markers, DRC                  0, 0              0, 0
+==================================== ================= =================
+
+The new cells' paths have large margins at placement: the worst setup through them is +235.1 ps at ``u_ahb_slave.hrdata[0]`` on ``ahb_clk``, and the worst hold +26.1 ps at ``low_full``. The revision's synthesis has 185 fewer logic cells than the release's; only the 170 cells of the copied cones reach the layout.
+
+Own checks and hand-off
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-signoff-own`` passed 9 of 9 on the 1.1 layout: the proof of the 1.1 synthesized netlist against its RTL, the four-state reset check on the RTL, synthesized and final netlists, clock tree and clock slew at three corners, utilization and SLVT, BIST, and the chain check and shift simulation through the 1.1 final netlist along the release's chain list, and the floorplan check of the final layout. ``make eco-handoff-check`` passed 4 of 4: LEF, Liberty (2,480 figures a corner; inputs at most 3.4 ps optimistic and 13.7 ps pessimistic, outputs within 2 ps), constraints in three modes, source and written, and tables. ``make eco-bridge-test`` passed, and ``make eco-cases`` showed the bridge test failing on a copy that keeps the carry flag and on one that counts the frame meeting the clear, and the bench failing on one that keeps the old ID.
+
+What sign-off did not judge
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R19 printed the notes of release 1.0's R15 (record of R13 to R15), with these differences: the frozen check notes ``placement: frozen.except allows 142 changes``; ``size`` counts 49,165 cells; the rtl check rests 128 compare points on random cycles; the DRC deck counts 95,059 markers in the rules that stock blocks break. What stands in for each is as for release 1.0, with two changes: ``make signoff`` now runs the RTL-to-synthesized proof for both revisions, so the chain from RTL to final netlist is proved in functional mode at every ``make signoff``, and for revision 1.1 the chains are traced and shifted through the final netlist.
+
+Not checked
+~~~~~~~~~~~
+
+- The frozen check compares cells, places and sinks of the clock tree. That the clock wires themselves are unchanged rests on the scratch route, which held them, and on the equal clock arrival table.
+- The goals bound the figures that sign-off counts; the ECO's own list of rerouted nets is not compared with sign-off's net by net.
+- The bench cannot reach the carry case at the top level; the bridge test covers it on the bridge alone. A fault that makes the count 1, rather than 0, when a frame end meets the clear cannot be told apart at the ports from a clear one cycle earlier, so no test catches that form.
+- In BIST mode only the ERROR of a write is checked at the top level, since BIST mode is entered under a core reset that has already cleared the count. The bridge test checks that such a write clears nothing, by raising the BIST mode without a core reset, which the interface note does not allow.

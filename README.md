@@ -1,18 +1,18 @@
 # Fragment engine
 
-The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies.
+The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout.
 
-![Final layout: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine.png)
+![Final layout of revision 1.1: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine_1_1.png)
 
 ## Targets and results
 
-Release 1.0 is commit `3b22f24`. Its figures come from run R15 in [runs/](runs/README.rst), the release run (`signoff run --release`) at that commit on the layout that run R11 built with one `make signoff` from a clean checkout: **SIGNOFF PASS** with nothing open, in func, shift and bist at the slow, typical and fast corners, with the project's own checks passed on the same layout (R11) and each of them shown failing on its kept bad input (R15). A fresh clone of that commit rebuilds the same final layout, with an equal DEF, in about 5 minutes, and its `make signoff` (R16) gave SIGNOFF PASS and passed all 8 own checks. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Revision 1.1's figures come from run R19 in [runs/](runs/README.rst), the whole sign-off of the ECO layout with `signoff/fragment_engine_eco.toml` at commit `fa21edf`: **SIGNOFF PASS**, 30 checks passed, in func, shift and bist at the slow, typical and fast corners, with its own checks passed on the same layout. Its release run and a `make signoff` from a clean checkout have not been run yet. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
-| Target | Limit | Result |
+| Target | Limit | Result (revision 1.1) |
 |---|---|---|
 | Core clock, every mode, slow and fast corners | 0.888 ns, 25 ps setup and 10 ps hold uncertainty, 5% OCV | met: setup +66.3 ps, hold +8.6 ps |
 | AHB clock | 2.0 ns | met |
-| Scan shift | 10 ns | met: setup +737.3 ps |
+| Scan shift | 10 ns | met: setup +736.2 ps |
 | Port budgets | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns | met |
 | Latency, request to first beat | constant, at most 20 cycles | 15 cycles, constant |
 | Beat rate with the pacer always valid | at least 99.9% | 100.0% |
@@ -20,39 +20,52 @@ Release 1.0 is commit `3b22f24`. Its figures come from run R15 in [runs/](runs/R
 | Clock insertion delay, every corner and mode | at most 350 ps | 296.7 ps at most (slow corner) |
 | Clock skew | at most 80 ps | 28.4 ps at most |
 | Clock-path slew, every corner and mode | at most 60 ps (constraints); 60 ps at clock pins, typical (sign-off) | 52.2 ps at the slow corner; 41.3 ps at clock pins, typical |
-| Outline | 3:2, long edges east and west, 53% at the start; die 50,500 to 51,000 um2 | die 184.7 x 274.9 um (50,776 um2), core 180.4 x 270.5 um, 53.0% at the floorplan, 57.4% final |
+| Outline | 3:2, long edges east and west, 53% at the start; die 50,500 to 51,000 um2 | die 184.7 x 274.9 um (50,776 um2), as release 1.0; 57.4% final |
 | Routing layers | signals M1 to M7, M8 and M9 power | met |
 | Static IR drop | at most 2% per rail | 1.92% (estimate) |
 | SLVT share | at most 28% of cells | 0% |
-| Scan chains | 16, lengths within 5% | 16 chains of 947 to 948 flops, 13 lockup latches |
-| Logic cells | about 50,000 | 49,350 |
+| Scan chains | 16, lengths within 5% | release 1.0's 16 chains of 947 to 948 flops, traced and shifted through the 1.1 netlist |
+| Logic cells | about 50,000 | 49,165 at the revision's synthesis; 58,995 placed |
 | DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) |
 | Coverage and mutants | 90% lines and branches; 85% and 70% of mutants | 100% and 100%; 30 of 30 and 20 of 20 |
-| Hand-off views | read back as their users read them | LEF, Liberty (3 corners), SDC (3 modes) and tables agree with the final layout (R12) |
+| ECO: frozen against release 1.0 | ports, pins, pin order, outline, clock tree, placement kept | kept; the 142 removed gates of the old cones listed |
+| ECO: cells added, removed; nets rerouted | at most 170, 215; 523 (from the cones) | 170, 142; 397 |
+| ECO: integration tables | equal to release 1.0's | east pin order, clock arrival (256.1 / 192.0 / 155.5 ps) and scan chains equal |
+| Hand-off views | read back as their users read them | LEF, Liberty (3 corners), SDC (3 modes) and tables agree with the 1.1 layout |
+
+## What changed from release 1.0
+
+Release 1.0 (commit `3b22f24`) stays as it was: `make gds` rebuilds its final database exactly, and its RTL is locked. Revision 1.1 changes two things that software sees (see the interface note, Revision history):
+
+- A write of any size to `FRAME_COUNT` clears the count and its carry flag, after which the write gets OKAY. The clear wins over a frame end in the same cycle.
+- `ID` reads 0x4645_0101.
+
+The change was applied as an ECO on release 1.0's final database (`make eco`, notes in [eco/](eco/README.rst)). The RTL and bench change is one patch that make applies to a copy. The patched copy is synthesized with the released script, an equivalence run of the two synthesized netlists names the 34 registers whose next state changes (`frame_count[31:0]`, `low_full`, the AHB read data bit 0), and only their fan-in cones are copied into the database: 170 cells added, 142 gates of the old cones removed, no start cell moved or resized. The 255 nets of the ECO were routed in a scratch session in which every other net, the clock nets included, was held as special wiring, and their wiring was spliced back. No register was added, renamed or removed, so the chains, the clock tree and the BIST are release 1.0's.
 
 ## Status
 
-Release 1.0. The release run R15 gave SIGNOFF PASS with 31 checks passed and 3 not applicable (frozen, antenna, levels), the 12 release faults among them: each of the 8 own checks (four-state reset, clock tree, clock slew, utilization and SLVT, BIST, chain check, scan shift simulation, floorplan) fails on its kept bad input, and the bench fails on 4 broken copies (forwarding after a state access, a short configuration window, held state reads in test mode, and a stimulus without same-stream pairs at distance 1). `make signoff` from a clean checkout (R11) passed the sign-off command and all 8 own checks. The three generated tables of the integration notes are compared with the layout by sign-off. No item is open, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Revision 1.1 is signed off by R19 (SIGNOFF PASS). Its release run, with the three faults of its bridge and ID, and one `make signoff` from a clean checkout of both revisions are still to run, so release 1.1 is not declared yet.
 
-The RTL is frozen at commit `bcc9f72`. An RTL change after it needs a reason from a report, a review or a failing test, named in its commit.
+Closed: the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
 - The GDS is read back only by sign-off's DRC and LVS; the hand-off read-back leaves out the views' clock insertion and pulse-width arcs and the scan and BIST modes.
 - The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
-- Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode.
-- Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged.
-- Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro).
+- The ECO's frozen clock tree check compares cells, places and sinks; that the clock wires are unchanged rests on the scratch route, which held them, and on the equal clock arrival table. The changed registers come from a sweep of every compare point, since the equivalence tool's full search left one register out of its list (R17, tools notes).
+- Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode. For revision 1.1: the carry case and the clear meeting a frame end are tested on the bridge alone; a fault that makes the count 1 rather than 0 when a frame end meets the clear looks at the ports like a clear one cycle earlier and is caught by no test; at the top level only the ERROR of a write in BIST mode is checked, since BIST mode starts under a core reset.
+- Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged. Revision 1.1's release faults are the three broken copies of its bridge and ID.
+- Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro), as in release 1.0.
 
 ## What sign-off did not judge
 
-The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of the release run R15. The clean-checkout run R16 gave the same ones, apart from those of the release faults. The record of R15 in [runs/](runs/README.rst) quotes them.
+The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of release 1.0's release run R15, whose record in [runs/](runs/README.rst) quotes them. The clean-checkout run R16 gave the same ones, apart from those of the release faults. Revision 1.1's runs R19 to R21 gave the same notes too, with the few differences listed in its record (the frozen check's allowance for the 142 removed gates, the cell count, and the counts of random-cycle points and of stock DRC markers).
 
 | Check | Not judged | What stands in |
 |---|---|---|
-| rtl | 119 of 48,615 compare points rest on 20,000 random cycles, not a proof. All are CRC unit registers (`u_crc32_unit.fcs_value`, `running`, `last_value_e12`, `middle_e13`) | `make equiv-synth` proves the synthesized netlist equal to the RTL at its outputs, and sign-off's `equiv` proves the final netlist equal to the synthesized one, so RTL to final is proved in functional mode. `make equiv-synth` is in neither CI nor `make signoff` and was run once by hand on R15's synthesized netlist (pass) |
-| equiv, rtl | Shift and the scan outputs. Both compare only with `test_scan_en` and every `SDFL*/SE` at 0, and leave out the 16 `test_scan_out` outputs | `make scan-check` and `make scan-sim` (R16), on the netlist stitched at global placement. The final netlist's chains are not simulated |
+| rtl | 119 of 48,615 compare points rest on 20,000 random cycles, not a proof. All are CRC unit registers (`u_crc32_unit.fcs_value`, `running`, `last_value_e12`, `middle_e13`) | `make equiv-synth` proves the synthesized netlist equal to the RTL at its outputs, and sign-off's `equiv` proves the final netlist equal to the synthesized one, so RTL to final is proved in functional mode. `make signoff` runs `make equiv-synth` for both revisions among the own checks; for release 1.0 it was first run by hand on R15's synthesized netlist (pass) |
+| equiv, rtl | Shift and the scan outputs. Both compare only with `test_scan_en` and every `SDFL*/SE` at 0, and leave out the 16 `test_scan_out` outputs | `make scan-check` and `make scan-sim` (R16), on release 1.0's netlist stitched at global placement; for revision 1.1, the same checks through its final netlist (`make eco-signoff-own`). Release 1.0's final netlist's chains are not simulated |
 | crossings | Paths along the scan chains, since `test_scan_en` and `test_scan_in` are taken as 0 | Sign-off's timing of the shift mode (setup +737.3 ps, hold +8.6 ps) and the scan shift simulation |
 | crossings | The shift-mode entries of scheme other (`other/core_rst_n`, `other/*`), taken on their reasons | Sign-off's timing of the shift mode, in which both clocks have the same edges |
 | crossings | Inputs that the constraints time against a clock are taken as synchronous | Their port budgets, met in sign-off's timing |
@@ -76,18 +89,20 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants`, the flow through global placement with its checks, the equivalence of that netlist with the RTL, and the early sign-off of the placed design. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for revision 1.1, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off of the placed design, and revision 1.1's bridge test and broken copies. Other targets:
 
 | Target | What it does |
 |---|---|
 | `make place` | synthesis, floorplan, scan insertion, placement, reports, picture |
-| `make gds` | clock tree, routing, ECO, final database and GDS |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables |
-| `make handoff-check` | reads the views back against the final layout (`make handoff-cases` shows each check failing on a bad input) |
-| `make signoff` | all stages, then the sign-off command and the project's own checks |
-| `signoff run signoff/fragment_engine.toml --release` | the release run, which adds the faults of the own checks and the bench |
+| `make gds` | release 1.0: clock tree, routing, repair, final database and GDS |
+| `make eco` | revision 1.1: release 1.0's final database, then the ECO to its final database and GDS |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of both revisions |
+| `make handoff-check` | reads the views of both revisions back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
+| `make signoff` | all stages of both revisions, the sign-off command on both configurations side by side, and the project's own checks on both layouts |
+| `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
+| `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the layout takes about 2 GB). Every stage reruns only when the content of its inputs changes.
+Make `build/` a link to a folder with room (the two layouts take about 4 GB). Every stage reruns only when the content of its inputs changes.
 
 ## Documents
 
