@@ -156,7 +156,7 @@ eco_bench_simulate = $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --
 eco-bridge-test: eco-src
 	@mkdir -p $(ECO_BUILD)/bridge
 	@$(call eco_bridge_simulate,$(ECO_SRC),$(ECO_BUILD)/bridge/bridge.log); status=$$?; \
-	  grep -E "^BRIDGE|Error|error" $(ECO_BUILD)/bridge/bridge.log | head -n 20; exit $$status
+	  grep -E "^BRIDGE|^ERROR|Error|error" $(ECO_BUILD)/bridge/bridge.log | head -n 20; exit $$status
 
 # BROKEN COPIES
 # Each case of tests/cases/eco/expect.txt patches a copy of the revision's sources and runs
