@@ -104,3 +104,33 @@ Not checked
 - The goals bound the figures that sign-off counts; the ECO's own list of rerouted nets is not compared with sign-off's net by net.
 - The bench cannot reach the carry case at the top level; the bridge test covers it on the bridge alone. A fault that makes the count 1, rather than 0, when a frame end meets the clear cannot be told apart at the ports from a clear one cycle earlier, so no test catches that form.
 - In BIST mode only the ERROR of a write is checked at the top level, since BIST mode is entered under a core reset that has already cleared the count. The bridge test checks that such a write clears nothing, by raising the BIST mode without a core reset, which the interface note does not allow.
+
+R20 and R21: release run and a clean checkout
+---------------------------------------------
+
+R20, the release run ``signoff run signoff/fragment_engine_eco.toml --release -j 3`` at commit ``79eabd3``, passed every check but the faults:
+
+.. code-block:: text
+
+   FAIL  faults       1 of 3 items passed, 290 s
+         fail eco_carry_flag_kept: the command exited with 2 and did not print 'after a clear at 0x0000_FFFF and one frame end'
+         fail eco_frame_end_beats_clear: the command exited with 2 and did not print 'after a clear and one frame end'
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF FAIL fragment_engine_eco (not signed off): 31 passed; failed: faults; not applicable: antenna, levels
+
+The bridge test did fail on both broken copies (``BRIDGE FAIL: 4 errors``), but ``make eco-bridge-test`` printed only lines with ``Error`` or ``error``, and the simulator prints the bench's messages after ``ERROR:``. The target now prints those lines too (commit ``0b9cf94``), and the three faults alone, run from a copy of the configuration without ``release = true`` (``--only faults``), passed 3 of 3.
+
+R21, one ``make signoff`` from a clean checkout of commit ``79eabd3`` with an empty build folder, ran alongside R20 and took 74 min. It rebuilt release 1.0's final DEF and the ECO's final DEF with the same checksums as the ones that R19 judged, then ran both configurations side by side:
+
+.. code-block:: text
+
+   == release
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   == revision
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_eco: 31 passed; not applicable: antenna, levels, faults
+   == own checks, release 1.0
+   own checks: 9 passed, 0 failed
+   == own checks, revision 1.1
+   own checks: 9 passed, 0 failed
