@@ -207,6 +207,16 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,755 and 9,757
 
+   * - R22
+     - ``0b9cf94``
+     - release run of revision 1.1 on R19's layout, SIGNOFF PASS (release 1.1)
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,757
+
 Records
 -------
    * - R20
@@ -228,6 +238,16 @@ Records
      - none
      - 0
      - 9,755 and 9,757
+
+   * - R22
+     - ``0b9cf94``
+     - release run of revision 1.1 on R19's layout, SIGNOFF PASS (release 1.1)
+     - +66.3
+     - 0
+     - +27.0 / +8.6
+     - none
+     - 0
+     - 9,757
 
 Records
 -------

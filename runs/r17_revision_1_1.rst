@@ -105,7 +105,7 @@ Not checked
 - The bench cannot reach the carry case at the top level; the bridge test covers it on the bridge alone. A fault that makes the count 1, rather than 0, when a frame end meets the clear cannot be told apart at the ports from a clear one cycle earlier, so no test catches that form.
 - In BIST mode only the ERROR of a write is checked at the top level, since BIST mode is entered under a core reset that has already cleared the count. The bridge test checks that such a write clears nothing, by raising the BIST mode without a core reset, which the interface note does not allow.
 
-R20 and R21: release run and a clean checkout
+R20 to R22: release runs and a clean checkout
 ---------------------------------------------
 
 R20, the release run ``signoff run signoff/fragment_engine_eco.toml --release -j 3`` at commit ``79eabd3``, passed every check but the faults:
@@ -134,3 +134,32 @@ R21, one ``make signoff`` from a clean checkout of commit ``79eabd3`` with an em
    own checks: 9 passed, 0 failed
    == own checks, revision 1.1
    own checks: 9 passed, 0 failed
+
+R22, the release run ``signoff run signoff/fragment_engine_eco.toml --release -j 4`` at commit ``0b9cf94`` on the same layout, passed in 53 min, which declares release 1.1:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 218 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 301 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_eco: 32 passed; not applicable: antenna, levels
+
+================================= =================================================================
+Release fault                     Caught by
+================================= =================================================================
+eco_carry_flag_kept               ``make eco-bridge-test``: FRAME_COUNT reads 0x00010001 after a clear at 0x0000_FFFF and one frame end
+eco_frame_end_beats_clear         ``make eco-bridge-test``: FRAME_COUNT reads 5 after a clear and one frame end
+eco_old_id                        bench run ``frame_count``: read of 4 bytes at 0xf000 returned 0x46450100, ID is 0x46450101
+================================= =================================================================
+
+Its notes are those of release 1.0's R15, quoted in the record of R13 to R15, except these:
+
+.. code-block:: text
+
+   frozen   placement: frozen.except allows 142 changes
+   size     the design has 49165 of the 100000 cells planned
+   rtl      not a full proof: 128 of 48615 compare points rest on 20000 random cycles (u_crc32_unit.fcs_value[0], u_crc32_unit.fcs_value[10], u_crc32_unit.fcs_value[11] and 125 more)
+   drc      95059 markers lie in 14 rules that stock blocks break too, and are not judged
+   faults   the project is over 3 GB, so its copies lack 974 built files of over 1 MB; a fault's needs = [paths] adds some
+

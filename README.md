@@ -6,7 +6,7 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ## Targets and results
 
-Revision 1.1's figures come from run R19 in [runs/](runs/README.rst), the whole sign-off of the ECO layout with `signoff/fragment_engine_eco.toml` at commit `fa21edf`: **SIGNOFF PASS**, 30 checks passed, in func, shift and bist at the slow, typical and fast corners, with its own checks passed on the same layout. Its release run and a `make signoff` from a clean checkout have not been run yet. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.1 is commit `0b9cf94`. Its figures come from runs in [runs/](runs/README.rst): R19, the whole sign-off of the ECO layout with `signoff/fragment_engine_eco.toml` (**SIGNOFF PASS**); R21, one `make signoff` from a clean checkout of `79eabd3` (which differs from `0b9cf94` only in what the bridge test target prints), which rebuilt release 1.0 and the ECO with final DEFs equal to R19's and judged both configurations side by side (**SIGNOFF PASS** for each, with all 9 own checks passed on each layout); and R22, the release run (`signoff run signoff/fragment_engine_eco.toml --release`) at `0b9cf94` on the same layout: **SIGNOFF PASS** with nothing open, in func, shift and bist at the slow, typical and fast corners. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 | Target | Limit | Result (revision 1.1) |
 |---|---|---|
@@ -44,7 +44,9 @@ The change was applied as an ECO on release 1.0's final database (`make eco`, no
 
 ## Status
 
-Revision 1.1 is signed off by R19 (SIGNOFF PASS). Its release run, with the three faults of its bridge and ID, and one `make signoff` from a clean checkout of both revisions are still to run, so release 1.1 is not declared yet.
+Release 1.1. The release run R22 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: the bridge test fails on a copy that keeps the carry flag and on one that counts the frame meeting the clear, and the bench fails on one that keeps the old ID. `make signoff` from a clean checkout (R21) passed the sign-off command for both revisions and all own checks on both layouts. Release 1.0 (commit `3b22f24`, run R15) stays buildable and signed off; its configuration passed again in R21.
+
+The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
 Closed: the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
@@ -60,7 +62,7 @@ What was not run or stays an estimate:
 
 ## What sign-off did not judge
 
-The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of release 1.0's release run R15, whose record in [runs/](runs/README.rst) quotes them. The clean-checkout run R16 gave the same ones, apart from those of the release faults. Revision 1.1's runs R19 to R21 gave the same notes too, with the few differences listed in its record (the frozen check's allowance for the 142 removed gates, the cell count, and the counts of random-cycle points and of stock DRC markers).
+The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of release 1.0's release run R15, whose record in [runs/](runs/README.rst) quotes them. The clean-checkout run R16 gave the same ones, apart from those of the release faults. Revision 1.1's runs R19 to R22 gave the same notes too, with the few differences listed in its record (the frozen check's allowance for the 142 removed gates, the cell count, and the counts of random-cycle points and of stock DRC markers).
 
 | Check | Not judged | What stands in |
 |---|---|---|
