@@ -122,7 +122,7 @@ Revision 1.1 (FRAME_COUNT cleared by a write, ID 0x4645_0101) was reviewed as an
      - An incremental route also moves neighbouring nets and the clock trunks, whatever their wire type, while every frozen check passes, since the clock tree check compares cells, places and sinks only. The ``core_clk`` trunks could then change while the integration notes still promise release 1.0's east-edge arrival to the MAC.
      - serious
      - The ECO's nets are routed in a scratch session from the patched DEF in which every other net, the clock nets included, is held as special wiring, and only their wiring is spliced back. Nets rerouted is bounded by the ECO's own nets.
-     - The revision's sign-off configuration: rebuilt check of the clock arrival table against the committed one of release 1.0, and the goal on ``nets_rerouted``
+     - The revision's sign-off configuration: rebuilt check of the clock arrival table against the committed one of release 1.0, and the goal on ``nets_rerouted``. The wiring check (``make eco-wiring-check``) compares every clock net, and every net that the ECO neither routed nor removed, with release 1.0's DEF
    * - E2
      - Copying the read return's cone, whose next state does not change, duplicates the template and header read selection and gives every template and header read-data register a second load.
      - serious
@@ -132,7 +132,7 @@ Revision 1.1 (FRAME_COUNT cleared by a write, ID 0x4645_0101) was reviewed as an
      - The carry flag is high while the lower half is 0xFFFF, so a design that forgets to clear it still reads 0 right after a clear at 0x0000_FFFF. Only the next frame end shows 0x0001_0001, and the top bench cannot reach 0xFFFF within its time.
      - minor
      - The case is a clear at 0x0000_FFFF followed by one frame end, which must read 1. It is tested on the bridge alone with ``frame_sent`` driven directly, together with the clear meeting a frame end.
-     - Bridge test (``make eco-bridge-test``), shown failing on a copy that does not clear the carry flag and on one that counts the frame meeting the clear (``make eco-cases``)
+     - Bridge test (``make eco-bridge-test``), shown failing on a copy that does not clear the carry flag, on one that counts the frame meeting the clear, and on one that applies both the clear and the count in the clear's cycle (``make eco-cases``)
 
 Watch items
 -----------

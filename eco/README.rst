@@ -24,6 +24,15 @@ Checks
 ------
 
 - ``signoff/fragment_engine_eco.toml``: the same locked limits, the patched design and bench, the 1.1 synthesized netlist as ``files.synth``, a frozen table against the 1.0 final DEF (ports, pins, pin order, outline, clock tree, placement; the removed cells listed with their reason by ``make eco-frozen-except``), goals on the cells added and removed and the nets rerouted, and the three integration tables compared with the committed 1.0 ones.
-- ``make eco-signoff-own``: the release's own checks on the revision's sources, netlists and layout; the chains are traced and shifted through the 1.1 final netlist.
-- ``make eco-bridge-test``: the bridge alone, with ``frame_sent`` driven directly, for the carry case and the clear meeting a frame end.
-- ``make eco-cases``: the bridge test or the bench fails on each broken copy in ``tests/cases/eco``.
+- ``make eco-signoff-own``: the release's own checks on the revision's sources, netlists and layout, and the wiring check. The chains are traced and shifted through the 1.1 final netlist.
+- ``make eco-wiring-check`` (``scripts/eco_wiring_check.py``): reads both final DEFs as text. Every clock net of release 1.0, and every net that the ECO neither routed nor removed, must keep its wiring (layers, points, widths and vias, in any order) and its pins. The routed nets are the patch stage's ``nets.txt``. The removed nets are those that the cells of its ``cells_removed.txt`` drove in release 1.0, found through the cells' LEF.
+- ``make eco-bridge-test``: the bridge alone, with ``frame_sent`` driven directly, for the carry case and the clear meeting a frame end. The bench reads the core edge of each clear from the bridge's own ``count_clear`` and places a frame end on the edge before it, on it and on the edge after it, which must read 0, 0 and 1.
+- ``make eco-cases``: the bridge test or the bench fails on each broken copy in ``tests/cases/eco``, and the wiring check fails on a DEF with one clock wire moved and on one with a net off the ECO's lists rerouted. The wiring cases start from a small DEF pair that ``tests/cases/eco/wiring_fixture.py`` writes, so that CI needs no layout. ``make eco-cases ECO_CASE_LAYOUT=1`` starts them from the two final layouts instead.
+
+Pictures
+--------
+
+``make eco-picture`` draws the 1.1 final layout with the ECO's 170 added cells in red and its 255 routed nets in cyan, over the outlines of the release's cells, and copies the two pictures to ``runs/``:
+
+- ``runs/fragment_engine_1_1_eco_area.png``: a 20 um square around the median of the added cells, which holds 134 of them.
+- ``runs/fragment_engine_1_1_eco_die.png``: the whole die, with a cross on every added cell and a frame around the zoomed area. Of the other 36 cells, 27 lie to the north, up to the north-west corner, where they connect to the AHB slave's registers.

@@ -36,7 +36,7 @@ diff -ruN a/rtl/fragment_engine_pkg.sv b/rtl/fragment_engine_pkg.sv
 diff -ruN a/tb/config_bridge_tb.sv b/tb/config_bridge_tb.sv
 --- a/tb/config_bridge_tb.sv	1970-01-01 00:00:00.000000000 +0000
 +++ b/tb/config_bridge_tb.sv	2026-12-26 01:10:04.390883887 +0000
-@@ -0,0 +1,403 @@
+@@ -0,0 +1,473 @@
 +`timescale 1ns / 1ps
 +
 +module config_bridge_tb;
@@ -292,6 +292,72 @@ diff -ruN a/tb/config_bridge_tb.sv b/tb/config_bridge_tb.sv
 +      fail($sformatf("core_in_reset is not %b 40 cycles after the core reset changed", wanted));
 +  endtask
 +
++  // CLEAR DECODE
++  // The bridge's own clear strobe gives the core edge that takes each clear.
++  longint clear_edge = -1;
++
++  always @(posedge core_clk)
++    if (dut.count_clear)
++      clear_edge = core_edge;
++
++  // THE CLEAR AT ITS EXACT CYCLE
++  // Writes started at the same phase are taken at the same core edge. A first write finds that
++  // edge, and three more place one frame end on the edge before it, on it and on the edge after
++  // it. Only the last one is counted.
++  longint clear_offset;                     // core edges from the start of the write to its clear
++
++  task automatic phase_start(int phase, output longint start_edge);
++    frame_ends(3, 1);
++    @(negedge ahb_clk);
++    while (ahb_edge % PHASE_REPEAT_AHB != phase)
++      @(negedge ahb_clk);
++    start_edge = core_edge;
++    clear_edge = -1;
++  endtask
++
++  task automatic clear_at_edge(int phase, int shift, bit [31:0] wanted, string where);
++    longint start_edge;
++    longint pulse_edge = -1;
++    phase_start(phase, start_edge);
++    fork
++      count_write(FRAME_COUNT_ADDR, 2'd2);
++      begin
++        while (core_edge < start_edge + clear_offset + shift - 1)
++          @(posedge core_clk);
++        #(0.1);
++        frame_sent = 1'b1;
++        @(posedge core_clk);
++        pulse_edge = core_edge;
++        #(0.1);
++        frame_sent = 1'b0;
++      end
++    join
++    if (clear_edge != start_edge + clear_offset)
++      fail($sformatf("phase %0d: the clear is taken %0d core edges after the write starts, not %0d", phase,
++                     clear_edge - start_edge, clear_offset));
++    else if (pulse_edge - clear_edge != shift)
++      fail($sformatf("phase %0d: the frame end is at %0d core edges from the clear, not %0d", phase,
++                     pulse_edge - clear_edge, shift));
++    expect_count(wanted, $sformatf("after a frame end %s (phase %0d)", where, phase));
++    frame_ends(1);
++    expect_count(wanted + 1, $sformatf("after a frame end %s and one more (phase %0d)", where, phase));
++  endtask
++
++  task automatic clear_cycle(int phase);
++    longint start_edge;
++    phase_start(phase, start_edge);
++    count_write(FRAME_COUNT_ADDR, 2'd2);
++    clear_offset = clear_edge - start_edge;
++    if (clear_edge < 0 || clear_offset < 3) begin
++      fail($sformatf("phase %0d: no clear seen 3 or more core edges after the write starts", phase));
++      return;
++    end
++    $display("phase %0d: the clear is taken %0d core edges after the write starts", phase, clear_offset);
++    clear_at_edge(phase, -1, 32'd0, "one cycle before the clear");
++    clear_at_edge(phase, 0, 32'd0, "in the clear cycle");
++    clear_at_edge(phase, 1, 32'd1, "one cycle after the clear");
++  endtask
++
 +  // THE CLEAR MEETING A FRAME END
 +  // Each trial starts at the same phase, preloads the count, and places one frame end offset
 +  // cycles after the write starts. The reads after it give 0 up to the clear cycle and 1 after
@@ -389,6 +455,10 @@ diff -ruN a/tb/config_bridge_tb.sv b/tb/config_bridge_tb.sv
 +    expect_count(32'h0001_0000, "after the low half wraps");
 +    frame_ends(2);
 +    expect_count(32'h0001_0002, "after two more frame ends");
++
++    // a frame end on the clear's own edge and on either side of it
++    clear_cycle(0);
++    clear_cycle(53);
 +
 +    // the clear meeting a frame end, at two phases of the clocks
 +    clear_sweep(0);

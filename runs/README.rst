@@ -217,37 +217,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 0
      - 9,757
 
-Records
--------
-   * - R20
-     - ``79eabd3``
-     - release run of revision 1.1, SIGNOFF FAIL: two faults' command printed no message
-     - +66.3
-     - 0
-     - +27.0 / +8.6
-     - none
-     - 0
-     - 9,757
-
-   * - R21
-     - ``79eabd3``
-     - ``make signoff`` from a clean checkout, both revisions side by side: SIGNOFF PASS and PASS, own checks 9 and 9
-     - +66.3 (both)
-     - 0
-     - +27.0 / +8.6
-     - none
-     - 0
-     - 9,755 and 9,757
-
-   * - R22
-     - ``0b9cf94``
-     - release run of revision 1.1 on R19's layout, SIGNOFF PASS (release 1.1)
-     - +66.3
-     - 0
-     - +27.0 / +8.6
-     - none
-     - 0
-     - 9,757
+   * - R23
+     - working tree on ``4d471c8``
+     - revision 1.1's four faults alone (``--only faults``), 4 of 4, and the wiring check on R19's layout, pass
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
 
 Records
 -------
@@ -260,4 +238,4 @@ Records
 - `R11 and R16: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
 - `R13 to R15: release runs <r13_r15_release.rst>`_
-- `R17 to R22: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
+- `R17 to R23: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_

@@ -163,3 +163,96 @@ Its notes are those of release 1.0's R15, quoted in the record of R13 to R15, ex
    drc      95059 markers lie in 14 rules that stock blocks break too, and are not judged
    faults   the project is over 3 GB, so its copies lack 974 built files of over 1 MB; a fault's needs = [paths] adds some
 
+
+R23: the clear's own cycle, the wiring against release 1.0 and pictures
+-----------------------------------------------------------------------
+
+After release 1.1, on the working tree of commit ``4d471c8``, three gaps in the checks of revision 1.1 were closed. No RTL, constraint, flow script or layout changed. Both final DEFs kept their checksums, the patched RTL kept its checksums, and ``make eco`` reran no stage.
+
+The clear meeting a frame end
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A design that applies both the clear and the count when a frame end meets the clear reads 1 where the clear wins and the count must read 0. At the ports this looks like a clear one cycle earlier. The bridge test's sweep only required that frame ends be lost up to some cycle and counted after it, so such a copy passed:
+
+.. code-block:: text
+
+   phase 0: frame ends at offsets 0 to 7 are cleared, from 8 on counted
+   phase 53: frame ends at offsets 0 to 6 are cleared, from 7 on counted
+   BRIDGE PASS
+
+The bridge test now reads the core edge of each clear from the bridge's own ``count_clear``. A first write at a fixed phase finds that edge, and three more writes at the same phase place one frame end on the edge before it, on it and on the edge after it. These must read 0, 0 and 1, and one more after a further frame end. The bench also checks that each clear and each frame end fell on the intended edge, and that check was seen to fail once with the frame ends placed one edge late. At phase 0 the clear is taken 10 core edges after the write starts, and at phase 53 after 9, which agrees with the sweep of the correct design (offsets up to 8 and 7 cleared). On the broken copy ``tests/cases/eco/c_clear_and_count.patch``:
+
+.. code-block:: text
+
+   ERROR: .../tb/config_bridge_tb.sv:124: 117473.317 ns: FRAME_COUNT reads 0x00000001 after a frame end in the clear cycle (phase 0), expected 0x00000000
+   ERROR: .../tb/config_bridge_tb.sv:124: 118245.317 ns: FRAME_COUNT reads 0x00000001 after a frame end in the clear cycle (phase 53), expected 0x00000000
+   BRIDGE FAIL: 4 errors
+
+That copy is the fourth release fault, ``eco_clear_and_count``. The four faults were run alone, from a copy of ``signoff/fragment_engine_eco.toml`` without the ``release = true`` lines (``signoff run ... --only faults -j 4``), and passed in 215 s with the verdict SIGNOFF PARTIAL that every ``--only`` run gives. The check's line and the items of its report:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 215 s
+   eco_frame_end_beats_clear  the command exited with 2 and printed 'after a clear and one frame end'
+   eco_carry_flag_kept        the command exited with 2 and printed 'after a clear at 0x0000_FFFF and one frame end'
+   eco_clear_and_count        the command exited with 2 and printed 'after a frame end in the clear cycle'
+   eco_old_id                 caught by bench:run/test=frame_count,ahb_phase_ns=1.409,seed=4: BENCH FAIL: 1 errors in test frame_count
+
+The wiring against release 1.0
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make eco-wiring-check`` (``scripts/eco_wiring_check.py``), now the tenth check of ``make eco-signoff-own``, reads both final DEFs as text. It compares each net's wiring as a set of wire segments, vias, patches and virtual points, each with its layer, taper and mask, together with the definitions of the vias that it uses. The order in which the router writes them does not matter. The routed nets are the patch stage's ``nets.txt``. The patch stage writes no list of the nets it removes, so these are taken as the nets that the 142 cells of its ``cells_removed.txt`` drove in release 1.0, through the output pins in the cells' LEF. No flow script was changed for this. On R19's layout it took 21 s:
+
+.. code-block:: text
+
+   PASS  clock nets: 514 of 514 wired as in release 1.0 (44152 wire segments, 45336 vias)
+   PASS  clock nets on the ECO's lists: 0
+   PASS  nets off the ECO's lists: 62721 of 62721 wired as in release 1.0
+   PASS  nets off the ECO's lists with other pins: 0
+   PASS  special nets: 2 of 2 as in release 1.0
+   PASS  nets both routed and removed: 0
+   PASS  routed nets: 255 of 255 present and wired in the revision (170 new, 85 from release 1.0)
+   PASS  removed nets: 142 of 142, driven by the 142 removed cells in release 1.0, gone from the revision
+   PASS  nets in the revision only and not routed by the ECO: 0
+   PASS  nets gone from the revision and not removed by the ECO: 0
+   PASS wiring: 514 clock nets and 62721 nets off the ECO's lists as in release 1.0; 255 routed and 142 removed nets as listed
+
+The 62,721 nets off the lists include the 514 clock nets, and are as many as the scratch session held. The check failed on both bad inputs kept in ``tests/cases/eco``, on the small DEF pair that ``make eco-cases`` uses and on copies of the two final layouts (``make eco-cases ECO_CASE_LAYOUT=1``). On the layouts:
+
+.. code-block:: text
+
+   _017336_: 'NEW M6 ( 25596 85840 ) ( 28140 * )' is now 'NEW M6 ( 25596 85876 ) ( 28140 * )'
+   FAIL  clock nets: 513 of 514 wired as in release 1.0 (44152 wire segments, 45336 vias): _017336_
+   _000001_: 'NEW M4 ( 175905 119004 ) ( 180873 * )' is now 'NEW M6 ( 175905 119004 ) ( 180873 * )'
+   FAIL  nets off the ECO's lists: 62720 of 62721 wired as in release 1.0: _000001_
+
+``make eco-cases`` passed 6 of 6: the three bridge copies, the old ID on the bench, and the two wiring cases.
+
+Pictures
+~~~~~~~~
+
+``make eco-picture`` draws the 1.1 final layout with openroad, with the 170 added cells in red and the 255 routed nets in cyan over the outlines of the release's cells. ``runs/fragment_engine_1_1_eco_area.png`` shows a 20 um square at 32.7 to 52.7 um east and 93.0 to 113.0 um north, which holds 134 of the 170 cells. ``runs/fragment_engine_1_1_eco_die.png`` shows the whole die with a cross on every added cell and a frame around that square. Of the other 36 cells, 27 lie to the north, up to the north-west corner, where they connect to the AHB slave's registers. The committed picture of revision 1.1, ``runs/fragment_engine_1_1.png``, stays as it was.
+
+Before and after
+~~~~~~~~~~~~~~~~
+
+============================================== ========================== ===========================================
+Item                                           Before                     After (R23)
+============================================== ========================== ===========================================
+Copy that clears and counts in the same cycle  passes the bridge test     fails it, release fault 4 of 4 caught
+Release faults of revision 1.1                 3                          4 (run alone, not in a release run)
+Clock nets' wiring against release 1.0         not compared               514 of 514 equal
+Nets off the ECO's lists                       not compared               62,721 of 62,721 equal
+Own checks of revision 1.1                     9                          10 (only the new one run)
+Broken copies and bad inputs (``eco-cases``)   4                          6
+============================================== ========================== ===========================================
+
+Not checked
+~~~~~~~~~~~
+
+- No release run has been made with the fourth fault. The faults ran alone.
+- ``make eco-signoff-own`` was not run as a whole. The wiring check ran alone, directly and with the variables that ``eco-signoff-own`` passes to it. The inputs of the other nine checks did not change.
+- The wiring check reads the DEFs, not the GDS, and compares wiring and pins. Placement is left to sign-off's frozen check.
+- The list of removed nets is derived from the removed cells, not written by the patch stage. A net removed without a removed driver would show as a net gone from the revision, which fails the check.
+- The bridge test names the bridge's internal ``count_clear``. A revision that renames it stops the bench from compiling, which fails the test.
+- CI runs the wiring cases on the small DEF pair only, since it builds no final layout.

@@ -190,6 +190,13 @@ says = "after a clear and one frame end"
 release = true
 
 [[fault]]
+name = "eco_clear_and_count"
+build = "make eco-src && patch -s -p1 -d build/fragment_engine_eco/src < tests/cases/eco/c_clear_and_count.patch"
+command = "make eco-bridge-test"
+says = "after a frame end in the clear cycle"
+release = true
+
+[[fault]]
 name = "eco_old_id"
 build = "make eco-src && patch -s -p1 -d build/fragment_engine_eco/src < tests/cases/eco/c_old_id.patch"
 fails = "bench:run/test=frame_count,ahb_phase_ns=1.409,seed=4"

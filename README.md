@@ -40,11 +40,11 @@ Release 1.0 (commit `3b22f24`) stays as it was: `make gds` rebuilds its final da
 - A write of any size to `FRAME_COUNT` clears the count and its carry flag, after which the write gets OKAY. The clear wins over a frame end in the same cycle.
 - `ID` reads 0x4645_0101.
 
-The change was applied as an ECO on release 1.0's final database (`make eco`, notes in [eco/](eco/README.rst)). The RTL and bench change is one patch that make applies to a copy. The patched copy is synthesized with the released script, an equivalence run of the two synthesized netlists names the 34 registers whose next state changes (`frame_count[31:0]`, `low_full`, the AHB read data bit 0), and only their fan-in cones are copied into the database: 170 cells added, 142 gates of the old cones removed, no start cell moved or resized. The 255 nets of the ECO were routed in a scratch session in which every other net, the clock nets included, was held as special wiring, and their wiring was spliced back. No register was added, renamed or removed, so the chains, the clock tree and the BIST are release 1.0's.
+The change was applied as an ECO on release 1.0's final database (`make eco`, notes in [eco/](eco/README.rst)). The RTL and bench change is one patch that make applies to a copy. The patched copy is synthesized with the released script, an equivalence run of the two synthesized netlists names the 34 registers whose next state changes (`frame_count[31:0]`, `low_full`, the AHB read data bit 0), and only their fan-in cones are copied into the database: 170 cells added, 142 gates of the old cones removed, no start cell moved or resized. The 255 nets of the ECO were routed in a scratch session in which every other net, the clock nets included, was held as special wiring, and their wiring was spliced back. No register was added, renamed or removed, so the chains, the clock tree and the BIST are release 1.0's. The ECO's cells and nets are drawn over the layout in [runs/fragment_engine_1_1_eco_area.png](runs/fragment_engine_1_1_eco_area.png) (the area it touched) and [runs/fragment_engine_1_1_eco_die.png](runs/fragment_engine_1_1_eco_die.png) (the whole die), by `make eco-picture`.
 
 ## Status
 
-Release 1.1. The release run R22 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: the bridge test fails on a copy that keeps the carry flag and on one that counts the frame meeting the clear, and the bench fails on one that keeps the old ID. `make signoff` from a clean checkout (R21) passed the sign-off command for both revisions and all own checks on both layouts. Release 1.0 (commit `3b22f24`, run R15) stays buildable and signed off; its configuration passed again in R21.
+Release 1.1. The release run R22 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: the bridge test fails on a copy that keeps the carry flag and on one that counts the frame meeting the clear, and the bench fails on one that keeps the old ID. `make signoff` from a clean checkout (R21) passed the sign-off command for both revisions and all own checks on both layouts. After the release, the bridge test gained a case that places a frame end on the clear's own core cycle, and a fourth release fault, a copy that applies both the clear and the count in that cycle, was added. The four faults alone passed 4 of 4 (R23). No release run has been made since. Release 1.0 (commit `3b22f24`, run R15) stays buildable and signed off; its configuration passed again in R21.
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
@@ -55,9 +55,9 @@ What was not run or stays an estimate:
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
 - The GDS is read back only by sign-off's DRC and LVS; the hand-off read-back leaves out the views' clock insertion and pulse-width arcs and the scan and BIST modes.
 - The east-edge clock arrival for each corner is published for the MAC's tree in the integration notes; no tolerance has been set against a MAC layout.
-- The ECO's frozen clock tree check compares cells, places and sinks; that the clock wires are unchanged rests on the scratch route, which held them, and on the equal clock arrival table. The changed registers come from a sweep of every compare point, since the equivalence tool's full search left one register out of its list (R17, tools notes).
-- Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode. For revision 1.1: the carry case and the clear meeting a frame end are tested on the bridge alone; a fault that makes the count 1 rather than 0 when a frame end meets the clear looks at the ports like a clear one cycle earlier and is caught by no test; at the top level only the ERROR of a write in BIST mode is checked, since BIST mode starts under a core reset.
-- Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged. Revision 1.1's release faults are the three broken copies of its bridge and ID.
+- The ECO's frozen clock tree check compares cells, places and sinks. The clock wires are compared by the project's own wiring check (see the table below), which reads the two DEFs, not the GDS. The changed registers come from a sweep of every compare point, since the equivalence tool's full search left one register out of its list (R17, tools notes).
+- Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode. For revision 1.1: the carry case and the clear meeting a frame end are tested on the bridge alone, which finds the clear's cycle through the bridge's internal `count_clear`; at the top level only the ERROR of a write in BIST mode is checked, since BIST mode starts under a core reset.
+- Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged. Revision 1.1's release faults are four broken copies: three of the bridge's count and clear, and one of the ID.
 - Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro), as in release 1.0.
 
 ## What sign-off did not judge
@@ -84,6 +84,7 @@ The sign-off command prints a note wherever a check left something out or estima
 | antenna | Antenna ratios, since the kit has no antenna rules | Nothing |
 | coverage | 13 points in constant functions, or in code that constants switch off | Nothing |
 | structure | The 13 lockup latches and the unread input `ahb_htrans[0]`, taken on their listed reasons | `make scan-check` holds the lockup latches to the chain rules |
+| frozen, goals (revision 1.1) | The wiring of the clock nets and of the nets that the ECO did not touch, since the clock tree check compares cells, places and sinks, and the goals only count the nets rerouted | `make eco-wiring-check`, the tenth of revision 1.1's own checks (R23): all 514 clock nets and all 62,721 nets off the ECO's lists (the clock nets among them) keep release 1.0's wiring and pins, so do the 2 supply nets, and the 255 routed and 142 removed nets are as the ECO lists them |
 
 ## Use
 
@@ -98,6 +99,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make place` | synthesis, floorplan, scan insertion, placement, reports, picture |
 | `make gds` | release 1.0: clock tree, routing, repair, final database and GDS |
 | `make eco` | revision 1.1: release 1.0's final database, then the ECO to its final database and GDS |
+| `make eco-picture` | revision 1.1: the ECO's cells and nets drawn over its layout, copied to `runs/` |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of both revisions |
 | `make handoff-check` | reads the views of both revisions back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
 | `make signoff` | all stages of both revisions, the sign-off command on both configurations side by side, and the project's own checks on both layouts |
