@@ -22,7 +22,7 @@ ECO_AS_RELEASE := $(MAKE) --no-print-directory PNR_BUILD=$(ECO_BUILD) PNR_FINAL_
 eco_def = $(ECO_BUILD)/$(1)/$(PNR_DESIGN).def
 
 .PHONY: eco eco-frozen-except eco-src eco-synth eco-final eco-gds eco-views eco-handoff eco-handoff-tables eco-handoff-check \
-  eco-handoff-docs eco-layout-report
+  eco-handoff-docs eco-layout-report eco-picture
 
 # PATCHED SOURCES
 $(eval $(call pnr_hash,$(ECO_BUILD)/src.sha256,$(ECO_PATCH) scripts/eco_sources.py design.json $(sort $(wildcard rtl/*.sv tb/*.sv tb/models/*.sv))))
@@ -128,6 +128,23 @@ eco-layout-report: eco-final
 	@cat $(ECO_BUILD)/patch/reports/cells_*.txt | wc -l
 	@cat $(ECO_BUILD)/final/reports/summary.txt
 
+# PICTURES OF THE ECO
+# openroad highlights only in its GUI, so it runs offscreen, and the time-out ends a session
+# that an error left waiting. The pictures are copied to runs/ for the notes.
+ECO_PICTURES := $(ECO_BUILD)/pictures
+
+eco-picture: eco-final
+	@mkdir -p $(ECO_PICTURES)
+	@if ! PICTURE_DEF=$(ECO_REVISION_DEF) PICTURE_CELLS=$(ECO_BUILD)/patch/reports/cells_added.txt \
+	  PICTURE_NETS=$(ECO_ROUTED_NETS) PICTURE_SPAN=20 PICTURE_AREA_WIDTH=1200 PICTURE_DIE_WIDTH=760 \
+	  PICTURE_AREA_PNG=$(ECO_PICTURES)/eco_area.png PICTURE_DIE_PNG=$(ECO_PICTURES)/eco_die.png \
+	  QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -gui -threads 4 scripts/eco_picture.tcl \
+	  > $(ECO_PICTURES)/picture.log 2>&1; then tail -5 $(ECO_PICTURES)/picture.log; exit 1; fi
+	@grep "^eco picture" $(ECO_PICTURES)/picture.log
+	@cp $(ECO_PICTURES)/eco_area.png runs/fragment_engine_1_1_eco_area.png
+	@cp $(ECO_PICTURES)/eco_die.png runs/fragment_engine_1_1_eco_die.png
+	@ls -l runs/fragment_engine_1_1_eco_area.png runs/fragment_engine_1_1_eco_die.png
+
 # FROZEN TABLE
 # The cells that the ECO removed go into the except list of its sign-off configuration.
 eco-frozen-except: eco-final
@@ -151,7 +168,7 @@ eco_bench_simulate = $(POPPY) sim --threads $(SIM_THREADS) --seed $(SIM_SEED) --
   $(ECO_BENCH_TEST) +period_ns=0.888 > $(2) 2>&1; status=$$?; \
   echo "simulator exit $$status" >> $(2); test $$status -eq 0 && test "$$(grep -v '^simulator exit' $(2) | tail -n 1)" = "BENCH PASS"
 
-.PHONY: eco-bridge-test eco-cases eco-signoff-own eco-floorplan-check
+.PHONY: eco-bridge-test eco-cases eco-signoff-own eco-floorplan-check eco-wiring-check
 
 eco-bridge-test: eco-src
 	@mkdir -p $(ECO_BUILD)/bridge
@@ -160,36 +177,77 @@ eco-bridge-test: eco-src
 
 # BROKEN COPIES
 # Each case of tests/cases/eco/expect.txt patches a copy of the revision's sources and runs
-# one test on it, which must fail with the text given there.
+# one test on it, which must fail with the text given there. A wiring case instead damages
+# a copy of the revision's DEF with its script and runs the wiring check on it, once that
+# check has passed on the clean input. The clean input is the small DEF pair that
+# tests/cases/eco/wiring_fixture.py writes, so that CI needs no layout, or the two final
+# layouts with ECO_CASE_LAYOUT=1.
+ECO_CASE_LAYOUT ?=
+
 eco-cases: eco-src
 	@passed=0; failed=0; \
 	while IFS='|' read -r name test text; do \
 	  case "$$name" in ''|'#'*) continue;; esac; \
-	  copy=$(ECO_BUILD)/cases/$$name; rm -rf $$copy; mkdir -p $$copy; cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$copy/; \
-	  log=$$copy/log; \
-	  if ! patch -s -p1 -d $$copy -i $(CURDIR)/tests/cases/eco/$$name.patch > $$log 2>&1; then \
-	    echo "eco case $$name: the patch does not apply"; failed=$$((failed + 1)); continue; fi; \
-	  if test "$$test" = bridge; then $(call eco_bridge_simulate,$$copy,$$log); \
-	  else $(call eco_bench_simulate,$$copy,$$log); fi; \
+	  copy=$(ECO_BUILD)/cases/$$name; rm -rf $$copy; mkdir -p $$copy; log=$$copy/log; \
+	  if test "$$test" = wiring; then \
+	    if test -n "$(ECO_CASE_LAYOUT)"; then \
+	      release=$(ECO_RELEASE_DEF); revision=$(ECO_REVISION_DEF); routed=$(ECO_ROUTED_NETS); \
+	      removed=$(ECO_REMOVED_CELLS); lef="$(addprefix --lef ,$(ECO_CONE_LEF))"; \
+	    else \
+	      $(PYTHON) tests/cases/eco/wiring_fixture.py $$copy; release=$$copy/release.def; revision=$$copy/revision.def; \
+	      routed=$$copy/nets.txt; removed=$$copy/cells_removed.txt; lef="--lef $$copy/cells.lef"; \
+	    fi; \
+	    if ! $(call eco_wiring_check,$$release,$$revision,$$routed,$$removed,$$lef,$$copy/clean.log); then \
+	      echo "eco case $$name: the wiring check does not pass on the clean input, see $$copy/clean.log"; \
+	      failed=$$((failed + 1)); continue; fi; \
+	    $(PYTHON) tests/cases/eco/$$name.py $$revision $$copy/revision.def.bad > $$log 2>&1 && \
+	      $(call eco_wiring_check,$$release,$$copy/revision.def.bad,$$routed,$$removed,$$lef,$$log); \
+	  else \
+	    cp -r $(ECO_SRC)/rtl $(ECO_SRC)/tb $$copy/; \
+	    if ! patch -s -p1 -d $$copy -i $(CURDIR)/tests/cases/eco/$$name.patch > $$log 2>&1; then \
+	      echo "eco case $$name: the patch does not apply"; failed=$$((failed + 1)); continue; fi; \
+	    if test "$$test" = bridge; then $(call eco_bridge_simulate,$$copy,$$log); \
+	    else $(call eco_bench_simulate,$$copy,$$log); fi; \
+	  fi; \
 	  if test $$? -ne 0 && grep -qF "$$text" $$log; then \
 	    echo "eco case $$name: $$test failed as expected ($$text)"; passed=$$((passed + 1)); \
 	  else echo "eco case $$name: $$test did not fail with '$$text', see $$log"; failed=$$((failed + 1)); fi; \
 	done < tests/cases/eco/expect.txt; \
 	echo "eco cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
+# WIRING AGAINST RELEASE 1.0
+# Every clock net, and every net off the ECO's lists of routed nets and removed cells, keeps
+# release 1.0's wiring. Arguments: release DEF, revision DEF, routed nets, removed cells,
+# LEF options, log.
+ECO_RELEASE_DEF := $(ECO_START)/final/$(PNR_DESIGN).def
+ECO_REVISION_DEF := $(ECO_BUILD)/final/$(PNR_DESIGN).def
+ECO_ROUTED_NETS := $(ECO_BUILD)/patch/nets.txt
+ECO_REMOVED_CELLS := $(ECO_BUILD)/patch/reports/cells_removed.txt
+
+eco_wiring_check = $(PYTHON) scripts/eco_wiring_check.py --release $(1) --revision $(2) --routed $(3) \
+  --removed-cells $(4) $(5) >> $(6) 2>&1
+
+eco-wiring-check:
+	@mkdir -p $(ECO_BUILD)/checks && rm -f $(ECO_BUILD)/checks/wiring.log
+	@$(call eco_wiring_check,$(ECO_RELEASE_DEF),$(ECO_REVISION_DEF),$(ECO_ROUTED_NETS),$(ECO_REMOVED_CELLS),\
+	  $(addprefix --lef ,$(ECO_CONE_LEF)),$(ECO_BUILD)/checks/wiring.log); status=$$?; \
+	  grep -E '^(PASS|FAIL)  ' $(ECO_BUILD)/checks/wiring.log; \
+	  $(call check_verdict,$(ECO_BUILD)/checks/wiring.log,$$status)
+
 # OWN CHECKS ON REVISION 1.1
 # The release's own checks with the revision's sources, netlists and layout, and the proof
 # of the revision's synthesized netlist against its RTL. The ECO keeps
 # the chains, so they are traced and shifted through the revision's final netlist along
-# the release's chain list. The floorplan check reads the final layout.
-ECO_OWN := PNR_BUILD=$(ECO_BUILD) PNR_FINAL_FROM="make eco-final" CHECK_BUILD=$(ECO_BUILD) \
+# the release's chain list. The floorplan check reads the final layout, and the wiring
+# check compares it with release 1.0's.
+ECO_OWN := PNR_BUILD=$(ECO_BUILD) PNR_FINAL_FROM="make eco-final" CHECK_BUILD=$(ECO_BUILD) ECO_RELEASE_DEF=$(ECO_RELEASE_DEF) \
   CHECK_SYNTH_NETLIST=$(ECO_NETLIST) CHECK_RTL="$(ECO_RTL)" \
   CHECK_BENCH="$(addprefix $(ECO_SRC)/,$(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["files"]))'))" \
   CHECK_PLACED_DEF=$(ECO_BUILD)/patch/$(PNR_DESIGN).def CHECK_CELL_MODELS=$(PNR_BUILD)/scan/cells.v \
   SCAN_DIR=$(ECO_BUILD)/scan SCAN_NETLIST=$(ECO_BUILD)/final/$(PNR_DESIGN).v SCAN_CHAINS=$(PNR_BUILD)/scan/chains.txt \
   SCAN_MODELS=$(PNR_BUILD)/scan/cells.v SYNTH_DIR=$(ECO_BUILD)/synth EQUIV_DIR=$(ECO_BUILD)/equiv RTL_FILES="$(ECO_RTL)" \
   SIGNOFF_OWN="equiv-synth check-reset check-clock-tree check-clock-slew check-utilization check-bist scan-check \
-  scan-sim eco-floorplan-check"
+  scan-sim eco-floorplan-check eco-wiring-check"
 
 eco-floorplan-check:
 	@mkdir -p $(ECO_BUILD)/checks
