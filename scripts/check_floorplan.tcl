@@ -1,4 +1,9 @@
-source flow/config.tcl
+# The settings of the layout being checked: the release's unless FLOW_CONFIG names a grade's
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source flow/config.tcl
+}
 read_lef $tech_lef
 foreach flavour $vt_flavours {
   read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef

@@ -1,4 +1,9 @@
-source flow/config.tcl
+# The settings of the layout being checked: the release's unless FLOW_CONFIG names a grade's
+if {[info exists ::env(FLOW_CONFIG)]} {
+  source $::env(FLOW_CONFIG)
+} else {
+  source flow/config.tcl
+}
 
 proc cannot_run {reason} {
   puts "FAIL  utilization: cannot run, $reason"

@@ -1,0 +1,75 @@
+# The 1.25 GHz grade: the same function, outline, budgets and test as fragment_engine,
+# with the core clock at 0.800 ns in func and bist and the macros' full-rate power scaled to it.
+kind = "block"
+kit = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 2
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+# 3 mW a macro at full rate at 1.125 GHz, scaled by 1.25 / 1.125 and rounded up
+[power]
+macro_mw = { fakeram_256x64 = 3.34, fakeram7_64x256 = 3.34, fakeregfile_128x64 = 3.34 }
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func", "bist"]
+period_ns = 0.800
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "ahb_clk"
+modes = ["func", "bist"]
+period_ns = 2.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.clock]]
+name = "*"
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.010, 0.025]
+
+[[timing.port]]
+name = "pacer_*"
+modes = ["func", "bist"]
+input_ns = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "mac_*"
+modes = ["func", "bist"]
+output_ns = [0.0, 0.355]
+
+[[timing.port]]
+name = "ahb_h*"
+modes = ["func", "bist"]
+input_ns = [0.0, 1.0]
+output_ns = [0.0, 1.0]
+
+[[timing.port]]
+name = "test_*"
+modes = ["shift"]
+input_ns = [0.0, 5.0]
+output_ns = [0.0, 5.0]
+
+[[goal]]
+figure = "bench_beat_rate_pct"
+min = 99.9
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 20
+
+[[goal]]
+figure = "bench_mbist_cycles"
+max = 39999
+
+# The same outline as fragment_engine: 3:2 with the long edges east and west
+[[goal]]
+figure = "die_area_um2"
+min = 50500
+max = 51000
