@@ -119,7 +119,7 @@ eco-handoff-check: eco-handoff
 	@$(ECO_AS_RELEASE) handoff-check HANDOFF_CHAINS=$(ECO_START)/scan/chains.txt
 
 # The release's read-back covers the revision's views too.
-ifneq ($(PNR_BUILD),$(ECO_BUILD))
+ifeq ($(PNR_BUILD),build/$(PNR_DESIGN))
 handoff-check: eco-handoff-check
 endif
 

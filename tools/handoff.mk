@@ -17,6 +17,8 @@ HANDOFF_MODES ?= $(PNR_MODES)
 HANDOFF_THREADS ?= 1
 HANDOFF_DOC ?= doc
 HANDOFF_TABLES := east_pin_order clock_arrival scan_chains
+HANDOFF_ARRIVAL_TITLE ?=
+HANDOFF_CHAINS_TITLE ?=
 
 .PHONY: handoff-tables handoff-docs handoff-check handoff-check-lef handoff-check-liberty handoff-check-sdc \
   handoff-check-tables handoff-cases
@@ -31,8 +33,10 @@ handoff-tables:
 	  $(MAKE) -f $(firstword $(MAKEFILE_LIST)) --no-print-directory check-clock-tree CHECK_BUILD=$(HANDOFF_BUILD); \
 	fi
 	$(PYTHON) scripts/east_pin_order.py $(HANDOFF_DEF) $(HANDOFF_OUT)/east_pin_order.rst
-	$(PYTHON) scripts/clock_arrival_table.py $(HANDOFF_CLOCK_TREE) $(HANDOFF_OUT)/clock_arrival.rst
-	$(PYTHON) scripts/scan_chain_table.py $(HANDOFF_CHAINS) $(HANDOFF_OUT)/scan_chains.rst
+	$(PYTHON) scripts/clock_arrival_table.py $(HANDOFF_CLOCK_TREE) $(HANDOFF_OUT)/clock_arrival.rst \
+	  $(if $(HANDOFF_ARRIVAL_TITLE),--title "$(HANDOFF_ARRIVAL_TITLE)")
+	$(PYTHON) scripts/scan_chain_table.py $(HANDOFF_CHAINS) $(HANDOFF_OUT)/scan_chains.rst \
+	  $(if $(HANDOFF_CHAINS_TITLE),--title "$(HANDOFF_CHAINS_TITLE)")
 
 handoff-docs: handoff-tables
 	@for table in $(HANDOFF_TABLES); do cp $(HANDOFF_OUT)/$$table.rst $(HANDOFF_DOC)/$$table.rst; \

@@ -14,7 +14,13 @@ PNR_SETTINGS := flow/config.tcl flow/setup.tcl
 PNR_SDC := $(sort $(wildcard constraints/*.sdc))
 PNR_SCAN_SWAP := $(wildcard flow/scan_swap.tcl)
 PNR_SCAN_STITCH := $(wildcard flow/scan_stitch.tcl)
-PNR_ENV := FLOW_BUILD=$(PNR_BUILD) FLOW_NETLIST=$(PNR_NETLIST)
+PNR_FLOORPLAN_SCRIPT ?= flow/floorplan.tcl
+PNR_POWER_SCRIPT ?= flow/power.tcl
+PNR_PINS_SCRIPT ?= flow/pins.tcl
+PNR_GLOBAL_SCRIPT ?= flow/global_place.tcl
+PNR_PLACE_SCRIPT ?= flow/detail_place.tcl
+PNR_CONFIG ?=
+PNR_ENV := FLOW_BUILD=$(PNR_BUILD) FLOW_NETLIST=$(PNR_NETLIST) $(if $(PNR_CONFIG),FLOW_CONFIG=$(PNR_CONFIG))
 PNR_RUN := $(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -exit
 
 # Warnings of a constraint that names nothing or is dropped
@@ -61,11 +67,11 @@ $(call pnr_def,$(1)):
 endif
 endef
 
-$(eval $(call pnr_stage,floorplan,flow/floorplan.tcl,$(PNR_NETLIST) $(PNR_SDC) $(PNR_SCAN_SWAP),))
-$(eval $(call pnr_stage,power,flow/power.tcl,$(PNR_SDC),$(call pnr_def,floorplan)))
-$(eval $(call pnr_stage,pins,flow/pins.tcl,$(PNR_SDC),$(call pnr_def,power)))
-$(eval $(call pnr_stage,global,flow/global_place.tcl,$(PNR_SDC) $(PNR_SCAN_STITCH),$(call pnr_def,pins)))
-$(eval $(call pnr_stage,place,flow/detail_place.tcl,$(PNR_SDC),$(call pnr_def,global)))
+$(eval $(call pnr_stage,floorplan,$(PNR_FLOORPLAN_SCRIPT),$(PNR_NETLIST) $(PNR_SDC) $(PNR_SCAN_SWAP),))
+$(eval $(call pnr_stage,power,$(PNR_POWER_SCRIPT),$(PNR_SDC),$(call pnr_def,floorplan)))
+$(eval $(call pnr_stage,pins,$(PNR_PINS_SCRIPT),$(PNR_SDC),$(call pnr_def,power)))
+$(eval $(call pnr_stage,global,$(PNR_GLOBAL_SCRIPT),$(PNR_SDC) $(PNR_SCAN_STITCH),$(call pnr_def,pins)))
+$(eval $(call pnr_stage,place,$(PNR_PLACE_SCRIPT),$(PNR_SDC),$(call pnr_def,global)))
 
 # Netlists written beside the DEF, for the scan and equivalence checks
 $(foreach stage,global place,$(PNR_BUILD)/$(stage)/$(PNR_DESIGN).v): %.v: %.def

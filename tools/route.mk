@@ -4,17 +4,22 @@
 # session of its own.
 
 ROUTE_PYTHON ?= $(or $(PYTHON_EXE),python3)
-ROUTE_SETTINGS := flow/route_config.tcl
+ROUTE_SETTINGS ?= flow/route_config.tcl
+ROUTE_CTS_SCRIPT ?= flow/cts.tcl
+ROUTE_ROUTE_SCRIPT ?= flow/route.tcl
+ROUTE_ECO_SCRIPT ?= flow/eco.tcl
+ROUTE_FINAL_SCRIPT ?= flow/finish.tcl
+ROUTE_VIEW_SCRIPT ?= flow/abstract.tcl
 ROUTE_CORNERS := slow fast typical
 ROUTE_PLATFORM ?= $(FLOW_HOME)/platforms/asap7
 ROUTE_FINAL := $(PNR_BUILD)/final
 ROUTE_VIEWS := $(PNR_BUILD)/views
 
 # STAGES
-$(eval $(call pnr_stage,cts,flow/cts.tcl,$(ROUTE_SETTINGS) $(PNR_SDC),$(call pnr_def,place)))
-$(eval $(call pnr_stage,route,flow/route.tcl,$(ROUTE_SETTINGS) $(PNR_SDC),$(call pnr_def,cts)))
-$(eval $(call pnr_stage,eco,flow/eco.tcl,$(ROUTE_SETTINGS) $(PNR_SDC) $(PNR_BUILD)/route/reports/route.spef,$(call pnr_def,route)))
-$(eval $(call pnr_stage,final,flow/finish.tcl,$(ROUTE_SETTINGS) $(PNR_SDC) tools/finish_checks.tcl,$(call pnr_def,eco)))
+$(eval $(call pnr_stage,cts,$(ROUTE_CTS_SCRIPT),$(ROUTE_SETTINGS) $(PNR_SDC),$(call pnr_def,place)))
+$(eval $(call pnr_stage,route,$(ROUTE_ROUTE_SCRIPT),$(ROUTE_SETTINGS) $(PNR_SDC),$(call pnr_def,cts)))
+$(eval $(call pnr_stage,eco,$(ROUTE_ECO_SCRIPT),$(ROUTE_SETTINGS) $(PNR_SDC) $(PNR_BUILD)/route/reports/route.spef,$(call pnr_def,route)))
+$(eval $(call pnr_stage,final,$(ROUTE_FINAL_SCRIPT),$(ROUTE_SETTINGS) $(PNR_SDC) tools/finish_checks.tcl,$(call pnr_def,eco)))
 
 # The router's own wiring check runs inside the final stage.
 $(call pnr_def,final): export FLOW_FINISH_HOOK := tools/finish_checks.tcl
@@ -52,12 +57,12 @@ $(ROUTE_FINAL)/$(PNR_DESIGN).gds: $(ROUTE_FINAL)/gds.sha256
 # VIEWS
 # Arguments: corner.
 define route_view
-$(eval $(call pnr_hash,$(ROUTE_VIEWS)/inputs_$(1).sha256,$(PNR_SETTINGS) $(ROUTE_SETTINGS) flow/abstract.tcl \
+$(eval $(call pnr_hash,$(ROUTE_VIEWS)/inputs_$(1).sha256,$(PNR_SETTINGS) $(ROUTE_SETTINGS) $(ROUTE_VIEW_SCRIPT) \
   $(PNR_SDC) $(call pnr_def,final) $(ROUTE_FINAL)/$(PNR_DESIGN)_$(1).spef))
 
 $(ROUTE_VIEWS)/$(PNR_DESIGN)_$(1).lib: $(ROUTE_VIEWS)/inputs_$(1).sha256
 	@echo "timing view $(1)"
-	@if ! FLOW_CORNER=$(1) $(PNR_RUN) flow/abstract.tcl > $(ROUTE_VIEWS)/view_$(1).log 2>&1; then \
+	@if ! FLOW_CORNER=$(1) $(PNR_RUN) $(ROUTE_VIEW_SCRIPT) > $(ROUTE_VIEWS)/view_$(1).log 2>&1; then \
 	  tail -20 $(ROUTE_VIEWS)/view_$(1).log; rm -f $$@; exit 1; fi
 $(call pnr_sdc_check,$(ROUTE_VIEWS)/view_$(1).log,$$@)
 endef

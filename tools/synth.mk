@@ -21,6 +21,7 @@ RTL_FILES := $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("d
 SYNTH_SDC ?= constraints/fragment_engine.sdc
 SYNTH_SDC_DIR ?= /opt/signoff
 SYNTH_PARAMETERS ?=
+SYNTH_SCRIPT ?= tools/synth.tcl
 
 # OUTPUTS
 SYNTH_DIR ?= build/fragment_engine/synth
@@ -39,7 +40,7 @@ $(SYNTH_DIR)/inputs.sha256: synth-inputs-changed
 	@mkdir -p $(@D)
 	@{ $(GATESYN) --version; \
 	   echo "vt=$(SYNTH_VT) threads=$(SYNTH_THREADS) parameters=$(SYNTH_PARAMETERS)"; \
-	   sha256sum $(RTL_FILES) $(SYNTH_SDC) tools/synth.tcl $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY); \
+	   sha256sum $(RTL_FILES) $(SYNTH_SDC) $(sort $(SYNTH_SCRIPT) tools/synth.tcl) $(SYNTH_LIBERTY) $(SYNTH_MACRO_LIBERTY); \
 	 } | sha256sum > $@.new
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
@@ -54,7 +55,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 	SYNTH_PARAMETERS="$(SYNTH_PARAMETERS)" \
 	SYNTH_SDC=$(SYNTH_SDC) \
 	SYNTH_SDC_DIR=$(SYNTH_SDC_DIR) \
-	$(GATESYN) --run-record $(SYNTH_DIR)/run.json tools/synth.tcl > $(SYNTH_DIR)/synth.log 2>&1 \
+	$(GATESYN) --run-record $(SYNTH_DIR)/run.json $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 \
 	  || { tail -n 40 $(SYNTH_DIR)/synth.log; exit 1; }
 	@grep -h "FLOW-040" $(SYNTH_DIR)/synth.log
 	@cat $(SYNTH_DIR)/cell_counts.txt
