@@ -134,6 +134,41 @@ Revision 1.1 (FRAME_COUNT cleared by a write, ID 0x4645_0101) was reviewed as an
      - The case is a clear at 0x0000_FFFF followed by one frame end, which must read 1. It is tested on the bridge alone with ``frame_sent`` driven directly, together with the clear meeting a frame end.
      - Bridge test (``make eco-bridge-test``), shown failing on a copy that does not clear the carry flag, on one that counts the frame meeting the clear, and on one that applies both the clear and the count in the clear's cycle (``make eco-cases``)
 
+1.25 GHz grade review
+---------------------
+
+The 1.25 GHz grade (revision 1.1 at a 0.800 ns core clock in release 1.0's slot) was reviewed against its locked limits, the released constraints, synthesis script and flow settings, the integration notes, the run records and the bench's clocking. The timing arithmetic held. A full-cycle or port path that met by +66.3 ps at 0.888 ns misses by about 22 ps at 0.800 ns, and a falling-edge collar path, which has half a period, loses half as much. The locked limits, the crossing bounds, the reset lengths, the BIST at 1.25 GHz, the bench's period argument with its clock ratio of 2.5 and the port skew bar all held. The findings concern the grade's constraints and what the chip sees of the new layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The 0.800 ns period never reaches synthesis or layout. Synthesis and every layout stage read the released constraints with only the mode set, and their period has to stay 0.888 ns for the released configurations. A fanout limit set unconditionally in those constraints would also change release 1.0's repair.
+     - serious
+     - The released constraints, flow settings and synthesis script stay as they are. The grade has constraints of its own (0.800 ns, crossing bounds at 800 ps, the fanout limit), read by its synthesis, every layout stage and sign-off, and each grade stage stops on any other core period. Adding the grade's files reruns no released stage.
+     - ``make grade-cases``, in which a copy of the grade's constraints at 888 ps stops synthesis and each layout stage (floorplan, power, pins, global, place, report, cts, route, eco, final, view). The final DEF checksums of release 1.0 and revision 1.1 were unchanged after the grade's files were added (run record).
+   * - G2
+     - New supply pins would make the IR figure optimistic. Sign-off feeds every M9 pin shape as an ideal source, so new straps near the west state macros would lower the reported drop, while the chip's grid, laid for release 1.0's straps, feeds none of them. Eight copies draw about 1.46 W against 1.32 W.
+     - serious
+     - The M9 straps stay in place and width as the only supply pins, held by the frozen pins item with no exception. The margin is found below M9. The integration notes give the current for each copy.
+     - The grade's frozen check against release 1.0's final DEF (pins, with the supply straps), its IR check at 3.34 mW a macro, and the IR study R25
+   * - G3
+     - The rebuilt clock tree has no arrival target at the MAC, which takes a 512-bit output with no FIFO and an output hold budget of 0 ps.
+     - serious
+     - Release 1.0's arrival table is the grade's target. The mean arrival at the east-edge registers stays within 5 ps of it at each corner, with no useful skew on port registers. The tree builder is given no useful skew, and the repairs after it leave the tree's buffers and gates as built (same cells in the same places from the clock tree stage to the final layout).
+     - ``make grade-check-east-arrival`` (``scripts/check_east_arrival.py``), shown failing on a table 6 ps off (``tests/cases/grade/east_table_shift.py``, a release fault of the grade's sign-off configuration), and sign-off's clocks check, which holds port registers within 30 ps of the mean
+   * - G4
+     - The bench was said to be held as released while only the RTL and limits were locked. Nothing kept the grade's bench equal to the released one.
+     - minor
+     - The testbench, its model, the macro models and the list of runs are locked as at release 1.1, with a locked pending list whose one row lets any open item of the grade be listed. The grade's sources come from the same revision patch, whose RTL part does not change.
+     - The lock check of every sign-off run
+
 Watch items
 -----------
 

@@ -48,6 +48,63 @@ Revision 1.1
 
 Revision 1.1 (see the revision history in the interface note) is an ECO on the final database of release 1.0. Its views lie under ``build/fragment_engine_eco/`` with the same names as above, in ``final/``, ``views/`` and ``handoff/``, and its chains are those of ``build/fragment_engine/scan/chains.txt``. ``make handoff`` builds the views of both revisions, and ``make handoff-check`` reads both back. The revision keeps the outline, the pins and their order, the clock tree and every cell of release 1.0 in its place, which sign-off's frozen check compares with the release's final DEF. Its east-edge pin order, clock arrival and scan chain tables equal the release's, so the MAC's tree, the chip's pin plan and the test controller need no change. Only the netlist, GDS, parasitics and the timing of the AHB read data change. The figures in these notes are release 1.0's unless a figure names revision 1.1.
 
+1.25 GHz grade
+~~~~~~~~~~~~~~
+
+The 1.25 GHz grade is revision 1.1 laid out again with ``core_clk`` at 0.800 ns (1.25 GHz) in the same slot as release 1.0. The specification gives what changes (*Fragment engine specification*, section *The 1.25 GHz grade*). Its views lie under ``build/fragment_engine_1g25/`` with the same names as above, in ``final/``, ``views/`` and ``handoff/``. ``make grade-handoff`` builds them, and ``make handoff-check`` reads them back together with the release's and the revision's.
+
+- **Slot.** The outline, every pin with the M9 supply straps, and the east pin order are release 1.0's, which sign-off's frozen check compares with the release's final DEF. The chip's pin plan, its grid at the straps and the MAC's wiring order need no change. The cells, wires, scan chains and clock tree are new.
+- **Scan chains.** The 16 chains are stitched again for the new placement. Their order is in ``build/fragment_engine_1g25/scan/chains.txt``, and the table *Scan chains, 1.25 GHz grade* replaces *Scan chains* for this grade. ``make grade-handoff-docs`` copies it and the arrival table into ``doc/``.
+- **Clock arrival.** The table *Core clock arrival at the east edge, 1.25 GHz grade* gives the grade's mean arrival at the east-edge registers. It stays within 5 ps of release 1.0's table at each corner (``make grade-check-east-arrival``), so the MAC's tree can keep release 1.0's arrival.
+- **Timing views.** The Liberty views hold the core clock at 0.800 ns. One view is written for each corner, each in a session of its own, from the functional constraints without the ports' driving cell, as for the release.
+- **Power.** The power and leakage figures are estimates, since the macros have typical-only views and each macro is counted at 3.34 mW at full rate. The first grade layout (run R24) draws 182.8 mW in the workload and leaks 2.93 mW, both at the typical corner. At 182.8 mW a copy draws about 261 mA at the 0.7 V of sign-off's IR analysis, and eight copies about 1.46 W against about 1.32 W for release 1.0. The chip's grid from the bumps to the straps must carry this current, and the final figures are in the table below.
+
+Results
+"""""""
+
+The grade's figures come from its release run on the final layout, and revision 1.1's from its released runs R19 to R22.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Revision 1.1
+     - 1.25 GHz grade
+   * - Setup slack, slow corner
+     - +66.3 ps
+     - to come
+   * - Hold slack, fast corner
+     - +8.6 ps
+     - to come
+   * - Power, workload, typical corner (estimate)
+     - 164.7 mW
+     - to come
+   * - Current for each copy at 0.7 V (estimate)
+     - 235 mA
+     - to come
+   * - Leakage, typical corner (estimate)
+     - Not recorded
+     - to come
+   * - Static IR drop, worst rail (estimate)
+     - 1.92% (``VSS``)
+     - to come
+   * - SLVT share
+     - 0%
+     - to come
+   * - Clock insertion, skew
+     - 296.7 ps, 28.4 ps
+     - to come
+   * - East-edge mean arrival, slow, typical, fast
+     - 256.1, 192.0, 155.5 ps
+     - to come
+   * - Placed cells
+     - 58,995
+     - to come
+   * - Utilization, final
+     - 57.4%
+     - to come
+
 Placing the copies
 ------------------
 

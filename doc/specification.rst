@@ -142,3 +142,126 @@ Revision 1.1
 ------------
 
 Revision 1.1 lets a write to ``FRAME_COUNT`` clear the count and reports ID 0x4645_0101. The bridge decodes the clear in its DECODE step from the core copy of the held direction and address, the same cycle in which a read of the count is taken, so the clear takes effect before the acknowledge rises and no register is added. The clear and the core reset act alike on the count and its carry flag, and both win over a frame end in the same cycle. The change is applied as an ECO on release 1.0's final database: the cones of the 34 registers whose next state changes (the count, its carry flag and the AHB read data bit 0) are copied from the synthesized 1.1 netlist, and their nets are routed with every other net held. The ECO notes in ``eco/`` give the steps.
+
+The 1.25 GHz grade
+------------------
+
+The 1.25 GHz grade (sign-off level ``fragment_engine_1g25``) is revision 1.1 laid out again with a core clock of 0.800 ns, in the same slot of the chip floorplan as release 1.0. The function, the RTL and the bench are revision 1.1's. What the grade changes is the core period, the macro power and fanout limit that follow from it, and the layout below the M9 straps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Item
+     - Release 1.0 and revision 1.1
+     - 1.25 GHz grade
+   * - Level and configuration
+     - ``fragment_engine`` and ``fragment_engine_eco``
+     - ``fragment_engine_1g25``, with constraints and a sign-off configuration of its own
+   * - RTL and bench
+     - Release 1.0's, and revision 1.1's with its patch
+     - Revision 1.1's, byte for byte. The bench runs with a 0.800 ns core period and the fabric clock at 2.0 ns.
+   * - ``core_clk`` in func and bist
+     - 0.888 ns (1.125 GHz)
+     - 0.800 ns (1.25 GHz)
+   * - ``ahb_clk``, shift
+     - 2.0 ns, 10 ns in shift
+     - Same
+   * - Uncertainty and derates
+     - 25 ps setup, 10 ps hold, 5% OCV, 10% on macro cells
+     - Same
+   * - Port budgets
+     - Pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns
+     - Same absolute values
+   * - Fanout
+     - Not limited
+     - At most 32 loads a net
+   * - Macro power at full rate
+     - 3 mW a macro
+     - 3.34 mW a macro (3 mW scaled by 1.25/1.125 and rounded up)
+   * - Static IR drop
+     - At most 2% per rail
+     - Same
+   * - SLVT
+     - At most 28% of cells (none used)
+     - At most 28% of cells, taken by setup repair alone
+   * - Clock tree
+     - Insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps
+     - Same, and the mean arrival at the east-edge registers within 5 ps of release 1.0's 256.1, 192.0 and 155.5 ps (slow, typical, fast)
+   * - Outline and pins
+     - 184.734 by 274.860 um
+     - Release 1.0's outline with every pin in place, the M9 supply straps included, and the same east pin order
+   * - Scan and BIST
+     - 16 chains within 5% of each other, March C- in 5,130 cycles
+     - Same, with the chains stitched again for the new placement and the BIST run at 1.25 GHz
+   * - Latency and throughput
+     - 15 cycles, one beat a cycle, 576 Gb/s
+     - 15 cycles, one beat a cycle, 640 Gb/s
+
+The grade's synthesis at 0.800 ns gives 50,537 cells, 15,159 of them registers, and 25,568 um2 with the macros. Revision 1.1's synthesis at 0.888 ns gave 49,295 cells and 25,469 um2.
+
+Budgets at 0.800 ns
+~~~~~~~~~~~~~~~~~~~
+
+The port budgets are absolute, so every core-clock port path keeps 88 ps less inside the block than at 0.888 ns. Each budget counts from the mean clock arrival at the block's registers, and the uncertainty and derates come out of the time left, as on every path.
+
+=============================== ============== ================ ================
+Path                            External delay Left at 0.888 ns Left at 0.800 ns
+=============================== ============== ================ ================
+``pacer_*`` inputs to registers 400 ps         488 ps           400 ps
+Registers to ``pacer_ready``    400 ps         488 ps           400 ps
+Registers to ``mac_*``          355 ps         533 ps           445 ps
+=============================== ============== ================ ================
+
+The AHB ports keep 1.0 ns of the 2.0 ns ``ahb_clk`` period, and the test ports 5.0 ns of the 10 ns shift period, as before. The crossings, the reset pins and the test ports outside shift are bounded by one core period, 800 ps (``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``).
+
+The first grade layout (run R24) met setup by +36.8 ps (func, slow corner) and hold by +9.0 ps (fast corner).
+
+Fanout
+~~~~~~
+
+The grade's constraints set ``set_max_fanout 32`` on the whole design, and its sign-off configuration names the same limit. Sign-off holds clock nets to it too. A trial sign-off of release 1.0's layout with this limit reported 288 clock buffer outputs with 64 sinks, and data nets with up to 66 loads. The grade's tree builder takes the constraints' fanout limit as its sink cluster size, so its clusters hold at most 32 sinks.
+
+The limit follows from the slow-corner Liberty. We take a load as the mean input pin capacitance of a ``NAND2x1`` A pin (0.957 fF), an ``INVx1`` A pin (0.599 fF) and a ``DFFHQNx1`` D pin (0.549 fF), which is 0.70 fF, plus 2 um of wire a pin at 0.2 fF/um (the kit's estimate for signal wires is 0.17 fF/um). This gives 1.10 fF a load. The delay is the worse of ``cell_rise`` and ``cell_fall`` at that load, interpolated in the LVT tables. ``scripts/fanout_budget.py`` computes these figures from the kit's Liberty.
+
+====== ========= =============== =============== =============== ===============
+Loads  Load (fF) BUFx2, 20 ps in BUFx2, 40 ps in BUFx4, 20 ps in BUFx4, 40 ps in
+====== ========= =============== =============== =============== ===============
+16     17.6      65.6 ps         70.2 ps         52.5 ps         58.8 ps
+32     35.3      110.5 ps        115.1 ps        74.4 ps         80.0 ps
+64     70.5      200.1 ps        204.7 ps        119.6 ps        125.3 ps
+====== ========= =============== =============== =============== ===============
+
+With 32 loads a ``BUFx4`` stage takes 74 to 80 ps, about a tenth of the 800 ps period. With 64 it takes 120 to 125 ps, half as much again. A ``BUFx2`` already takes 110 ps at 32 loads, so a net near the limit needs a ``BUFx4`` or a stronger driver. If every load were a ``NAND2x1`` input (1.36 fF with its wire), a ``BUFx4`` would take 85 to 91 ps at 32 loads (``--pin largest``).
+
+SLVT cells
+~~~~~~~~~~
+
+LVT stays the base flavour. Flops, latches, clock gates and ties are LVT, and the clock tree is built from LVT buffers. Only the setup repairs after the clock tree, on global routes and after detailed routing may take SLVT logic cells, so SLVT lands on setup-critical paths alone. Design-rule and hold repair keep to LVT, because the hold margin rests on short paths (the scan stitches, +8.6 ps at the fast corner in release 1.0) whose delay SLVT would cut. The flow stops when the SLVT share exceeds 28% of the cells after a setup repair, and our utilization check reports the share in the final layout.
+
+The first grade layout (R24) has 5.6% of its cells in SLVT (flow report) and leaks 2.93 mW at the typical corner, the corner of the power analysis (an estimate). We have not estimated the leakage at a 28% share, since R24 does not split the leakage between the cells and the macros.
+
+Power and supply grid
+~~~~~~~~~~~~~~~~~~~~~
+
+With 3.34 mW for each macro, the first grade layout (R24) draws 182.8 mW in the workload at the typical corner, an estimate. At the 0.7 V of sign-off's IR analysis that is about 261 mA a copy, and eight copies draw about 1.46 W against about 1.32 W for release 1.0 (164.7 mW a copy).
+
+On release 1.0's grid the static drop of R24 is 2.14% (15.0 mV) on ``VSS`` at ``g_state[0].u_collar.u_macro`` (6.34, 96.5 um), the west state macro, and 1.68% on ``VDD``. The margin must come from below M9. Sign-off feeds every M9 pin shape as an ideal source, while the chip's grid meets only release 1.0's straps, so a new M9 strap would lower the reported drop without being fed. The M9 straps therefore stay as the block's supply pins, in place and width.
+
+We laid out three grids below M9 and ran sign-off's power and IR checks on each routed layout (run R25). All figures are estimates.
+
+============================================== ==============================
+Grid                                           Drop, ``VSS`` and ``VDD``
+============================================== ==============================
+Release 1.0's (R24)                            2.14% (15.0 mV) and 1.68%
+M8 straps 2.0 um wide at the 21.6 um pitch     2.01% (14.0 mV) and 1.61%
+M8 straps at 10.8 um                           1.52% (10.6 mV) and 1.28%
+M8 straps at 10.8 um and M7 straps at 5.4 um   1.20% and 0.98%
+============================================== ==============================
+
+We chose the M8 straps at half the release's pitch, 10.8 um, at the same 1.6 um width. This doubles the vias from M9 to M8 and from M8 to M7 and halves the way along M8 to the M7 straps over the west state macros. The denser M7 straps would take tracks from a signal and clock-trunk layer, so M7 stays as in the release.
+
+The slot
+~~~~~~~~
+
+The grade keeps release 1.0's outline, every pin with the M9 supply straps, and the east pin order. Sign-off's frozen check compares these with release 1.0's final DEF, and passed 4 of 4 items on R24 (ports, pins, pin order, outline). The cells, wires, scan chains and clock tree are new. Our clock tree check on the layout of R24 gave a mean east-edge arrival of 252.5, 191.6 and 156.8 ps at the slow, typical and fast corners, against release 1.0's 256.1, 192.0 and 155.5 ps. The final layout's figures are in *Integration notes*, section *1.25 GHz grade*.

@@ -125,3 +125,30 @@ built = "build/fragment_engine_1g25/handoff/clock_arrival.rst"
 [[rebuilt]]
 committed = "doc/scan_chains_1g25.rst"
 built = "build/fragment_engine_1g25/handoff/scan_chains.rst"
+
+# OWN CHECKS OF THE GRADE
+# Each breaks what a check added for the grade must catch, in a copy of the project and its
+# build. make -o is not used: the grade's targets run a recursive make, which decides afresh.
+
+[[fault]]
+name = "grade_synthesis_at_888"
+build = "sh tests/cases/grade/period_888.sh constraints/grade_1g25/fragment_engine_1g25.sdc period_888.sdc && mv period_888.sdc constraints/grade_1g25/fragment_engine_1g25.sdc"
+command = "make grade-synth"
+says = "not the grade's 800 ps"
+release = true
+
+[[fault]]
+name = "grade_layout_period_unchecked"
+patch = "tests/cases/grade/period_check_removed.patch"
+command = "make grade-cases-placed"
+says = "stage did not stop on the bad period"
+needs = ["build/fragment_engine_1g25/synth/fragment_engine.v"]
+release = true
+
+[[fault]]
+name = "grade_east_arrival_6ps_late"
+build = "python3 tests/cases/grade/east_table_shift.py doc/clock_arrival.rst 6 build/fragment_engine_1g25/handoff/clock_arrival.rst"
+command = "make grade-check-east-arrival"
+says = "FAIL  east arrival"
+needs = ["build/fragment_engine_1g25/handoff/clock_arrival.rst"]
+release = true

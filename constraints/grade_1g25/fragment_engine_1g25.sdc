@@ -68,8 +68,8 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_L -pin Y [all_inputs]
 set_load 3.0 [all_outputs]
 
 # FANOUT
-# A data net drives at most 32 pins, so that no one stage eats more than a tenth of the
-# 800 ps period at the slow corner.
+# A data net drives at most 32 pins, at which a BUFx4 takes about a tenth of the 800 ps
+# period at the slow corner. The tree builder fills its sink clusters up to the same limit.
 set_max_fanout 32 [current_design]
 
 # PORT BUDGETS
