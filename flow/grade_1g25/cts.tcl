@@ -16,9 +16,18 @@ foreach bterm [$block getBTerms] {
   if {$outside eq "NULL" || [$outside getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
     continue
   }
+  # A lone buffer serves only where it stands at its pin. Placement's repair left four AHB
+  # address inputs on buffers 100 um inside, and the long port wires left the hold arcs of
+  # the timing view 7 ps optimistic.
   set iterms [$outside getITerms]
+  set pin [$bterm getBBox]
   if {[llength $iterms] == 1 && [[[lindex $iterms 0] getInst] getMaster] eq $port_master} {
-    continue
+    set location [[lindex $iterms 0] getInst]
+    set location [$location getLocation]
+    set distance [expr {abs([lindex $location 0] - [$pin xMin]) + abs([lindex $location 1] - [$pin yMin])}]
+    if {$distance <= [dbu $port_buffer_reach]} {
+      continue
+    }
   }
   # The port keeps its net, and the cells on it move to a new one behind the buffer. A
   # cell under dont_touch keeps the flag, which only this move sets aside.
@@ -48,6 +57,18 @@ foreach bterm [$block getBTerms] {
 global_connect
 detailed_placement
 puts "port buffers added: $port_buffers"
+
+# The nets between the ports and their buffers are kept from the repairs too.
+set port_nets 0
+foreach bterm [$block getBTerms] {
+  set outside [$bterm getNet]
+  if {$outside eq "NULL" || [$outside getSigType] in {POWER GROUND} || [$bterm getName] in $clock_ports} {
+    continue
+  }
+  $outside setDoNotTouch 1
+  incr port_nets
+}
+puts "port nets kept from repair: $port_nets"
 
 # ROOT AT THE DIE CENTRE
 # The core clock enters at the middle of the east edge. One large buffer at the centre

@@ -28,6 +28,18 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [cell_state $inst] [signal_nets $inst]]
 }
 
+# EAST-EDGE ARRIVAL
+# A smaller root buffer delays every core-clock sink alike, which brings the mean arrival
+# at the east-edge registers to release 1.0's table. The tree below the root stays as
+# built, so no port register gets skew of its own. The root's nets are routed again.
+if {$clock_root_trim ne ""} {
+  set root [$block findInst [get_full_name [get_cells core_clk_root*]]]
+  $root setDoNotTouch 0
+  $root swapMaster [[ord::get_db] findMaster $clock_root_trim]
+  $root setDoNotTouch 1
+  puts "grade: clock root [$root getName] resized to $clock_root_trim"
+}
+
 # REPAIR
 global_route -start_incremental
 repair_design -slew_margin $slew_margin -feeder_margin $feeder_margin -cap_margin $cap_margin

@@ -1,6 +1,9 @@
 # RELEASE SETTINGS
 source flow/route_config.tcl
 
+# PORTS
+set port_buffer_reach 10.0                  ;# um, farthest a lone buffer may stand from its pin
+
 # SLVT
 # Setup repair alone may take SLVT logic cells, so that SLVT lands only on setup-critical
 # paths. Flops, latches, clock gates and ties stay LVT, the clock tree is built from
@@ -38,6 +41,10 @@ proc repair_setup_slvt {margin} {
 # same stage, with the flow's own parasitic estimate: the grade's tree aims at these.
 set release_east_arrival {cts {slow 275.0 fast 169.6} route {slow 277.9 fast 162.0} eco {slow 277.9 fast 162.0}}
 set east_arrival_tolerance 5.0
+# The routed layout's mean east-edge arrival, measured as the own clock tree check does,
+# was 8.5, 5.9 and 4.8 ps early at the slow, typical and fast corners with the BUFx24 root.
+# A BUFx8 root delays it by 10.3, 5.1 and 2.2 ps, with 46 ps of slew at the slow corner.
+set clock_root_trim BUFx8_ASAP7_75t_L
 
 # Mean arrival at the east-edge registers against release 1.0's at one stage, per corner
 proc east_arrival_offsets {stage} {
