@@ -99,7 +99,7 @@ GRADE_CASES := $(GRADE_BUILD)/cases
 GRADE_BAD_SDC := $(GRADE_CASES)/period_888.sdc
 GRADE_PERIOD_MESSAGE := not the grade's 800 ps
 GRADE_STAGES_PLACED := floorplan::$(GRADE_FLOW)/floorplan.tcl power:floorplan:flow/power.tcl pins:power:flow/pins.tcl \
-  global:pins:flow/global_place.tcl place:global:flow/detail_place.tcl report:place:flow/report.tcl
+  global:pins:flow/global_place.tcl place:global:flow/detail_place.tcl report:global:flow/report.tcl
 GRADE_STAGES_ROUTED := cts:place:$(GRADE_FLOW)/cts.tcl route:cts:$(GRADE_FLOW)/route.tcl eco:route:$(GRADE_FLOW)/eco.tcl \
   final:eco:flow/finish.tcl view:final:$(GRADE_FLOW)/abstract.tcl
 
