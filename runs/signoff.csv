@@ -25,6 +25,32 @@ fragment_engine,setup_slack_ns,0.066326
 fragment_engine,synth_cells,49450
 fragment_engine,timed_endpoints,115096
 fragment_engine,wire_length_um,681115
+fragment_engine_1g25,bench_beat_rate_pct,100
+fragment_engine_1g25,bench_frames,1140
+fragment_engine_1g25,bench_held_frames,62
+fragment_engine_1g25,bench_latency_cycles,15
+fragment_engine_1g25,bench_mbist_cycles,5130
+fragment_engine_1g25,bench_same_stream_distance_1_pairs,452
+fragment_engine_1g25,bench_same_stream_distance_1_written,247
+fragment_engine_1g25,bench_same_stream_distance_2_pairs,571
+fragment_engine_1g25,bench_same_stream_distance_2_written,183
+fragment_engine_1g25,bench_same_stream_distance_3_pairs,769
+fragment_engine_1g25,bench_same_stream_distance_3_written,163
+fragment_engine_1g25,bench_traffic_end_ns,18533
+fragment_engine_1g25,bench_traffic_start_ns,15679.5
+fragment_engine_1g25,cell_area_um2,9631.72
+fragment_engine_1g25,core_area_um2,48809.2
+fragment_engine_1g25,die_area_um2,50776
+fragment_engine_1g25,excepted_endpoints,482
+fragment_engine_1g25,exceptions,29
+fragment_engine_1g25,hold_slack_ns,0.008154
+fragment_engine_1g25,max_delays_ns,0.8
+fragment_engine_1g25,period_ns,0.8
+fragment_engine_1g25,power_mw,182.779
+fragment_engine_1g25,setup_slack_ns,0.071375
+fragment_engine_1g25,synth_cells,50515
+fragment_engine_1g25,timed_endpoints,115099
+fragment_engine_1g25,wire_length_um,689826
 fragment_engine_eco,bench_beat_rate_pct,100
 fragment_engine_eco,bench_frames,1061
 fragment_engine_eco,bench_held_frames,59
