@@ -161,7 +161,7 @@ The 1.25 GHz grade (revision 1.1 at a 0.800 ns core clock in release 1.0's slot)
    * - G3
      - The rebuilt clock tree has no arrival target at the MAC, which takes a 512-bit output with no FIFO and an output hold budget of 0 ps.
      - serious
-     - Release 1.0's arrival table is the grade's target. The mean arrival at the east-edge registers stays within 5 ps of it at each corner, with no useful skew on port registers. The tree builder is given no useful skew, and the repairs after it leave the tree's buffers and gates as built (same cells in the same places from the clock tree stage to the final layout).
+     - Release 1.0's arrival table is the grade's target. The mean arrival at the east-edge registers stays within 5 ps of it at each corner, with no useful skew on port registers. The tree builder is given no useful skew, and the repairs after it leave the tree's buffers and gates as built (same cells in the same places from the clock tree stage to the final layout). Only the root buffer is resized after routing, which moves every sink's arrival alike, to bring the mean to the table.
      - ``make grade-check-east-arrival`` (``scripts/check_east_arrival.py``), shown failing on a table 6 ps off (``tests/cases/grade/east_table_shift.py``, a release fault of the grade's sign-off configuration), and sign-off's clocks check, which holds port registers within 30 ps of the mean
    * - G4
      - The bench was said to be held as released while only the RTL and limits were locked. Nothing kept the grade's bench equal to the released one.

@@ -62,7 +62,7 @@ The 1.25 GHz grade is revision 1.1 laid out again with ``core_clk`` at 0.800 ns 
 Results
 """""""
 
-The grade's figures come from its release run on the final layout, and revision 1.1's from its released runs R19 to R22.
+The grade's figures come from its whole sign-off run R26 and the own checks on the same layout, and revision 1.1's from its released runs R19 to R22. Clock insertion and skew are the own clock tree check's, at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -73,37 +73,37 @@ The grade's figures come from its release run on the final layout, and revision 
      - 1.25 GHz grade
    * - Setup slack, slow corner
      - +66.3 ps
-     - to come
+     - +71.4 ps
    * - Hold slack, fast corner
      - +8.6 ps
-     - to come
+     - +8.2 ps
    * - Power, workload, typical corner (estimate)
      - 164.7 mW
-     - to come
+     - 182.8 mW
    * - Current for each copy at 0.7 V (estimate)
      - 235 mA
-     - to come
+     - 261 mA
    * - Leakage, typical corner (estimate)
      - Not recorded
-     - to come
+     - 2.94 mW
    * - Static IR drop, worst rail (estimate)
      - 1.92% (``VSS``)
-     - to come
+     - 1.52% (``VSS``)
    * - SLVT share
      - 0%
-     - to come
+     - 6.6%
    * - Clock insertion, skew
      - 296.7 ps, 28.4 ps
-     - to come
+     - 301.6 ps, 27.2 ps
    * - East-edge mean arrival, slow, typical, fast
      - 256.1, 192.0, 155.5 ps
-     - to come
+     - 259.0, 192.2, 153.9 ps
    * - Placed cells
      - 58,995
-     - to come
+     - 58,771
    * - Utilization, final
      - 57.4%
-     - to come
+     - 57.1%
 
 Placing the copies
 ------------------

@@ -218,7 +218,7 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 9,757
 
    * - R23
-     - working tree on ``4d471c8``
+     - ``da5884d``
      - revision 1.1's four faults alone (``--only faults``), 4 of 4, and the wiring check on R19's layout, pass
      - not run
      - not run
@@ -226,6 +226,43 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - not run
      - not run
      - not run
+
+   * - R24
+     - files of ``31f8fa0``, release 1.0's grid
+     - the 1.25 GHz grade's first layout, ``--only timing,power,ir,frozen``: IR failed (2.14% on ``VSS``)
+     - +36.8
+     - 0
+     - +27.5 / +9.0
+     - none
+     - 0
+     - 9,665
+   * - R25
+     - files of ``31f8fa0``, three grids
+     - the grade on three grids below M9, ``--only power,ir`` on each: 2.01%, 1.52%, 1.20% on ``VSS``
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - 0
+     - 9,755, 9,660 and 9,801
+   * - R26
+     - ``114a274``
+     - the grade's whole sign-off with ``--record``: SIGNOFF PASS, 30 passed
+     - +71.4
+     - 0
+     - +26.6 / +8.2
+     - none
+     - 0
+     - 9,632
+   * - R27
+     - ``78d9208``
+     - release run of the grade on R26's layout: SIGNOFF PASS, 32 passed, faults 3 of 3, record 28 of 28 (release 1.2)
+     - +71.4
+     - 0
+     - +26.6 / +8.2
+     - none
+     - 0
+     - 9,632
 
 Records
 -------
@@ -239,3 +276,4 @@ Records
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
 - `R13 to R15: release runs <r13_r15_release.rst>`_
 - `R17 to R23: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
+- `R24 to R27: the 1.25 GHz grade <r24_grade_1g25.rst>`_

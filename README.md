@@ -1,10 +1,38 @@
 # Fragment engine
 
-The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout.
+The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin.
 
 ![Final layout of revision 1.1: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine_1_1.png)
 
 ## Targets and results
+
+### Release 1.2: the 1.25 GHz grade
+
+Release 1.2 is commit `78d9208`. Its figures come from runs in [runs/](runs/r24_grade_1g25.rst): R26, the whole sign-off of the grade's layout with `signoff/fragment_engine_1g25.toml` at commit `114a274` (**SIGNOFF PASS**, figures recorded), the project's own checks on the same layout (11 of 11), the read-back of its views (4 of 4) and its bad inputs; and R27, the release run (`signoff run signoff/fragment_engine_1g25.toml --release`) at commit `78d9208` on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28). Later commits change only documents and run records, in func, shift and bist at the slow, typical and fast corners. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+
+![Final layout of the 1.25 GHz grade](runs/fragment_engine_1g25.png)
+
+| Target | Limit | Result (1.25 GHz grade) | Result (revision 1.1) |
+|---|---|---|---|
+| Core clock, every mode, slow and fast corners | 0.800 ns (1.1: 0.888 ns), 25 ps setup and 10 ps hold uncertainty, 5% OCV | met: setup +71.4 ps, hold +8.2 ps | met: setup +66.3 ps, hold +8.6 ps |
+| AHB clock; scan shift | 2.0 ns; 10 ns | met; setup +685.4 ps | met; setup +736.2 ps |
+| Port budgets | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns | met | met |
+| Fanout | at most 32 loads a net, clock nets too (the grade's constraints) | met | not limited |
+| Latency; beat rate | constant, at most 20 cycles; at least 99.9% | 15 cycles, constant; 100.0% | 15 cycles; 100.0% |
+| BIST of all 22 macros at the core clock | under 40,000 cycles; a stuck bit flags its collar | 5,130 cycles at 1.25 GHz; each of 22 stuck bits flagged alone | 5,130 cycles; 22 of 22 |
+| Clock insertion, skew, every corner and mode | at most 350 ps, 80 ps | 301.6 ps, 27.2 ps at most | 296.7 ps, 28.4 ps |
+| Clock-path slew | 60 ps (constraints, every corner); 60 ps at clock pins, typical (sign-off) | 53.2 ps at the slow corner; 36.7 ps at clock pins | 52.2 ps; 41.3 ps |
+| East-edge mean clock arrival | within 5 ps of release 1.0's 256.1 / 192.0 / 155.5 ps, no useful skew on port registers | 259.0 / 192.2 / 153.9 ps (+2.9, +0.2, -1.6) | equal to release 1.0's |
+| Outline and pins | release 1.0's outline and every pin in place, the M9 supply straps included; east pin order equal | frozen check 4 of 4 against release 1.0's final DEF; pin order table equal | kept |
+| Static IR drop | at most 2% per rail (grade: 3.34 mW a macro, aim 1.8%) | 1.52% on `VSS`, 1.28% on `VDD` (estimate; [IR map](runs/fragment_engine_1g25_ir.png)) | 1.92% (estimate) |
+| SLVT share | at most 28% of cells | 6.6% | 0% |
+| Scan chains | 16, lengths within 5% | 16 chains of 947 to 948 flops, restitched, traced and shifted through the final netlist | release 1.0's |
+| Logic cells | about 50,000 | 50,537 at the grade's synthesis (0.800 ns); 58,771 placed | 49,295 at the revision's synthesis (0.888 ns); 58,995 placed |
+| DRC, LVS, routing, antennas | clean | clean (the kit has no antenna rules) | clean |
+| Power (estimate) | none | 182.8 mW, 2.94 mW leakage (typical); about 261 mA a copy at 0.7 V, 1.46 W for eight | 164.7 mW |
+| Hand-off views | read back as their users read them | LEF, Liberty (3 corners), SDC (3 modes) and tables agree with the layout | agree |
+
+### Release 1.1
 
 Release 1.1 is commit `0b9cf94`. Its figures come from runs in [runs/](runs/README.rst): R19, the whole sign-off of the ECO layout with `signoff/fragment_engine_eco.toml` (**SIGNOFF PASS**); R21, one `make signoff` from a clean checkout of `79eabd3` (which differs from `0b9cf94` only in what the bridge test target prints), which rebuilt release 1.0 and the ECO with final DEFs equal to R19's and judged both configurations side by side (**SIGNOFF PASS** for each, with all 9 own checks passed on each layout); and R22, the release run (`signoff run signoff/fragment_engine_eco.toml --release`) at `0b9cf94` on the same layout: **SIGNOFF PASS** with nothing open, in func, shift and bist at the slow, typical and fast corners. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
@@ -42,13 +70,22 @@ Release 1.0 (commit `3b22f24`) stays as it was: `make gds` rebuilds its final da
 
 The change was applied as an ECO on release 1.0's final database (`make eco`, notes in [eco/](eco/README.rst)). The RTL and bench change is one patch that make applies to a copy. The patched copy is synthesized with the released script, an equivalence run of the two synthesized netlists names the 34 registers whose next state changes (`frame_count[31:0]`, `low_full`, the AHB read data bit 0), and only their fan-in cones are copied into the database: 170 cells added, 142 gates of the old cones removed, no start cell moved or resized. The 255 nets of the ECO were routed in a scratch session in which every other net, the clock nets included, was held as special wiring, and their wiring was spliced back. No register was added, renamed or removed, so the chains, the clock tree and the BIST are release 1.0's. The ECO's cells and nets are drawn over the layout in [runs/fragment_engine_1_1_eco_area.png](runs/fragment_engine_1_1_eco_area.png) (the area it touched) and [runs/fragment_engine_1_1_eco_die.png](runs/fragment_engine_1_1_eco_die.png) (the whole die), by `make eco-picture`.
 
+### The 1.25 GHz grade
+
+Release 1.2 takes revision 1.1's RTL and bench unchanged and lays them out again at a 0.800 ns core clock (`make grade-gds`, notes in the specification's section *The 1.25 GHz grade* and the record [runs/r24_grade_1g25.rst](runs/r24_grade_1g25.rst)). The released constraints, settings and synthesis script are untouched. The grade has its own constraints (`constraints/grade_1g25/`: 0.800 ns, crossing bounds at one core period, a fanout limit of 32), settings and stage scripts (`flow/grade_1g25/`), its own build folder, and its own sign-off configuration, which includes the locked grade limits. Synthesis and every layout stage stop when the core period that they read is not 0.800 ns. Against release 1.0's layout the grade keeps the outline, every pin, the M9 supply straps and the east pin order, and it has:
+
+- SLVT cells on setup-critical paths only (6.6%), placed by the setup repairs after the clock tree; flops, clock gates, the tree and the hold repair stay LVT;
+- M8 straps at half the release's pitch, which take the static drop from 2.14% on release 1.0's grid to 1.52% at 3.34 mW a macro;
+- a port buffer at every pin, and a core-clock root buffer sized after routing so that the mean arrival at the east-edge registers lies within 3 ps of release 1.0's table at every corner;
+- new scan chains (16 of 947 to 948 flops) and its own clock arrival and scan chain tables, *Core clock arrival at the east edge, 1.25 GHz grade* and *Scan chains, 1.25 GHz grade*.
+
 ## Status
 
-Release 1.1. The release run R22 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: the bridge test fails on a copy that keeps the carry flag and on one that counts the frame meeting the clear, and the bench fails on one that keeps the old ID. `make signoff` from a clean checkout (R21) passed the sign-off command for both revisions and all own checks on both layouts. After the release, the bridge test gained a case that places a frame end on the clear's own core cycle, and a fourth release fault, a copy that applies both the clear and the count in that cycle, was added. The four faults alone passed 4 of 4 (R23). No release run has been made since. Release 1.0 (commit `3b22f24`, run R15) stays buildable and signed off; its configuration passed again in R21.
+Release 1.2, the 1.25 GHz grade. Its release run R27 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: synthesis stops on a copy of the constraints at 888 ps, the bad inputs find layout stages that no longer stop on another period, and the east-edge arrival check fails on a table 6 ps late. The whole run R26 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); the own checks passed 11 of 11 on the same layout, the read-back of its views 4 of 4, and its bad inputs stopped synthesis and all eleven layout stages and views. Release 1.1 (commit `0b9cf94`, runs R19 to R22) and release 1.0 (commit `3b22f24`, run R15) stay as they were: after the grade landed, `make gds eco` reran no stage and both final DEFs kept their checksums. After release 1.1, the bridge test gained a case that places a frame end on the clear's own core cycle, and a fourth release fault, a copy that applies both the clear and the count in that cycle; the four faults alone passed 4 of 4 (R23). No release run of revision 1.1 has been made since.
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
@@ -58,11 +95,12 @@ What was not run or stays an estimate:
 - The ECO's frozen clock tree check compares cells, places and sinks. The clock wires are compared by the project's own wiring check (see the table below), which reads the two DEFs, not the GDS. The changed registers come from a sweep of every compare point, since the equivalence tool's full search left one register out of its list (R17, tools notes).
 - Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode. For revision 1.1: the carry case and the clear meeting a frame end are tested on the bridge alone, which finds the clear's cycle through the bridge's internal `count_clear`; at the top level only the ERROR of a write in BIST mode is checked, since BIST mode starts under a core reset.
 - Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged. Revision 1.1's release faults are four broken copies: three of the bridge's count and clear, and one of the ID.
-- Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro), as in release 1.0.
+- Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro), as in release 1.0. The grade's hold is +8.2 ps at the fast corner, and its drop 1.52%.
+- The grade: its design description keeps the released `flow.sdc` entry, since it may differ from the locked one only in the core clock and the bench's period; sign-off notes this, and every mode of the grade's configuration names the grade's constraints. The east-edge arrival is set by the size of the clock root after routing, from the extracted figure, because the tree builder's result moved by several ps with small changes of its input and the flow's own estimate did not follow it (R26 record). The IR map ([runs/fragment_engine_1g25_ir.png](runs/fragment_engine_1g25_ir.png)) needs ImageMagick for its text. The grade's leakage at the full 28% SLVT share was not estimated.
 
 ## What sign-off did not judge
 
-The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of release 1.0's release run R15, whose record in [runs/](runs/README.rst) quotes them. The clean-checkout run R16 gave the same ones, apart from those of the release faults. Revision 1.1's runs R19 to R22 gave the same notes too, with the few differences listed in its record (the frozen check's allowance for the 142 removed gates, the cell count, and the counts of random-cycle points and of stock DRC markers).
+The sign-off command prints a note wherever a check left something out or estimated it. These are the notes of release 1.0's release run R15, whose record in [runs/](runs/README.rst) quotes them. The clean-checkout run R16 gave the same ones, apart from those of the release faults. Revision 1.1's runs R19 to R22 gave the same notes too, with the few differences listed in its record (the frozen check's allowance for the 142 removed gates, the cell count, and the counts of random-cycle points and of stock DRC markers). The grade's whole run R26 gave the same notes as well, but for the fanout, which its constraints limit and sign-off judged, and one note of its own on the design description (rows below); the counts differ (118 random-cycle points, 14 lockup latches, 107 DRC windows).
 
 | Check | Not judged | What stands in |
 |---|---|---|
@@ -73,7 +111,7 @@ The sign-off command prints a note wherever a check left something out or estima
 | crossings | Inputs that the constraints time against a clock are taken as synchronous | Their port budgets, met in sign-off's timing |
 | crossings | Gray coding, pulse widths and the data's stability | The bench's AHB, configuration and reset runs against the model. The design has no Gray-coded crossing |
 | constrained | A port budget for the 25 ports bounded by a maximum delay alone (`core_rst_n`, `ahb_rst_n`, `test_mbist_done`, `test_mbist_fail`) | The crossing check's reset scheme in func and bist, and the BIST runs of `make check-bist`. The integration notes ask the test controller to synchronize `test_mbist_done`. No budget is set at the chip |
-| electrical | Fanout, since neither Liberty nor the constraints limit it | Nothing |
+| electrical | Fanout in releases 1.0 and 1.1, since neither Liberty nor their constraints limit it. The grade's constraints set 32, which sign-off judged on every net, clock nets included | Nothing for releases 1.0 and 1.1 |
 | corners | RC variation, since one set of RC rules serves the slow and the fast corner | Nothing. The kit has one set of extraction rules |
 | routing | The spacing of the clock trunks' non-default rule, since their nets were held to the LEF's spacing | Nothing |
 | power | Glitch power (activity from a run without cell delays), and macro power beyond Liberty's and the 3 mW a macro of `power.macro_mw` | Nothing. Power is an estimate |
@@ -84,6 +122,7 @@ The sign-off command prints a note wherever a check left something out or estima
 | antenna | Antenna ratios, since the kit has no antenna rules | Nothing |
 | coverage | 13 points in constant functions, or in code that constants switch off | Nothing |
 | structure | The 13 lockup latches and the unread input `ahb_htrans[0]`, taken on their listed reasons | `make scan-check` holds the lockup latches to the chain rules |
+| sdc (grade) | The grade's design description names the released constraints as `flow.sdc`, which its modes do not list | Every `[[mode]]` of `signoff/fragment_engine_1g25.toml` names the grade's constraints; the description may differ from the locked one only in the core clock and the bench's period, and `scripts/grade_sources.py` stops on any other difference |
 | frozen, goals (revision 1.1) | The wiring of the clock nets and of the nets that the ECO did not touch, since the clock tree check compares cells, places and sinks, and the goals only count the nets rerouted | `make eco-wiring-check`, the tenth of revision 1.1's own checks (R23): all 514 clock nets and all 62,721 nets off the ECO's lists (the clock nets among them) keep release 1.0's wiring and pins, so do the 2 supply nets, and the 255 routed and 142 removed nets are as the ECO lists them |
 
 ## Use
@@ -92,7 +131,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0 and for revision 1.1, the flow through global placement with its checks, the equivalence of that netlist with the RTL, the early sign-off of the placed design, and revision 1.1's bridge test and broken copies. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, and the grade's period stops on a bad input for synthesis and the placement stages. It took 17 minutes on a clean clone. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -100,13 +139,17 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make gds` | release 1.0: clock tree, routing, repair, final database and GDS |
 | `make eco` | revision 1.1: release 1.0's final database, then the ECO to its final database and GDS |
 | `make eco-picture` | revision 1.1: the ECO's cells and nets drawn over its layout, copied to `runs/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of both revisions |
-| `make handoff-check` | reads the views of both revisions back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
-| `make signoff` | all stages of both revisions, the sign-off command on both configurations side by side, and the project's own checks on both layouts |
+| `make grade-gds` | the 1.25 GHz grade: synthesis at 0.800 ns, layout in release 1.0's slot, final database and GDS |
+| `make grade-signoff-own`, `make grade-cases` | the grade's own checks (11), and its synthesis and every layout stage stopped by a copy of its constraints at 888 ps |
+| `make grade-ir-map` | the IR map of the grade's last whole sign-off run, copied to `runs/` |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1 and the grade |
+| `make handoff-check` | reads the views of all three back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
+| `make signoff` | all stages of the three, the sign-off command on release 1.0 and revision 1.1 side by side and then on the grade, the project's own checks on all three layouts and the grade's bad inputs |
+| `signoff run signoff/fragment_engine_1g25.toml --release` | the grade's release run, with its faults |
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the two layouts take about 4 GB). Every stage reruns only when the content of its inputs changes.
+Make `build/` a link to a folder with room (the three layouts take about 6 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each, which kept the machine's 47 GB of memory at under 25 GB in R21; the grade's run follows the other two.
 
 ## Documents
 
