@@ -8,7 +8,7 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.2: the 1.25 GHz grade
 
-Release 1.2 is commit `78d9208`. Its figures come from runs in [runs/](runs/r24_grade_1g25.rst): R26, the whole sign-off of the grade's layout with `signoff/fragment_engine_1g25.toml` at commit `114a274` (**SIGNOFF PASS**, figures recorded), the project's own checks on the same layout (11 of 11), the read-back of its views (4 of 4) and its bad inputs; and R27, the release run (`signoff run signoff/fragment_engine_1g25.toml --release`) at commit `78d9208` on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28). Later commits change only documents and run records, in func, shift and bist at the slow, typical and fast corners. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.2 is commit `78d9208`. Its figures come from runs in [runs/](runs/r24_grade_1g25.rst): R26, the whole sign-off of the grade's layout with `signoff/fragment_engine_1g25.toml` at commit `114a274` (**SIGNOFF PASS**, figures recorded), the project's own checks on the same layout (11 of 11), the read-back of its views (4 of 4) and its bad inputs; and R27, the release run (`signoff run signoff/fragment_engine_1g25.toml --release`) at commit `78d9208` on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28), in func, shift and bist at the slow, typical and fast corners. Later commits change only documents, run records and pictures. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Final layout of the 1.25 GHz grade](runs/fragment_engine_1g25.png)
 
