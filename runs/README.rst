@@ -263,6 +263,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,632
+   * - R28
+     - ``b06bf78``
+     - ``make signoff`` from a clean checkout, all three: SIGNOFF PASS for release 1.0, revision 1.1 and the grade, own checks 9, 10 and 11, the grade's bad inputs all stopped
+     - +66.3 / +66.3 / +71.4
+     - 0
+     - +8.6 / +8.6 / +8.2 (fast)
+     - none
+     - 0
+     - 9,755, 9,757 and 9,632
 
 Records
 -------
@@ -276,4 +285,4 @@ Records
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
 - `R13 to R15: release runs <r13_r15_release.rst>`_
 - `R17 to R23: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
-- `R24 to R27: the 1.25 GHz grade <r24_grade_1g25.rst>`_
+- `R24 to R28: the 1.25 GHz grade <r24_grade_1g25.rst>`_

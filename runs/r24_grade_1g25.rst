@@ -148,6 +148,24 @@ Mutants: 30 of 30 and 20 of 20 caught. ``make grade-ir-map`` draws both rails of
 
 ``make ci`` on a clean clone of ``78d9208``, with an empty ``HOME``, passed 14 of 14 steps in 847 s, the grade's function, placement, equivalence, early sign-off and period stops among them.
 
+R28: make signoff from a clean checkout
+---------------------------------------
+
+One ``make signoff`` on a clean clone of ``b06bf78``, with an empty build folder, took 114 minutes. It rebuilt the three layouts in 15 minutes, with final DEFs equal to those of R19, R21 and R26 (checksums below and ``7377a3c6...0a5dc6`` for the grade), ran the sign-off command on release 1.0 and revision 1.1 side by side at 4 threads each and then on the grade, and then the own checks on the three layouts and the grade's bad inputs. The memory in use read 13 to 14 GB at the two times it was looked at while the two runs shared the machine; the peak was not measured.
+
+.. code-block:: text
+
+   SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fragment_engine_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25: 31 passed; not applicable: antenna, levels, faults
+   own checks: 9 passed, 0 failed
+   own checks: 10 passed, 0 failed
+   own checks: 11 passed, 0 failed
+   ok    view stage stopped: core_clk has a period of 888.000000 ps in mode func, not the grade's 800 ps
+   make signoff exit 0 after 6816 s
+
+``make ci`` on a clean clone of ``431960d`` passed 14 of 14 steps in 1,035 s, with R28 running beside it.
+
 Release 1.0 and revision 1.1 unchanged
 --------------------------------------
 

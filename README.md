@@ -8,7 +8,7 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.2: the 1.25 GHz grade
 
-Release 1.2 is commit `78d9208`. Its figures come from runs in [runs/](runs/r24_grade_1g25.rst): R26, the whole sign-off of the grade's layout with `signoff/fragment_engine_1g25.toml` at commit `114a274` (**SIGNOFF PASS**, figures recorded), the project's own checks on the same layout (11 of 11), the read-back of its views (4 of 4) and its bad inputs; and R27, the release run (`signoff run signoff/fragment_engine_1g25.toml --release`) at commit `78d9208` on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28), in func, shift and bist at the slow, typical and fast corners. Later commits change only documents, run records and pictures. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.2 is commit `78d9208`. Its figures come from runs in [runs/](runs/r24_grade_1g25.rst): R26, the whole sign-off of the grade's layout with `signoff/fragment_engine_1g25.toml` at commit `114a274` (**SIGNOFF PASS**, figures recorded), the project's own checks on the same layout (11 of 11), the read-back of its views (4 of 4) and its bad inputs; R28, one `make signoff` from a clean checkout of `b06bf78`, which rebuilt all three layouts with equal final DEFs and passed the sign-off command on all three and every own check; and R27, the release run (`signoff run signoff/fragment_engine_1g25.toml --release`) at commit `78d9208` on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28), in func, shift and bist at the slow, typical and fast corners. Later commits change only documents, run records and pictures. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Final layout of the 1.25 GHz grade](runs/fragment_engine_1g25.png)
 
@@ -81,7 +81,7 @@ Release 1.2 takes revision 1.1's RTL and bench unchanged and lays them out again
 
 ## Status
 
-Release 1.2, the 1.25 GHz grade. Its release run R27 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: synthesis stops on a copy of the constraints at 888 ps, the bad inputs find layout stages that no longer stop on another period, and the east-edge arrival check fails on a table 6 ps late. The whole run R26 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); the own checks passed 11 of 11 on the same layout, the read-back of its views 4 of 4, and its bad inputs stopped synthesis and all eleven layout stages and views. Release 1.1 (commit `0b9cf94`, runs R19 to R22) and release 1.0 (commit `3b22f24`, run R15) stay as they were: after the grade landed, `make gds eco` reran no stage and both final DEFs kept their checksums. After release 1.1, the bridge test gained a case that places a frame end on the clear's own core cycle, and a fourth release fault, a copy that applies both the clear and the count in that cycle; the four faults alone passed 4 of 4 (R23). No release run of revision 1.1 has been made since.
+Release 1.2, the 1.25 GHz grade. Its release run R27 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: synthesis stops on a copy of the constraints at 888 ps, the bad inputs find layout stages that no longer stop on another period, and the east-edge arrival check fails on a table 6 ps late. The whole run R26 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); the own checks passed 11 of 11 on the same layout, the read-back of its views 4 of 4, and its bad inputs stopped synthesis and all eleven layout stages and views. One `make signoff` from a clean checkout (R28) rebuilt all three layouts with equal final DEFs and passed the sign-off command and every own check on all three. Release 1.1 (commit `0b9cf94`, runs R19 to R22) and release 1.0 (commit `3b22f24`, run R15) stay as they were: after the grade landed, `make gds eco` reran no stage and both final DEFs kept their checksums. After release 1.1, the bridge test gained a case that places a frame end on the clear's own core cycle, and a fourth release fault, a copy that applies both the clear and the count in that cycle; the four faults alone passed 4 of 4 (R23). No release run of revision 1.1 has been made since.
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
@@ -131,7 +131,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, and the grade's period stops on a bad input for synthesis and the placement stages. It took 17 minutes on a clean clone. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, and the grade's period stops on a bad input for synthesis and the placement stages. It took 14 to 17 minutes on a clean clone. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -149,7 +149,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the three layouts take about 6 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each, which kept the machine's 47 GB of memory at under 25 GB in R21; the grade's run follows the other two.
+Make `build/` a link to a folder with room (the three layouts take about 6 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each, and the grade's run after the other two; in R28 the memory in use read 13 to 14 GB of the 47 GB when the two shared runs were looked at (the peak was not measured), and the whole target took 114 minutes from an empty build folder.
 
 ## Documents
 
