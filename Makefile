@@ -29,6 +29,7 @@ include tools/tools.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/paths.mk
 
 # FUNCTION
 function:

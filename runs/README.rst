@@ -272,6 +272,24 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,755, 9,757 and 9,632
+   * - R29
+     - ``54d6c71``
+     - release run of revision 1.1 with its fourth fault: SIGNOFF PASS, 32 passed, faults 4 of 4, record 28 of 28
+     - +66.3
+     - 0
+     - +8.6 (fast)
+     - none
+     - 0
+     - 9,757
+   * - R30
+     - ``54d6c71``
+     - worst paths of the grade's R26 layout (``make paths``): register path +71.4, pacer port path +69.5, hold +7.9 (fast), depth 16 in the header builder
+     - +69.5
+     - 0
+     - +7.9 (fast)
+     - none
+     - not run
+     - 9,632
 
 Records
 -------
@@ -284,5 +302,5 @@ Records
 - `R11 and R16: sign-off from a clean checkout with the clock-path slew limit <r11_clean_checkout.rst>`_
 - `R12: hand-off views built and read back <r12_handoff_views.rst>`_
 - `R13 to R15: release runs <r13_r15_release.rst>`_
-- `R17 to R23: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
-- `R24 to R28: the 1.25 GHz grade <r24_grade_1g25.rst>`_
+- `R17 to R23 and R29: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
+- `R24 to R28 and R30: the 1.25 GHz grade <r24_grade_1g25.rst>`_

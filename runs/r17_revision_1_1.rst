@@ -256,3 +256,18 @@ Not checked
 - The list of removed nets is derived from the removed cells, not written by the patch stage. A net removed without a removed driver would show as a net gone from the revision, which fails the check.
 - The bridge test names the bridge's internal ``count_clear``. A revision that renames it stops the bench from compiling, which fails the test.
 - CI runs the wiring cases on the small DEF pair only, since it builds no final layout.
+
+R29: release run with the fourth fault
+--------------------------------------
+
+``signoff run signoff/fragment_engine_eco.toml --release`` at ``54d6c71`` (4 threads, 41 minutes) judged revision 1.1's layout of R21, with its final DEF unchanged (``639bb991...e520bd``), and ran the four release faults, the copy that clears and counts in the same cycle among them.
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 200 s
+   PASS  slack        54 of 54 items passed, 579 s
+   PASS  faults       4 of 4 items passed, 246 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_eco: 32 passed; not applicable: antenna, levels
+
+This closes the first item of the list above: the fourth fault has now run in a release run.

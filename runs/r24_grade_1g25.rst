@@ -166,6 +166,33 @@ One ``make signoff`` on a clean clone of ``b06bf78``, with an empty build folder
 
 ``make ci`` on a clean clone of ``431960d`` passed 14 of 14 steps in 1,035 s, with R28 running beside it.
 
+R30: the grade's worst paths
+----------------------------
+
+The setup figure of R26 and R27, +71.4 ps, is sign-off's worst slack over all paths, which is the pacer port path. Run R30, ``make paths PATHS_BUILD=build/fragment_engine_1g25 PATHS_CONFIG=flow/grade_1g25/config.tcl``, timed R26's final layout in mode func, with the final stage's extraction, in one openroad session at the slow corner for setup and one at the fast corner for hold. The port budgets are taken from each corner's mean clock arrival, as sign-off takes them. Depth counts the cells after the launch register, and a wire delay runs from an output pin to the next input pin.
+
+=========================== ================================================ ===== ===== ===== ===== ============================
+Path                        Start and end                                    Slack Depth Cells Wires Units
+=========================== ================================================ ===== ===== ===== ===== ============================
+Setup, register to register ``identification_e5[0]`` to ``patch_sum_e6[14]`` +71.4 16    679.9 1.7   ``u_header_builder`` at both
+Setup at a port             ``pacer_valid`` to ``pacer_ready`` (register)    +69.5 7     236.5 1.1   port to ``u_request_input``
+Hold (fast corner)          ``pacer_stream[4]`` to ``request_stream[4]``     +7.9  4     47.1  1.3   port to ``u_request_input``
+=========================== ================================================ ===== ===== ===== ===== ============================
+
+Figures are in ps, cell delay with the launch register's clock to output (83.0 ps on the first path). The cells between the ends are unnamed logic, but for the port buffer on both port paths and two hold buffers on the hold path. The pacer path starts after the 400 ps input delay, and its budget's reference pin sees the clock at 317.2 ps against 274.4 ps at the capture register. The ten worst register-to-register endpoints at the slow corner, grouped by unit:
+
+.. code-block:: text
+
+   u_header_builder     3   worst +71.4 ps  patch_sum_e6[14], [15], [13], depth 15 to 16
+   g_template[6]        2   worst +80.3 ps  macro_address[4], [5], falling-edge capture at 400 ps, depth 4
+   u_crc32_unit         3   worst +81.7 ps  running[19], [7], [10], depth 11 to 13
+   u_stream_state_unit  1         +83.1 ps  e3_state[28], depth 17
+   u_template_reader    1         +84.1 ps  current_line[8] from u_descriptor_queue, depth 17
+
+Against sign-off's reports of R27 on the same layout, these slacks are 4.2 ps (register path, sign-off +75.6 ps), 1.9 ps (port, +71.4 ps) and 0.3 ps (hold, +8.2 ps) lower. Timed with sign-off's own extraction instead, the three equal sign-off's to 0.1 ps, so the gap is the extraction alone. The written ``fragment_engine_func.sdc`` of the final stage keeps the reference pin of the session that wrote it and gave the pacer path +62.2 ps, so the report reads the constraints themselves.
+
+A faster grade is limited by logic depth, not by wires. On the ten worst register paths the wires take 1.7 to 13.1 ps, while 11 to 17 cells of full-adder and AND-OR chains (the header builder's checksum patch sum, the CRC and the stream state update) take 630 to 680 ps. These sums would need another pipeline stage or a shallower structure. The pacer port path loses one ps of slack for every ps taken off the period, because its 400 ps budget is absolute, so at +69.5 ps it limits a shorter period about as soon as the checksum patch sum does. The clock costs 7 to 32 ps on these paths after the reconvergence credit, mostly from the 5% derates and the skew on the tree branches that launch and capture do not share. Hold does not scale with the period, and no hold buffer lies on the ten worst setup paths.
+
 Release 1.0 and revision 1.1 unchanged
 --------------------------------------
 

@@ -106,7 +106,7 @@ what = "unread_input"
 names = ["ahb_htrans[0]"]
 reason = "AHB-Lite distinguishes NONSEQ from SEQ only by this bit; the slave takes every burst beat as a single transfer, so it reads only bit 1."
 
-# THE ECO AGAINST RELEASE 1.0
+# THE SLOT OF RELEASE 1.0
 [frozen]
 start = "build/fragment_engine/final/fragment_engine.def"
 keep = ["ports", "pins", "pin_order", "outline"]
