@@ -19,6 +19,8 @@ PNR_POWER_SCRIPT ?= flow/power.tcl
 PNR_PINS_SCRIPT ?= flow/pins.tcl
 PNR_GLOBAL_SCRIPT ?= flow/global_place.tcl
 PNR_PLACE_SCRIPT ?= flow/detail_place.tcl
+# Files that the placement script sources besides the settings
+PNR_PLACE_INPUTS ?=
 PNR_CONFIG ?=
 PNR_ENV := FLOW_BUILD=$(PNR_BUILD) FLOW_NETLIST=$(PNR_NETLIST) $(if $(PNR_CONFIG),FLOW_CONFIG=$(PNR_CONFIG))
 PNR_RUN := $(PNR_ENV) $(LAYPNR) -threads $(PNR_THREADS) -exit
@@ -71,7 +73,7 @@ $(eval $(call pnr_stage,floorplan,$(PNR_FLOORPLAN_SCRIPT),$(PNR_NETLIST) $(PNR_S
 $(eval $(call pnr_stage,power,$(PNR_POWER_SCRIPT),$(PNR_SDC),$(call pnr_def,floorplan)))
 $(eval $(call pnr_stage,pins,$(PNR_PINS_SCRIPT),$(PNR_SDC),$(call pnr_def,power)))
 $(eval $(call pnr_stage,global,$(PNR_GLOBAL_SCRIPT),$(PNR_SDC) $(PNR_SCAN_STITCH),$(call pnr_def,pins)))
-$(eval $(call pnr_stage,place,$(PNR_PLACE_SCRIPT),$(PNR_SDC),$(call pnr_def,global)))
+$(eval $(call pnr_stage,place,$(PNR_PLACE_SCRIPT),$(PNR_SDC) $(PNR_PLACE_INPUTS),$(call pnr_def,global)))
 
 # Netlists written beside the DEF, for the scan and equivalence checks
 $(foreach stage,global place,$(PNR_BUILD)/$(stage)/$(PNR_DESIGN).v): %.v: %.def

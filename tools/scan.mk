@@ -27,8 +27,10 @@ scan_simulate = start=$$(date +%s.%N); \
   echo "scan simulation: exit $$status, $$(awk "BEGIN {printf \"%.1f\", $$(date +%s.%N) - $$start}") s" >> $(3); \
   test $$status -eq 0 && grep -q "^SCAN PASS" $(3)
 
+# Options of the chain check, such as the table of spare flops allowed outside the chains
+SCAN_CHECK_FLAGS ?=
 scan_check = $(PYTHON) scripts/scan_chain_check.py --models $(SCAN_MODELS) --models tests/scan/scan_macro_models.sv \
-  $(2) $(1) > $(3) 2>&1
+  $(SCAN_CHECK_FLAGS) $(2) $(1) > $(3) 2>&1
 
 .PHONY: scan scan-check scan-sim scan-cases
 
