@@ -16,8 +16,9 @@ help:
 	@echo "make grade-gds the 1.25 GHz grade: revision 1.1 laid out again at 0.800 ns, to GDS"
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and the pin, clock and chain tables"
 	@echo "make handoff-check   read the views back against the final layout"
-	@echo "make signoff   every stage of release 1.0, revision 1.1 and the 1.25 GHz grade from the checkout, the"
-	@echo "               sign-off command on all three and the own checks on all three layouts"
+	@echo "make spares-gds release 1.3: the 1.25 GHz grade laid out again with spare cells, to GDS"
+	@echo "make signoff   every stage of releases 1.0, 1.1, 1.2 and 1.3 from the checkout, the sign-off"
+	@echo "               command on all four and the own checks on all four layouts"
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -29,6 +30,7 @@ include tools/tools.mk
 include tools/handoff.mk
 include tools/eco.mk
 include tools/grade.mk
+include tools/spares.mk
 include tools/paths.mk
 
 # FUNCTION
@@ -46,7 +48,7 @@ early: place-ci
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the closing line counts them.
 CI_STEPS := tools-present model function place-ci equiv-global early eco-function eco-bridge-test eco-cases \
-  grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed
+  grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed spares-place
 
 equiv-global:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
@@ -66,20 +68,23 @@ handoff: gds views handoff-tables eco-handoff grade-handoff
 
 # SIGN-OFF
 # Release 1.0 and revision 1.1 are judged side by side, each run with its own threads and
-# log, and the 1.25 GHz grade after them, so that no more than two runs share the
-# machine's memory. The project's own checks follow on all three layouts even when a run
-# fails, and the target fails if anything did.
+# log, and then the 1.25 GHz grade and release 1.3, so that no more than two runs share
+# the machine's memory. The project's own checks follow on all four layouts even when a
+# run fails, and the target fails if anything did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff-command: gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-handoff-tables
+signoff-command: gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-handoff-tables spares-gds \
+  spares-handoff-tables
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
 	$(SIGNOFF) run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/revision.log 2>&1 & revision=$$!; \
 	wait $$release || status=1; wait $$revision || status=1; \
-	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/grade.log 2>&1 || status=1; \
-	for log in release revision grade; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
+	$(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/spares.log 2>&1 & spares=$$!; \
+	wait $$grade || status=1; wait $$spares || status=1; \
+	for log in release revision grade spares; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status
 
 signoff:
@@ -89,7 +94,9 @@ signoff:
 	echo "== own checks, revision 1.1"; $(MAKE) eco-signoff-own || status=1; \
 	echo "== own checks, 1.25 GHz grade"; $(MAKE) grade-signoff-own || status=1; \
 	echo "== bad inputs, 1.25 GHz grade"; $(MAKE) grade-cases || status=1; \
+	echo "== own checks, release 1.3"; $(MAKE) spares-signoff-own || status=1; \
+	echo "== bad inputs, release 1.3"; $(MAKE) spares-cases || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(GRADE_BUILD) $(SIGNOFF_OUT)
+	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(SIGNOFF_OUT)

@@ -169,6 +169,36 @@ The 1.25 GHz grade (revision 1.1 at a 0.800 ns core clock in release 1.0's slot)
      - The testbench, its model, the macro models and the list of runs are locked as at release 1.1, with a locked pending list whose one row lets any open item of the grade be listed. The grade's sources come from the same revision patch, whose RTL part does not change.
      - The lock check of every sign-off run
 
+Spare cells review
+------------------
+
+Release 1.3 (the 1.25 GHz grade laid out again with spare cells) was reviewed against the requirements and the plan with its section on the spare cells, the grade's configuration, constraints and stage scripts, the scan stitch and swap scripts, the flow's dont_use list, the kit's cell list, revision 1.1's ECO settings and the sign-off command's notes on spares and metal-only ECOs. Spare gates under dont_touch, spare flops left free for the tree builder, tie loading, the 25 um reach on a staggered grid, power, IR drop, SLVT share and the slot table held. The spares' inputs are tied and their outputs open, so the ``ahb_clk`` spares add no crossing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Spare outputs lose pin access, so a metal-only fix cannot reach them. A fix is routed in a scratch session with every other net held as special wiring, and a cell under two or more held M2 wires has no legal pin access there. Spares placed before routing at 57% utilization abut logic and get routed over, worst in the header channels.
+     - serious
+     - Every spare keeps a free site on each side, held by a fixed filler from the moment its cluster is placed. Each island row holds the cells of one tie level with their tie cell, so no tie net crosses a spare that it does not hold. During routing an M2 fence in every free site keeps other nets from running along an island row on M2, and the final stage removes the fences before fill. The spare check applies revision 1.1's access rule.
+     - ``make spares-check`` on the final layout, shown failing on two held M2 wires over a spare output among its bad inputs (``make spares-cases``), and the route trial (``make spares-trial-route``), which joins one output and one input of every cluster on a scratch copy of the final DEF with every other net held
+   * - S2
+     - Plain spare flops do not match the block's registers. A fix using one would add the block's only register outside scan, the scan check fails on any plain flop, no spare is a falling-edge flop for the collar channels, and the kit's 7.5-track library has no two-input mux.
+     - serious
+     - The spare flops are ``SDFHx1``, with an ``SDFLx1`` in each collar-channel cluster, with D, SI and SE tied low, outside the chains and named in the scan check as the only flops allowed outside them. A fix stitches one into the nearest chain in metal. An AOI22 with an inverter replaces the mux.
+     - ``make spares-scan-check`` on the final netlist with the spare table, shown failing on a listed spare in a chain and on an unlisted flop outside the chains, and the stitch trial (``make spares-trial-stitch``), which stitches one spare flop into a chain of a scratch copy of the final netlist by rewiring alone and passes the scan shift simulation
+   * - S3
+     - The east-edge arrival was assumed to hold, and no planned check could see it drift. About a hundred new sinks rebuild the tree, release 1.2 met the 5 ps window only with a root buffer chosen on its own routed layout, and a rebuilt table compared with itself passes a layout several ps late.
+     - serious
+     - Release 1.3 chooses its own root on its own routed layout, in its own stage script, so that release 1.2 rebuilds unchanged, and every own check of the grade runs on the new layout, the east-edge arrival check against release 1.0's table among them.
+     - ``make spares-check-east-arrival`` on release 1.3's table, with its release fault on a table 6 ps late (``signoff/fragment_engine_1g25_spares.toml``)
+
 Watch items
 -----------
 

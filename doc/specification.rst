@@ -265,3 +265,66 @@ The slot
 ~~~~~~~~
 
 The grade keeps release 1.0's outline, every pin with the M9 supply straps, and the east pin order. Sign-off's frozen check compares these with release 1.0's final DEF, and passed 4 of 4 items on R24 (ports, pins, pin order, outline). The cells, wires, scan chains and clock tree are new. Our clock tree check on the layout of R24 gave a mean east-edge arrival of 252.5, 191.6 and 156.8 ps at the slow, typical and fast corners, against release 1.0's 256.1, 192.0 and 155.5 ps. The final layout's figures are in *Integration notes*, section *1.25 GHz grade*.
+
+Spare cells (release 1.3)
+-------------------------
+
+Release 1.3 is the 1.25 GHz grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone, with every base layer kept. The function, RTL, bench, constraints, synthesis netlist and every target are the grade's. Releases 1.0, 1.1 and 1.2 are not changed, and release 1.2 stays buildable as the grade without spares. The sign-off level is ``fragment_engine_1g25_spares`` and the layout is built in ``build/fragment_engine_1g25_spares``.
+
+Cluster mix
+~~~~~~~~~~~
+
+The only sample of a real fix in this block is revision 1.1's ECO, which added 170 logic cells. By function they were inverters (61, 36%), AND-OR and OR-AND gates (AO32, AO21, AO332, OA21, OA211, OA33, OA332, AOI21 and OAI21, 70 in all, 41%), AND gates (16, 9%), OR and NOR gates (21, 12%) and XOR gates (2, 1%), as ``scripts/eco_cell_mix.py`` counts them from the two final DEFs. No flop was added, because the changed registers already existed. A cluster follows these shares with ten logic gates. Inverters and a buffer make four of them, AOI22 and OAI22 gates three, which also stand in for any AND-OR and OR-AND gate with an inverter, and one NAND2, one NOR2 and one XOR2 cover the AND, OR and XOR functions. The 7.5-track library has no two-input multiplexer, so a mux is built from an AOI22 and an inverter. The x1 sizes are taken because the flow places no xp sizes. Two scan flops and a tie-high and a tie-low cell complete the cluster.
+
+=========== ======= ======= ======
+Cell        Cluster Channel Inputs
+=========== ======= ======= ======
+INVx1       2       2       low
+INVx2       1       1       low
+BUFx2       1       1       low
+NAND2x1     1       1       high
+NOR2x1      1       1       low
+AOI22x1     2       2       high
+OAI22x1     1       1       high
+XOR2x1      1       1       low
+SDFHx1      2       1       low
+SDFLx1      0       1       low
+TIEHIx1     1       1       \-
+TIELOx1     1       1       \-
+=========== ======= ======= ======
+
+"Channel" is a cluster in a collar channel of the template or header band, where one falling-edge flop replaces a rising-edge one, since the collar registers are ``SDFL`` cells. Every spare cell is LVT. The "Inputs" column names the tie cell that holds every input, so each tie cell holds 14 inputs. Every output is left unconnected.
+
+Clusters and reach
+~~~~~~~~~~~~~~~~~~
+
+A cluster is an island of three rows, 2.862 um wide and 0.81 um high, narrow enough for the 4.05 um between the taps of the edge strips beside the macro bands. The south row holds the tie-high cell and the gates tied high, the middle row the tie-low cell and the gates tied low, and the north row the two flops, so a tie net runs only over the spares that it holds. The cells of a row stand one site apart, and a fixed filler holds each gap and each end from the moment the cluster is placed. The islands are placed and fixed after global placement, ahead of the first legalization, so no later legalization can put a logic cell against a spare.
+
+Every standard-cell site must lie within 25 um (Manhattan) of a cluster's outline. Clusters are placed in three steps:
+
+- one beside each unit where control fixes are likeliest, at the mean place of its cells: the AHB slave and the bridge (on ``ahb_clk``), the state unit, the request input and the BIST controller (on ``core_clk``)
+- a staggered (diamond) grid with a pitch of 23 um, each point moved at most 6 um to find room
+- one at a time, a cluster for the first sampled point that is still out of reach, where it reaches most of the points around it
+
+The placement aims at 24.2 um to sample points 1 um apart on every other row and at the ends of every row segment. Every site lies within 0.77 um of a sample point, so every site is within 25 um. The collar channels and the edge strips of both macro bands are reached by clusters of their own. This takes 60 clusters (840 cells) on this floorplan, more than the plan's estimate of about 48, because the narrow edge strips beside both macro bands and the header channels each need clusters of their own.
+
+Spare flops
+~~~~~~~~~~~
+
+The block's registers are scan flops, so the spare flops are ``SDFHx1`` and, in collar channels, ``SDFLx1``. D, SI and SE are tied low and QN is open. They are left out of the 16 chains, which are stitched at global placement before the spares exist. A fix that uses one stitches it into the nearest chain in metal (948 to 949 flops, still within 5% of the shortest chain) and moves its SE to that chain's scan enable (``test_scan_en`` for ``SDFH``, the falling-edge enable for ``SDFL``), so that the new register is controllable and observable in test. The two clusters beside the AHB slave and the bridge hang on ``ahb_clk``, all others on ``core_clk``, on ungated branches. The scan checks name the spare flops, listed in the spare table of the integration notes, as the only flops allowed outside the chains.
+
+A fix must not change the clock tree, so the spare flops are on the tree before routing, and they are not dont_touch. They are not sinks of the tree builder, however. As its sinks they made every register later: on the same placement the mean arrival at the east-edge registers after the clock tree stage read +10.1 ps against release 1.0's with the spare flops as sinks, and -3.7 ps without them, and the spare flops of the edge strips alone moved it by 18 ps on an earlier placement. Once the tree stands, each cluster's two flops get a leaf buffer of their own, a copy of the nearest leaf buffer of their clock at the depth where most leaf buffers hang, driven from the same net where that net has fewer than 32 loads. The flops then arrive close to the other registers of the tree, every net stays within the fanout limit, and the repairs after the tree see them like any register.
+
+Pin access
+~~~~~~~~~~
+
+A fix is routed as revision 1.1's was, in a scratch session with every other net held as special wiring, where a cell under two or more held M2 wires has no legal pin access. The final layout must leave no site of a spare under two or more M2 wires of nets that are not the spare's own, which our spare check holds it to.
+
+Free sites alone did not keep other nets off the islands: on the first routed layout 142 spares failed the rule, and 163 with global routing steered off the islands' M2. The routing stage therefore places M2 obstructions (fences) over the islands ahead of global routing: one in every free site, one over the four outer M2 tracks of every gate without M2 of its own, and over a scan flop one on its free track and one on the tracks east of its input pins. Every input pin of the mix keeps its access on the two middle tracks, which the tie nets use, and a flop's clock pin keeps its own free tracks west of its inputs. The fences stay through the repair after routing, and the final stage removes them ahead of fill, so the final layout has free M2 over every spare output for a fix, and neither the flow's nor sign-off's design rule check sees them. With fences only in the free sites, 2 of 840 spares still failed, each under two short jogs of other nets.
+
+Gates and tie cells are created under dont_touch with their tie nets, so no repair resizes, buffers or removes them.
+
+Clock arrival
+~~~~~~~~~~~~~
+
+The core-clock root is sized on this layout's own routed database, in its own stage script (``spares_clock_root_trim`` in ``flow/grade_1g25_spares/eco.tcl``). The mean arrival at the east-edge registers must stay within 5 ps of release 1.0's table (256.1, 192.0 and 155.5 ps at the slow, typical and fast corners).

@@ -120,3 +120,15 @@ How it is verified
 ~~~~~~~~~~~~~~~~~~
 
 ``make scan-check`` reads the stitched netlist and the chain description and holds the chains to the rules above (count, lengths, edge order, lockup latches, ends and the scan enable of the falling-edge registers). ``make scan-sim`` shifts patterns through every chain of the netlist in the simulator, runs a capture cycle and checks that no unknown value reaches a scan output.
+
+Spare flops of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds spare cells for metal-only fixes (*Fragment engine specification*, section *Spare cells (release 1.3)*). Its spare flops (``spare_cNN_sdfhx1_K`` and ``spare_cNN_sdflx1_K``, listed in the spare table of the integration notes) are scan flops outside the 16 chains, with D, SI and SE tied low and QN open. They are the only flops allowed outside the chains, and ``make spares-scan-check`` holds the layout to that. The chains, their lengths and the chain description are those of the grade's rules, stitched again for this layout.
+
+The pattern generator must treat these cells as untestable:
+
+- every spare flop, whose state is neither controllable nor observable
+- every input of a spare gate or flop, held by its cluster's tie cell, and every spare gate's output, which drives nothing
+
+A fix that uses a spare flop stitches it into the nearest chain in metal (948 to 949 flops, still within 5% of the shortest) and moves its SE to that chain's scan enable, so the chain description and the patterns of the revised netlist must be generated again.

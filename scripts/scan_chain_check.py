@@ -140,6 +140,77 @@ def read_description(path):
     return chains
 
 
+# RST TABLES
+def rst_cell(text):
+    return re.sub(r"\\(.)", r"\1", text.replace("``", "")).strip()
+
+
+def read_rst_tables(lines):
+    """Simple, grid and list tables among RST lines, as lists of rows of cell texts, header rows included."""
+    lines = [line.rstrip("\n") for line in lines]
+    tables = []
+    position = 0
+    while position < len(lines):
+        line = lines[position]
+        if re.fullmatch(r"=+( +=+)+ *", line):
+            columns = [match.span() for match in re.finditer(r"=+", line)]
+            rows = []
+            position += 1
+            while position < len(lines) and lines[position].strip():
+                text = lines[position]
+                if not re.fullmatch(r"=+( +=+)+ *", text):
+                    cells = [text[start:end if index < len(columns) - 1 else len(text)]
+                             for index, (start, end) in enumerate(columns)]
+                    rows.append([rst_cell(cell) for cell in cells])
+                position += 1
+            tables.append(rows)
+            continue
+        if re.fullmatch(r"\+(-+\+)+ *", line):
+            rows = []
+            while position < len(lines) and lines[position].startswith(("+", "|")):
+                text = lines[position]
+                if text.startswith("|"):
+                    rows.append([rst_cell(cell) for cell in text.strip().strip("|").split("|")])
+                position += 1
+            tables.append(rows)
+            continue
+        if line.strip().startswith(".. list-table::"):
+            rows = []
+            position += 1
+            while position < len(lines) and (not lines[position].strip() or lines[position].startswith(" ")):
+                text = lines[position].strip()
+                if text.startswith("* - "):
+                    rows.append([rst_cell(text[4:])])
+                elif text.startswith("- ") and rows:
+                    rows[-1].append(rst_cell(text[2:]))
+                position += 1
+            tables.append(rows)
+            continue
+        position += 1
+    return tables
+
+
+def read_spare_table(path):
+    """Instance names of every table, with a flag for rows that name a flop. The names are
+    taken from the column headed Instance, or else from the first column."""
+    try:
+        with open(path) as handle:
+            tables = read_rst_tables(handle.readlines())
+    except OSError as error:
+        raise SystemExit("scan_chain_check: cannot read the spare table: %s" % error)
+    entries = []
+    for rows in tables:
+        headings = [cell.lower() for cell in rows[0]] if rows else []
+        column = headings.index("instance") if "instance" in headings else 0
+        for row in rows[1 if "instance" in headings else 0:]:
+            if len(row) > column and row[column]:
+                flop = any(re.search(r"(^|_)(sdf|dff)", cell, re.I) for cell in row)
+                entries.append((row[column], flop))
+    if not entries:
+        raise SystemExit("scan_chain_check: %s holds no table" % path)
+    return entries
+
+
 BUFFER = re.compile(r"^(BUF|HB|CKBUF)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 
@@ -193,12 +264,29 @@ def main():
     parser.add_argument("netlist")
     parser.add_argument("--models", action="append", required=True,
                         help="Verilog models that give the cells' output pins")
+    parser.add_argument("--spare-flops", metavar="FILE",
+                        help="RST table of the spare cells, by instance; its scan flops stay out of the chains")
     arguments = parser.parse_args()
 
     failures = []
     chains = read_description(arguments.description)
     netlist = Netlist(arguments.netlist, read_directions(arguments.models))
     clock_cache = {}
+
+    # SPARE FLOPS
+    # Header rows of the table fall out here, since no instance bears their names.
+    spare_flops = set()
+    if arguments.spare_flops:
+        for name, flop in read_spare_table(arguments.spare_flops):
+            cell = netlist.cells.get(name, "")
+            if re.match(r"^SDF[HL]x", cell):
+                spare_flops.add(name)
+            elif flop and name in netlist.cells:
+                failures.append("spare flop %s is %s in the netlist, not a scan flop" % (name, cell))
+            elif flop:
+                failures.append("spare flop %s is not in the netlist" % name)
+        if not spare_flops:
+            failures.append("the spare table %s lists no scan flop of the netlist" % arguments.spare_flops)
 
     def element_clock(instance):
         root, inverted = clock_root(netlist, netlist.pins[instance].get("CLK"), clock_cache)
@@ -339,7 +427,10 @@ def main():
         for element in chain["elements"]:
             described[element["name"]] += 1
     scan_flops = [instance for instance, cell in netlist.cells.items() if re.match(r"^SDF[HL]x", cell)]
-    missing = [instance for instance in scan_flops if described[instance] == 0]
+    missing = [instance for instance in scan_flops if described[instance] == 0 and instance not in spare_flops]
+    chained = [name for name in sorted(spare_flops) if described[name]]
+    if chained:
+        failures.append("%d spare flops are in a chain, such as %s" % (len(chained), chained[:3]))
     repeated = [name for name, count in described.items() if count > 1]
     if missing:
         failures.append("%d scan flops are in no chain, such as %s" % (len(missing), missing[:3]))
@@ -358,6 +449,8 @@ def main():
     gate = "scan_enable_falling_gate"
     wrong = defaultdict(list)
     for instance in scan_flops + [i for i, cell in netlist.cells.items() if cell.startswith("ICGx")]:
+        if instance in spare_flops:
+            continue
         cell = netlist.cells[instance]
         driver, inversions = trace_back(netlist, netlist.pins[instance].get("SE"), through_inverters=True)
         if cell.startswith("SDFL"):
@@ -390,6 +483,8 @@ def main():
         print("scan chains: %d, %d flops, lengths %d to %d (spread %.1f%%), %d lockup latches"
               % (len(chains), sum(lengths.values()), shortest, longest,
                  100.0 * (longest - shortest) / max(shortest, 1), latch_count))
+    if arguments.spare_flops:
+        print("spare flops: %d listed in %s" % (len(spare_flops), arguments.spare_flops))
     for failure in failures:
         print("FAIL: " + failure)
     print("SCAN CHAINS %s" % ("FAIL" if failures else "PASS"))
