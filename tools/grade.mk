@@ -13,8 +13,9 @@ GRADE_SDC ?= constraints/grade_1g25/fragment_engine_1g25.sdc
 GRADE_FLOW := flow/grade_1g25
 GRADE_SETTINGS ?= $(GRADE_FLOW)/config.tcl
 GRADE_PERIOD_NS := 0.800
-GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(filter rtl/%,$(RTL_FILES)))
-GRADE_BENCH := $(addprefix $(GRADE_SRC)/,$(filter tb/%,$(CHECK_BENCH)))
+# A make nested in the grade's or release 1.3's gets the lists already pointing at the copy.
+GRADE_RTL := $(addprefix $(GRADE_SRC)/,$(filter rtl/%,$(patsubst $(GRADE_SRC)/%,%,$(RTL_FILES))))
+GRADE_BENCH := $(addprefix $(GRADE_SRC)/,$(filter tb/%,$(patsubst $(GRADE_SRC)/%,%,$(CHECK_BENCH))))
 
 GRADE_VARS := PNR_BUILD=$(GRADE_BUILD) \
   PNR_CONFIG=$(GRADE_SETTINGS) \

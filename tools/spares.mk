@@ -36,6 +36,7 @@ SPARES_VARS := PNR_BUILD=$(SPARES_BUILD) \
   EQUIV_DIR=$(SPARES_BUILD)/equiv \
   LAYOUT_NETLIST=$(SPARES_BUILD)/global/$(PNR_DESIGN).v \
   CHECK_BUILD=$(SPARES_BUILD) \
+  CHECK_SYNTH_NETLIST=$(GRADE_BUILD)/synth/$(PNR_DESIGN).v \
   CHECK_RTL="$(GRADE_RTL)" \
   CHECK_BENCH="$(GRADE_BENCH)" \
   CHECK_PERIOD_NS=$(GRADE_PERIOD_NS) \
@@ -119,7 +120,13 @@ spares-floorplan-final:
 	  grep -E '^FAIL' $(SPARES_BUILD)/checks/floorplan_final.log; \
 	  $(call check_verdict,$(SPARES_BUILD)/checks/floorplan_final.log,$$status)
 
--include tools/spares_checks.mk
+include tools/spares_checks.mk
+include tools/spares_trials.mk
+
+# TRIALS
+# Not released: a metal-only route to every cluster and a spare flop stitched into a chain
+.PHONY: spares-trials
+spares-trials: spares-trial-route spares-trial-stitch-bad
 
 # PICTURE
 # The spare clusters over the final layout, drawn by openroad
