@@ -883,31 +883,32 @@ class Check:
                 for site in range(max(first, cell_first), min(last, cell_last) + 1):
                     counts[name][site] += 1
                     nets[name][site].add(net)
-        covered = [name for name in counts if counts[name]]
-        largest = max((max(count.values()) for count in counts.values()), default=0)
-        most = sorted(name for name in covered if max(counts[name].values()) == largest)
+        # A wire is one held net's M2 over a site. Revision 1.1's placement rule counted
+        # shapes, so that a segment and its patch on one net counted twice; that count is
+        # given beside the judged one.
+        covered = [name for name in nets if any(nets[name].values())]
+        largest = max((max(len(held) for held in sites.values()) for sites in nets.values()), default=0)
+        most = sorted(name for name in covered if max(len(held) for held in nets[name].values()) == largest)
         where = ""
         if most:
             where = " (%s%s)" % (", ".join(most[:4]), " and %d more" % (len(most) - 4) if len(most) > 4 else "")
-        self.figures.append("held %s wires: %d of %d spares under at least one, at most %d over one site%s, "
+        self.figures.append("held %s wires: %d of %d spares under at least one, at most %d nets over one site%s, "
                             "from %d %s shapes" % (ACCESS_LAYER, len(covered), len(self.spares), largest, where,
                                                    len(self.layout.shapes), ACCESS_LAYER))
-        # Revision 1.1's rule counts shapes, so two touching segments of one net count twice.
-        # The count by nets is given beside it to show how much of a failure that is.
-        by_nets = sum(any(len(held) >= HELD_LIMIT for held in nets[name].values()) for name in nets)
-        self.figures.append("held %s wires counted by nets instead of shapes: %d spares with a site under %d or more"
-                            % (ACCESS_LAYER, by_nets, HELD_LIMIT))
+        by_shapes = sum(any(count >= HELD_LIMIT for count in counts[name].values()) for name in counts)
+        self.figures.append("held %s wires counted by shapes instead of nets: %d spares with a site under %d or more"
+                            % (ACCESS_LAYER, by_shapes, HELD_LIMIT))
         if not self.layout.shapes:
             self.report(False, "pin access", "the NETS section holds no %s wiring, so the layout is not routed"
                         % ACCESS_LAYER)
             return
         problems = []
-        for name in sorted(counts):
-            busy = sorted(site for site, count in counts[name].items() if count >= HELD_LIMIT)
+        for name in sorted(nets):
+            busy = sorted(site for site, held in nets[name].items() if len(held) >= HELD_LIMIT)
             if busy:
-                problems.append("%s: %d sites under %d or more held wires, at most %d, first at x %.3f um" % (
-                    name, len(busy), HELD_LIMIT, max(counts[name].values()),
-                    (row_x + busy[0] * width) / self.layout.dbu))
+                problems.append("%s: %d sites under %d or more held wires, at most %d, first at x %.3f um (%s)" % (
+                    name, len(busy), HELD_LIMIT, max(len(held) for held in nets[name].values()),
+                    (row_x + busy[0] * width) / self.layout.dbu, ", ".join(sorted(nets[name][busy[0]]))))
         if problems:
             self.report(False, "pin access", "%d spares have sites under %d or more held %s wires"
                         % (len(problems), HELD_LIMIT, ACCESS_LAYER), problems)

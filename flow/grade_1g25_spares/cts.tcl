@@ -5,8 +5,8 @@
 # at this stage with them, and -3.7 ps without (trials at 8 threads). Those in the edge
 # strips stretched the top of the tree by 18 ps on an earlier placement. Once the tree
 # stands, each cluster's flops get a leaf buffer of their own, a copy of the nearest
-# leaf buffer of their clock at the usual depth, driven from the same net where the
-# fanout limit leaves room. They are on the tree before routing, so a fix that uses one
+# leaf buffer of their clock at the usual depth, placed beside it and driven from the same
+# net where the fanout limit leaves room. They are on the tree before routing, so a fix that uses one
 # changes no clock net, and they stay free for the repairs like any register.
 set spares_leaf_fanout 32                   ;# loads of the net that drives a new leaf buffer
 rename clock_tree_synthesis spares_clock_tree_synthesis
@@ -140,7 +140,10 @@ proc clock_tree_synthesis {args} {
     foreach member $members {
       [[lindex $member 0] findITerm CLK] connect $net
     }
-    $buffer setLocation $x $y
+    # The copy stands beside the leaf buffer that it copies, so that the driving net gains
+    # no long branch, and it drives the wire to its flops itself.
+    lassign [$driver getLocation] dx dy
+    $buffer setLocation $dx $dy
     $buffer setPlacementStatus PLACED
     puts [format "spares: %d flops of %s on a copy of %s (%s), %.1f um away, from %s at depth %d" \
       [llength $members] $cluster [$driver getName] [[$driver getMaster] getName] [um $best_distance] \
