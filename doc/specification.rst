@@ -313,7 +313,7 @@ Spare flops
 
 The block's registers are scan flops, so the spare flops are ``SDFHx1`` and, in collar channels, ``SDFLx1``. D, SI and SE are tied low and QN is open. They are left out of the 16 chains, which are stitched at global placement before the spares exist. A fix that uses one stitches it into the nearest chain in metal (948 to 949 flops, still within 5% of the shortest chain) and moves its SE to that chain's scan enable (``test_scan_en`` for ``SDFH``, the falling-edge enable for ``SDFL``), so that the new register is controllable and observable in test. The two clusters beside the AHB slave and the bridge hang on ``ahb_clk``, all others on ``core_clk``, on ungated branches. The scan checks name the spare flops, listed in the spare table of the integration notes, as the only flops allowed outside the chains.
 
-A fix must not change the clock tree, so the spare flops are on the tree before routing, and they are not dont_touch. They are not sinks of the tree builder, however. As its sinks they made every register later: on the same placement the mean arrival at the east-edge registers after the clock tree stage read +10.1 ps against release 1.0's with the spare flops as sinks, and -3.7 ps without them, and the spare flops of the edge strips alone moved it by 18 ps on an earlier placement. Once the tree stands, each cluster's two flops get a leaf buffer of their own, a copy of the nearest leaf buffer of their clock at the depth where most leaf buffers hang, driven from the same net where that net has fewer than 32 loads. The flops then arrive close to the other registers of the tree, every net stays within the fanout limit, and the repairs after the tree see them like any register.
+A fix must not change the clock tree, so the spare flops are on the tree before routing, and they are not dont_touch. They are not sinks of the tree builder, however. As its sinks they made every register later: on the same placement the mean arrival at the east-edge registers after the clock tree stage read +10.1 ps against release 1.0's with the spare flops as sinks, and -3.7 ps without them, and the spare flops of the edge strips alone moved it by 18 ps on an earlier placement. Once the tree stands, each cluster's two flops get a leaf buffer of their own (``clkbuf_spare_cNN``, a ``BUFx6f``), placed beside the nearest leaf buffer of their clock at the depth where most leaf buffers hang and driven from the same net, where that net has fewer than 32 loads and no more than three such buffers. The new buffer drives the wire to its flops, so the net of the tree gains no long branch. The flops then arrive close to the other registers of the tree, every net stays within the fanout limit, and the repairs after the tree see them like any register.
 
 Pin access
 ~~~~~~~~~~

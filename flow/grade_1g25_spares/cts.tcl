@@ -4,11 +4,15 @@
 # east-edge mean arrival of this layout's placement read +10.1 ps against release 1.0's
 # at this stage with them, and -3.7 ps without (trials at 8 threads). Those in the edge
 # strips stretched the top of the tree by 18 ps on an earlier placement. Once the tree
-# stands, each cluster's flops get a leaf buffer of their own, a copy of the nearest
-# leaf buffer of their clock at the usual depth, placed beside it and driven from the same
-# net where the fanout limit leaves room. They are on the tree before routing, so a fix that uses one
+# stands, each cluster's flops get a leaf buffer of their own, placed beside the nearest
+# leaf buffer of their clock at the usual depth and driven from the same net where the
+# fanout limit leaves room. It is a BUFx6f, whatever the size of its neighbour, and one
+# net drives at most three of them, since larger inputs and up to eight new loads on one
+# trunk net raised the slew at that net's pins over 60 ps. They are on the tree before routing, so a fix that uses one
 # changes no clock net, and they stay free for the repairs like any register.
 set spares_leaf_fanout 32                   ;# loads of the net that drives a new leaf buffer
+set spares_leaf_buffer BUFx6f_ASAP7_75t_L   ;# the builder's usual leaf size, with a light input
+set spares_per_net 3                        ;# new leaf buffers that one net of the tree may drive
 rename clock_tree_synthesis spares_clock_tree_synthesis
 
 # Buffers between a net and its port, or -1 when a cell other than a buffer lies on the
@@ -81,6 +85,7 @@ proc clock_tree_synthesis {args} {
   }
 
   # ONE LEAF BUFFER A CLUSTER
+  set taken {}
   # Most leaf buffers of a clock hang at one depth. A copy of one that hangs higher would
   # give its flops a clock far earlier than the leaves' sinks.
   dict for {cluster members} $groups {
@@ -118,7 +123,9 @@ proc clock_tree_synthesis {args} {
       foreach iterm [$parent getITerms] {
         incr loads [$iterm isInputSignal]
       }
-      if {$loads >= $::spares_leaf_fanout} {
+      set name [$parent getName]
+      if {$loads >= $::spares_leaf_fanout
+          || ([dict exists $taken $name] && [dict get $taken $name] >= $::spares_per_net)} {
         continue
       }
       lassign [$driver getLocation] dx dy
@@ -132,7 +139,8 @@ proc clock_tree_synthesis {args} {
       error "spares: no leaf buffer of $source at depth $usual has room for $cluster"
     }
     lassign $best driver parent depth
-    set buffer [odb::dbInst_create $block [$driver getMaster] clkbuf_$cluster]
+    dict incr taken [$parent getName]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $::spares_leaf_buffer] clkbuf_$cluster]
     set net [odb::dbNet_create $block clknet_$cluster]
     $net setSigType CLOCK
     [$buffer findITerm A] connect $parent
@@ -140,14 +148,13 @@ proc clock_tree_synthesis {args} {
     foreach member $members {
       [[lindex $member 0] findITerm CLK] connect $net
     }
-    # The copy stands beside the leaf buffer that it copies, so that the driving net gains
-    # no long branch, and it drives the wire to its flops itself.
+    # The new buffer stands beside the leaf buffer, so that the driving net gains no long
+    # branch, and it drives the wire to its flops itself.
     lassign [$driver getLocation] dx dy
     $buffer setLocation $dx $dy
     $buffer setPlacementStatus PLACED
-    puts [format "spares: %d flops of %s on a copy of %s (%s), %.1f um away, from %s at depth %d" \
-      [llength $members] $cluster [$driver getName] [[$driver getMaster] getName] [um $best_distance] \
-      [$parent getName] $depth]
+    puts [format "spares: %d flops of %s on %s beside %s, %.1f um away, from %s at depth %d" \
+      [llength $members] $cluster [$buffer getName] [$driver getName] [um $best_distance] [$parent getName] $depth]
   }
   global_connect
 }

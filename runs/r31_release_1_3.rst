@@ -1,0 +1,109 @@
+Release 1.3: spare cells in the 1.25 GHz grade
+===============================================
+
+Release 1.3 lays the 1.25 GHz grade out once more with 60 clusters of spare cells (840 cells), from the grade's synthesized netlist, constraints and settings. The specification gives the rules (*Fragment engine specification*, section *Spare cells (release 1.3)*). The layout was built sixteen times while the spare stages were written, each time from the floorplan or from the first stage whose inputs changed, at 8 threads. The final layout is the sixteenth (final DEF @FINALDEF@, commit @COMMIT@).
+
+R31: layout study
+-----------------
+
+Each row of run R31 is one layout, which changes one thing against the one before it. The east arrival is our own check's offset from release 1.0's table (slow, typical, fast), and pin access counts the spares with a site under two or more held M2 wires.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 18 10 22
+
+   * - No.
+     - What changed
+     - East arrival (ps)
+     - Clock skew
+     - Spare check
+   * - 1
+     - 56 clusters, spare flops as sinks of the tree builder, the grade's BUFx8 root
+     - +34.5, +22.3, +15.1
+     - 27.6 ps
+     - reach and pin access fail
+   * - 2
+     - the 22 spare flops outside the registers' extent joined to the nearest leaf net after the builder, root kept
+     - -1.4, -0.4, +0.2
+     - 91.0 ps
+     - not run
+   * - 3
+     - those flops on a copy of the nearest leaf buffer
+     - +0.7, +0.8, +1.0
+     - 101.4 ps
+     - not run
+   * - 4
+     - sampling of the rows fixed (60 clusters), global routing steered off the islands' M2
+     - not measured
+     - not measured
+     - reach passes, 163 spares fail pin access
+   * - 5
+     - one tie level a row, M2 fences at the row ends
+     - final stage stopped
+     - not measured
+     - 13 fail (repair stage's DEF)
+   * - 6
+     - a fence in every free site, removed ahead of fill
+     - +6.9, +6.2, +5.6
+     - 41.3 ps
+     - 2 fail
+   * - 7
+     - fences over the outer tracks of every gate without M2
+     - +11.4, +7.7, +5.5
+     - not read
+     - 2 flops fail
+   * - 8
+     - every spare flop joined after the builder on its cluster's leaf buffer
+     - +1.2, +0.8, +0.4
+     - 38.0 ps
+     - 1 flop fails
+   * - 9
+     - fences over the flops' free tracks
+     - final stage stopped
+     - not measured
+     - not run
+   * - 10
+     - nets at the routing stage's markers routed again in the repair
+     - +8.1, +6.1, +4.8
+     - 38.5 ps
+     - passes
+   * - 11
+     - fences placed at the routing stage instead of at placement
+     - -0.3, +0.2, +0.2
+     - 44.9 ps
+     - 1 XOR2 fails
+   * - 12
+     - fences over the XOR2's outer tracks
+     - -0.2, +0.2, +0.2
+     - 43.9 ps
+     - passes
+   * - 13
+     - each cluster's leaf buffer beside the one it copies
+     - -0.6, -0.1, +0.0
+     - 35.6 ps
+     - passes (by net)
+   * - 14
+     - the new leaf buffers all BUFx6f
+     - -0.3, +0.2, +0.2
+     - 37.3 ps
+     - not run
+   * - 15
+     - at most two new leaf buffers on one net of the tree
+     - clock tree stage stopped
+     - not measured
+     - not run
+   * - 16
+     - at most three
+     - +0.3, +0.6, +0.6
+     - 34.2 ps
+     - passes
+
+Layout 1 missed the east arrival by 34.5 ps. Trials of the clock tree stage alone on one placement read the east-edge mean at +10.1 ps against release 1.0's figure for that stage with the spare flops as sinks of the builder, and -3.7 ps without them, and on the first placement the 24 spare flops of the edge strips alone moved it by 17.8 ps. The spare flops are therefore taken off their clock while the builder runs and join it right after, on a leaf buffer of their own for each cluster. Joined to existing leaf nets instead (layout 2), they hung at the end of long leaf wires (91 ps of skew). A copy of a leaf buffer that hangs high in the tree gave its flops a clock 90 ps early (layout 3), so the copy is taken at the depth where most leaf buffers hang. A copy at the flops put a long branch on the driving net, where our clock-slew check read 98.6 ps against 60 ps (layouts 8 to 12), so the new buffer stands beside the leaf buffer and drives the wire to its flops itself. With the copies' own sizes (up to BUFx24) and up to eight of them on one net of the tree, a builder's leaf buffer on that net still read 62.2 ps (layout 13), and 60.4 ps with BUFx6f copies (layout 14). At most two a net left no room near some clusters (layout 15 stopped), and at most three gave 57.2 ps at the slow corner (layout 16), against 53.2 ps in release 1.2.
+
+Layout 1 also left 8,097 sites in 140 rows farther than 25 um from every cluster: the placement sampled every other row segment, and in the macro bands the same segments were skipped on every row level. It now samples every other row level.
+
+Free sites alone left 142 spares under two or more held M2 wires (layout 1), and steering global routing off the islands' M2 made it 163 (layout 4). Other nets dropped onto the islands' M2 between their M3 segments. Fences in the free sites stopped the runs along a row (2 fail in layout 6), fences over the outer tracks of the gates the short jogs (layout 7), and fences over the flops' free tracks and the XOR2's outer tracks the last crossings (layouts 10 and 12). Tie nets stay on the two middle tracks, which every input pin of the mix reaches. In layout 5 the fences touched the M2 rails (723 markers in the final stage's check), so they keep 27 nm from the row edges and are removed ahead of fill. Layout 9 ended the routing stage with one marker between two clock nets on M6, which the repair stage did not touch, so the repair now routes the nets at the routing stage's markers again. Placed at placement, the fences changed the clock tree: the clock tree stage's own estimate of the east arrival moved from -2.3 to +2.8 ps between layouts 8 and 9, which differ only in fences, and the final arrival from +1.2 to +8.1 ps. Placed at the routing stage (layout 11), they leave the placement and the tree as they were without them.
+
+The core-clock root is the tree builder's ``BUFx24``. Layout 16 met release 1.0's table within 0.6 ps at every corner without a resize, so ``spares_clock_root_trim`` is empty.
+
+In layout 13, one site of ``spare_c14_xor2x1_0`` lay under two M2 shapes of one net, ``_030806_`` (a 36 nm jog and its patch). Revision 1.1's placement rule counted shapes, which would count this site as busy. Our spare check now judges held wires by net and prints the count by shapes beside it. In layout 16 both counts are zero: 9 spares lie under one held wire at one site or more, none under two.
