@@ -327,4 +327,4 @@ Gates and tie cells are created under dont_touch with their tie nets, so no repa
 Clock arrival
 ~~~~~~~~~~~~~
 
-The core-clock root is sized on this layout's own routed database, in its own stage script (``spares_clock_root_trim`` in ``flow/grade_1g25_spares/eco.tcl``). The mean arrival at the east-edge registers must stay within 5 ps of release 1.0's table (256.1, 192.0 and 155.5 ps at the slow, typical and fast corners).
+The core-clock root is sized on this layout's own routed database, in its own stage script (``spares_clock_root_trim`` in ``flow/grade_1g25_spares/eco.tcl``). The mean arrival at the east-edge registers must stay within 5 ps of release 1.0's table (256.1, 192.0 and 155.5 ps at the slow, typical and fast corners). The final layout met it with the tree builder's own ``BUFx24`` root (256.4, 192.6 and 156.1 ps), so the setting is empty. A smaller root would only make the arrival later.

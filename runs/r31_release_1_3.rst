@@ -1,7 +1,7 @@
 Release 1.3: spare cells in the 1.25 GHz grade
 ===============================================
 
-Release 1.3 lays the 1.25 GHz grade out once more with 60 clusters of spare cells (840 cells), from the grade's synthesized netlist, constraints and settings. The specification gives the rules (*Fragment engine specification*, section *Spare cells (release 1.3)*). The layout was built sixteen times while the spare stages were written, each time from the floorplan or from the first stage whose inputs changed, at 8 threads. The final layout is the sixteenth (final DEF @FINALDEF@, commit @COMMIT@).
+Release 1.3 lays the 1.25 GHz grade out once more with 60 clusters of spare cells (840 cells), from the grade's synthesized netlist, constraints and settings. The specification gives the rules (*Fragment engine specification*, section *Spare cells (release 1.3)*). The layout was built sixteen times while the spare stages were written, each time from the floorplan or from the first stage whose inputs changed, at 8 threads. The final layout is the sixteenth (final DEF ``eec7da80...eeaa003e``, commit ``33bfb0a``).
 
 R31: layout study
 -----------------
@@ -107,3 +107,31 @@ Free sites alone left 142 spares under two or more held M2 wires (layout 1), and
 The core-clock root is the tree builder's ``BUFx24``. Layout 16 met release 1.0's table within 0.6 ps at every corner without a resize, so ``spares_clock_root_trim`` is empty.
 
 In layout 13, one site of ``spare_c14_xor2x1_0`` lay under two M2 shapes of one net, ``_030806_`` (a 36 nm jog and its patch). Revision 1.1's placement rule counted shapes, which would count this site as busy. Our spare check now judges held wires by net and prints the count by shapes beside it. In layout 16 both counts are zero: 9 spares lie under one held wire at one site or more, none under two.
+
+Releases 1.0, 1.1 and 1.2 unchanged
+-----------------------------------
+
+Release 1.3's files changed no released stage. The make variables that name stage scripts, settings and stage inputs default to the released files, and the new variable for the placement stage's inputs is empty for them. After release 1.3's layout was built, ``make gds eco grade-gds`` ran no stage, synthesis included, and the three final DEFs kept their checksums:
+
+.. code-block:: text
+
+   2ab629e45a9c42cb0ff4337b595a39846e0311f1bd76218e1265e7c20eeeacec  build/fragment_engine/final/fragment_engine.def
+   639bb9919d3617a995cdc8886fabb8b3156be8f1f001c0547359276386e520bd  build/fragment_engine_eco/final/fragment_engine.def
+   7377a3c6adbcac950fa8ab5f8e4bb4c808221c2a3f0aebe5b063c05a8b0a5dc6  build/fragment_engine_1g25/final/fragment_engine.def
+
+While the own checks were written, a make nested in release 1.3's recursive make reran the grade's synthesis with an empty source list, which failed and deleted its netlist; the next check synthesized it again with the right sources, to an equal netlist (``c36908e9...3f56e4``, the one that the grade's and release 1.3's floorplans were built from). The grade's source lists now hold in a nested make, and ``make grade-synth`` afterwards reran nothing.
+
+R34: worst paths of release 1.3
+-------------------------------
+
+``make paths PATHS_BUILD=build/fragment_engine_1g25_spares PATHS_CONFIG=flow/grade_1g25_spares/config.tcl`` on the final layout, as for the grade in R30:
+
+=========================== ================================================ ===== ===== ===== ===== ============================
+Path                        Start and end                                    Slack Depth Cells Wires Units
+=========================== ================================================ ===== ===== ===== ===== ============================
+Setup, register to register ``identification_e5[0]`` to ``patch_sum_e6[14]`` +62.1 18    683.9 2.4   ``u_header_builder`` at both
+Setup at a port             ``pacer_valid`` to ``reserved[3]`` (register)    +78.9 7     209.4 1.0   port to ``u_request_input``
+Hold (fast corner)          ``macro_wdata[9]`` to ``macro_wdata[0]``          +9.1  0     32.3  0.1   ``g_template[10]`` collar
+=========================== ================================================ ===== ===== ===== ===== ============================
+
+The worst register path is the grade's, the header builder's checksum patch sum, now 9.3 ps thinner, with two more cells (repair) and a launch clock 29 ps later than its capture. The ten worst register endpoints lie in the header builder (4), the CRC (4), the template reader and the state unit. The worst hold path is a scan stitch between two falling-edge collar registers, at +9.1 ps against the grade's +8.2 ps on a pacer input. The report counts 1,805 drivers without parasitics, against 1,079 on the grade's layout. The difference, 726, is close to the 720 spare outputs, which drive no wire; the drivers were not listed one by one.

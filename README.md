@@ -1,10 +1,33 @@
 # Fragment engine
 
-The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin.
+The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base.
 
 ![Final layout of revision 1.1: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine_1_1.png)
 
 ## Targets and results
+
+### Release 1.3: the 1.25 GHz grade with spare cells
+
+Release 1.3 is commit @REL13@. Its figures come from runs in [runs/](runs/r31_release_1_3.rst): R31, the layout study (sixteen layouts); R32, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_spares.toml` at commit `33bfb0a` (@R32VERDICT@, figures recorded); R33, the project's own checks on the same layout (12 of 12), the read-back of its views, the bad inputs and the two trials; R34, the worst paths; and R35, the release run (`signoff run signoff/fragment_engine_1g25_spares.toml --release`) at commit @REL13@ on the same layout: @R35@. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+
+![Spare clusters of release 1.3 over its final layout](runs/fragment_engine_1g25_spares.png)
+
+| Target | Limit | Result (release 1.3) | Result (release 1.2) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | @SIGNOFF@ | PASS (R26, R27) |
+| Core clock | 0.800 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack; port budgets as the grade | setup @SETUP@, hold @HOLD@ (fast) | setup +71.4 ps, hold +8.2 ps |
+| Spare cells | about 1% of placed cells (about 48 clusters, some 600 cells) of the specified mix | 60 clusters of 14 LVT cells, 840 cells (1.4% of 60,104 placed cells), 120 of them scan flops; spare check passes | none |
+| Reach | every standard-cell site within 25 um of a cluster | 23.1 um at most, over 1,997,427 sites | none |
+| Pin access | a free site beside every spare; no spare under two or more held M2 wires (revision 1.1's rule) | free sites kept; no spare site under two held wires (9 spares under one) | none |
+| Spare flops | on the tree, outside the chains | 116 on `core_clk`, 4 on `ahb_clk`, all on ungated branches; none in the 16 chains | none |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps | 294.7 ps, 34.2 ps, 57.2 ps (slow) | 301.6 ps, 27.2 ps, 53.2 ps |
+| East-edge mean arrival | within 5 ps of release 1.0's 256.1 / 192.0 / 155.5 ps | 256.4 / 192.6 / 156.1 ps (+0.3, +0.6, +0.6), tree builder's root kept | 259.0 / 192.2 / 153.9 ps |
+| Static IR drop | at most 2% per rail (aim 1.8%) | @IR@ (estimate) | 1.52% / 1.28% |
+| SLVT share | at most 28% of cells | 4.6% of 60,104 cells (own check) | 6.6% |
+| Power and leakage (estimate) | none | @POWER@ | 182.8 mW, 2.94 mW |
+| Slot | release 1.0's outline, every pin and M9 strap in place, east pin order equal | frozen check 4 of 4; pin order table equal | same |
+| Scan, BIST | 16 chains within 5%; BIST under 40,000 cycles at 1.25 GHz; a stuck bit flags its collar | 16 chains of 947 to 948 flops, spare flops named outside them; 5,130 cycles, 22 of 22 flagged | same |
+| Released layouts | releases 1.0, 1.1 and 1.2 rebuild to their final DEF checksums | `make gds eco grade-gds` reran no stage; checksums unchanged (record R31) | |
 
 ### Release 1.2: the 1.25 GHz grade
 
