@@ -51,6 +51,32 @@ fragment_engine_1g25,setup_slack_ns,0.071375
 fragment_engine_1g25,synth_cells,50515
 fragment_engine_1g25,timed_endpoints,115099
 fragment_engine_1g25,wire_length_um,689826
+fragment_engine_1g25_spares,bench_beat_rate_pct,100
+fragment_engine_1g25_spares,bench_frames,1140
+fragment_engine_1g25_spares,bench_held_frames,62
+fragment_engine_1g25_spares,bench_latency_cycles,15
+fragment_engine_1g25_spares,bench_mbist_cycles,5130
+fragment_engine_1g25_spares,bench_same_stream_distance_1_pairs,452
+fragment_engine_1g25_spares,bench_same_stream_distance_1_written,247
+fragment_engine_1g25_spares,bench_same_stream_distance_2_pairs,571
+fragment_engine_1g25_spares,bench_same_stream_distance_2_written,183
+fragment_engine_1g25_spares,bench_same_stream_distance_3_pairs,769
+fragment_engine_1g25_spares,bench_same_stream_distance_3_written,163
+fragment_engine_1g25_spares,bench_traffic_end_ns,18533
+fragment_engine_1g25_spares,bench_traffic_start_ns,15679.5
+fragment_engine_1g25_spares,cell_area_um2,9832.64
+fragment_engine_1g25_spares,core_area_um2,48809.2
+fragment_engine_1g25_spares,die_area_um2,50776
+fragment_engine_1g25_spares,excepted_endpoints,482
+fragment_engine_1g25_spares,exceptions,29
+fragment_engine_1g25_spares,hold_slack_ns,0.005082
+fragment_engine_1g25_spares,max_delays_ns,0.8
+fragment_engine_1g25_spares,period_ns,0.8
+fragment_engine_1g25_spares,power_mw,183.306
+fragment_engine_1g25_spares,setup_slack_ns,0.060639
+fragment_engine_1g25_spares,synth_cells,50515
+fragment_engine_1g25_spares,timed_endpoints,115099
+fragment_engine_1g25_spares,wire_length_um,691357
 fragment_engine_eco,bench_beat_rate_pct,100
 fragment_engine_eco,bench_frames,1061
 fragment_engine_eco,bench_held_frames,59
