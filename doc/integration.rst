@@ -114,7 +114,7 @@ Release 1.3 is the 1.25 GHz grade laid out once more with spare cells for metal-
 - **Clock arrival.** The table *Core clock arrival at the east edge, release 1.3* gives this layout's mean arrival at the east-edge registers, 256.4, 192.6 and 156.1 ps at the slow, typical and fast corners (+0.3, +0.6 and +0.6 ps), within 5 ps of release 1.0's table at each corner (``make spares-check-east-arrival``). The MAC's tree keeps release 1.0's arrival. The core-clock root is the tree builder's own ``BUFx24``, since the layout met the table without a resize.
 - **Scan chains.** The 16 chains are stitched again for this placement, and the table *Scan chains, release 1.3* gives them. The spare flops are outside the chains, and the test controller must treat them as untestable (*BIST and scan access*, section *Spare flops of release 1.3*).
 - **Spares.** The table *Spare cells, release 1.3* lists every spare cell with its instance, cell, place and clock. There are 60 clusters of 14 LVT cells each (840 cells), every standard-cell site lies within 25 um of one (the farthest, 23.1 um), and every spare keeps a free site on each side and free M2 over its sites. A fix routes to a spare output after cutting nothing; to use a spare input it cuts the input from its cluster's tie net. A fix that uses a spare flop stitches it into the nearest chain and moves its SE to that chain's scan enable, and the chain description and patterns must then be generated again. The spare flops of each cluster hang on a leaf buffer of their own (``clkbuf_spare_cNN``) on an ungated branch of ``core_clk``, or of ``ahb_clk`` for clusters 0 and 1, beside the AHB slave and the bridge.
-- **Power.** @POWER@
+- **Power.** Sign-off's power run R32 on the final layout reads 183.3 mW in the workload at the typical corner, 0.5 mW over the grade, and 2.94 mW of leakage, both estimates. A copy draws about 262 mA at 0.7 V, and eight copies about 1.47 W. The static drop is 1.52% on ``VSS`` and 1.28% on ``VDD`` (estimates), at the west state macro as in the grade.
 
 .. figure:: ../runs/fragment_engine_1g25_spares.png
    :width: 60%

@@ -290,6 +290,42 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - not run
      - 9,632
+   * - R31
+     - ``b66d310`` to ``33bfb0a``
+     - release 1.3 layout study: sixteen layouts of the grade with 60 spare clusters; spare flops joined after the tree builder, M2 fences over the islands while routing; layout 16 passes the spare check, east arrival +0.3 / +0.6 / +0.6
+     - not timed by sign-off
+     - 0
+     - not timed by sign-off
+     - none
+     - 0 (flow's check)
+     - 9,833
+   * - R32
+     - ``33bfb0a``
+     - whole sign-off of release 1.3, layout 16: SIGNOFF PASS, 30 passed, figures recorded
+     - +60.6
+     - 0
+     - +23.7 / +5.1
+     - none
+     - 0
+     - 9,833
+   * - R33
+     - ``33bfb0a`` and ``b65f0cf``
+     - release 1.3's own checks 12 of 12, hand-off read-back 4 of 4 (after the written constraints were fixed), bad inputs 11 of 11, route and stitch trials passed
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,833
+   * - R34
+     - ``b65f0cf``
+     - worst paths of release 1.3 (``make paths``): register path +62.1 in the header builder, pacer port path +78.9, hold +9.1 (fast)
+     - +62.1
+     - 0
+     - +9.1 (fast)
+     - none
+     - not run
+     - 9,833
 
 Records
 -------
@@ -304,3 +340,4 @@ Records
 - `R13 to R15: release runs <r13_r15_release.rst>`_
 - `R17 to R23 and R29: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
 - `R24 to R28 and R30: the 1.25 GHz grade <r24_grade_1g25.rst>`_
+- `R31 to R36: release 1.3, spare cells in the grade <r31_release_1_3.rst>`_

@@ -108,6 +108,75 @@ The core-clock root is the tree builder's ``BUFx24``. Layout 16 met release 1.0'
 
 In layout 13, one site of ``spare_c14_xor2x1_0`` lay under two M2 shapes of one net, ``_030806_`` (a 36 nm jog and its patch). Revision 1.1's placement rule counted shapes, which would count this site as busy. Our spare check now judges held wires by net and prints the count by shapes beside it. In layout 16 both counts are zero: 9 spares lie under one held wire at one site or more, none under two.
 
+R32: whole sign-off of release 1.3
+----------------------------------
+
+``signoff run signoff/fragment_engine_1g25_spares.toml --record -j 4`` at ``33bfb0a`` on layout 16 (final DEF ``eec7da80...eeaa003e``), 35 minutes beside the own checks. The final stage ran twice more while it ran, for the written constraints (R33), and rewrote an equal DEF each time; the GDS was not rebuilt.
+
+.. code-block:: text
+
+   PASS  frozen       4 of 4 items passed, 211 s
+   PASS  slack        54 of 54 items passed, 790 s
+   PASS  clocks       24 of 24 items passed
+   PASS  ir           2 of 2 items passed, 1716 s
+   PASS  drc          3 of 3 items passed
+   SIGNOFF PASS fragment_engine_1g25_spares: 30 passed; not applicable: antenna, levels, faults, record
+
+========================================== ================= =================
+Figure                                     Release 1.3 (R32) Release 1.2 (R26)
+========================================== ================= =================
+Setup slack, slow corner                   +60.6 ps          +71.4 ps
+Hold slack, fast corner                    +5.1 ps           +8.2 ps
+Shift setup slack                          +683.1 ps         +685.4 ps
+Clock latency, skew (sign-off)             269.9 ps, 38.7 ps 270.9 ps, 29.5 ps
+Clock-pin slew, typical                    42.1 ps           36.7 ps
+Power, workload, typical (estimate)        183.3 mW          182.8 mW
+Leakage, typical (estimate)                2.94 mW           2.94 mW
+IR drop, ``VSS`` and ``VDD`` (estimate)    1.52%, 1.28%      1.52%, 1.28%
+Placed cells, utilization                  60,104, 57.5%     58,771, 57.1%
+Cell area                                  9,833 um2         9,632 um2
+========================================== ================= =================
+
+The setup slack is 10.8 ps thinner than the grade's; R34 shows the same header builder path, two cells longer. Hold at the fast corner is +5.1 ps, thinner than the grade's +8.2 ps and within the flow's 5 ps routed margin, and it is positive in every mode and corner. The frozen check kept the ports, pins, pin order and outline of release 1.0 (4 of 4).
+
+R33: own checks, views, bad inputs and trials
+----------------------------------------------
+
+On layout 16, ``make spares-signoff-own`` passed 12 of 12: equivalence of the synthesized netlist, the four-state reset on RTL, synthesized and final netlists, clock tree (insertion 294.7 ps, skew 34.2 ps at the slow corner), clock-path slew (57.2 ps), utilization (SLVT 4.58% of 60,104 cells, 57.54%), BIST (5,130 cycles, 22 of 22 stuck bits flagged), the scan check with the spare flops named (16 chains of 947 to 948 flops), the shift simulation, the floorplan check on the final layout, the tables, the east-edge arrival (+0.3, +0.6 and +0.6 ps) and the spare check:
+
+.. code-block:: text
+
+   ok    mix: 60 clusters with the table's cells (26 in channels), all LVT
+   ok    tie inputs: 1680 inputs on their own cluster's tie cells, tie nets carry nothing else
+   ok    open outputs: 720 spare outputs unconnected
+   ok    clocks and chains: 120 spare flops on ungated branches (116 on core_clk, 4 on ahb_clk), none in the 16 chains
+   ok    reach: every site within 25.0 um of a cluster, worst site ROW_1001_2 site 128 at (32.157, 272.565) um, 23.058 um from spare_c44, over 1997427 sites
+   ok    free sites: the sites west and east of all 840 spares hold no logic cell
+   ok    pin access: no site of a spare under 2 or more held M2 wires
+
+``make spares-cases`` passed 11 of 11: the clean layout passes both the spare check and the scan check, and each bad input fails with its text (a spare input on logic, a connected output, a spare flop in a chain, a spare flop on the wrong clock, a cluster moved out of reach, two held M2 wires over a spare output, a logic cell beside a spare, and a listed spare flop in a chain and an unlisted flop outside them for the scan check).
+
+``make spares-handoff-check`` first failed on the written constraints: the final stage, which reads the constraints before extraction, had named a template macro's clock pin as the register nearest the mean arrival, and then an unannotated register, which put the written port budgets 13 to 18 ps from the source's as openroad times them (the read-back allows 10 ps). The stage now names the register again once its extracted parasitics are read. With that the read-back passed 4 of 4 (LEF, Liberty at three corners within 2 ps on outputs and the stated input limits, constraints of every mode source and written, and the four tables); the final DEF stayed equal.
+
+``make spares-trials`` passed both trials:
+
+.. code-block:: text
+
+   trial route: 60 clusters rewired, 120 nets to route
+   trial route: 62823 nets held as special wiring with 1389312 shapes
+   trial route: 120 of 120 nets routed, 0 unrouted
+   trial route: new nets 60, wire length 12.6 um, 0.21 um each on average
+   trial route: 0 markers after detailed route call 1, 0 antenna faults
+   trial route: held shapes 1586370 before, 1586370 after, unchanged, 0 other nets with regular wiring
+   trial stitch: spare spare_c02_sdfhx1_0 (SDFHx1_ASAP7_75t_L) at 28.350 110.430 um
+   trial stitch: chain 0 grows from 948 to 949 flops
+   SCAN CHAINS PASS
+   SCAN PASS: 16 chains, 1906 shift cycles and one capture
+   stitch case se_tied: simulation failed as expected (1 of 16 chains failed)
+   stitch case si_kept: check failed as expected (netlist and description differ)
+
+In each cluster the route trial moves one NAND2 input off the tie-high net onto a new net from an inverter's output, and routes the new nets and the tie nets that lost a pin with every other net held. The stitch trial rewires a scratch copy of the final netlist and chain description alone. Neither trial routes the stitched nets or times either change.
+
 Releases 1.0, 1.1 and 1.2 unchanged
 -----------------------------------
 

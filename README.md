@@ -8,23 +8,23 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.3: the 1.25 GHz grade with spare cells
 
-Release 1.3 is commit @REL13@. Its figures come from runs in [runs/](runs/r31_release_1_3.rst): R31, the layout study (sixteen layouts); R32, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_spares.toml` at commit `33bfb0a` (@R32VERDICT@, figures recorded); R33, the project's own checks on the same layout (12 of 12), the read-back of its views, the bad inputs and the two trials; R34, the worst paths; and R35, the release run (`signoff run signoff/fragment_engine_1g25_spares.toml --release`) at commit @REL13@ on the same layout: @R35@. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.3 is commit `9b9afba`. Its figures come from runs in [runs/](runs/r31_release_1_3.rst): R31, the layout study (sixteen layouts); R32, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_spares.toml` at commit `33bfb0a` (**SIGNOFF PASS**, 30 checks passed, figures recorded); R33, the project's own checks on the same layout (12 of 12), the read-back of its views, the bad inputs and the two trials; R34, the worst paths; and R35, the release run (`signoff run signoff/fragment_engine_1g25_spares.toml --release`) at commit `9b9afba` on the same layout: @R35@. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Spare clusters of release 1.3 over its final layout](runs/fragment_engine_1g25_spares.png)
 
 | Target | Limit | Result (release 1.3) | Result (release 1.2) |
 |---|---|---|---|
 | Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | @SIGNOFF@ | PASS (R26, R27) |
-| Core clock | 0.800 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack; port budgets as the grade | setup @SETUP@, hold @HOLD@ (fast) | setup +71.4 ps, hold +8.2 ps |
+| Core clock | 0.800 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack; port budgets as the grade | setup +60.6 ps, hold +5.1 ps (fast) | setup +71.4 ps, hold +8.2 ps |
 | Spare cells | about 1% of placed cells (about 48 clusters, some 600 cells) of the specified mix | 60 clusters of 14 LVT cells, 840 cells (1.4% of 60,104 placed cells), 120 of them scan flops; spare check passes | none |
 | Reach | every standard-cell site within 25 um of a cluster | 23.1 um at most, over 1,997,427 sites | none |
 | Pin access | a free site beside every spare; no spare under two or more held M2 wires (revision 1.1's rule) | free sites kept; no spare site under two held wires (9 spares under one) | none |
 | Spare flops | on the tree, outside the chains | 116 on `core_clk`, 4 on `ahb_clk`, all on ungated branches; none in the 16 chains | none |
 | Clock tree | insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps | 294.7 ps, 34.2 ps, 57.2 ps (slow) | 301.6 ps, 27.2 ps, 53.2 ps |
 | East-edge mean arrival | within 5 ps of release 1.0's 256.1 / 192.0 / 155.5 ps | 256.4 / 192.6 / 156.1 ps (+0.3, +0.6, +0.6), tree builder's root kept | 259.0 / 192.2 / 153.9 ps |
-| Static IR drop | at most 2% per rail (aim 1.8%) | @IR@ (estimate) | 1.52% / 1.28% |
+| Static IR drop | at most 2% per rail (aim 1.8%) | 1.52% on `VSS`, 1.28% on `VDD` (estimate) | 1.52% / 1.28% |
 | SLVT share | at most 28% of cells | 4.6% of 60,104 cells (own check) | 6.6% |
-| Power and leakage (estimate) | none | @POWER@ | 182.8 mW, 2.94 mW |
+| Power and leakage (estimate) | none | 183.3 mW, 2.94 mW leakage (typical), 0.5 mW over the grade; about 262 mA a copy at 0.7 V, 1.47 W for eight | 182.8 mW, 2.94 mW |
 | Slot | release 1.0's outline, every pin and M9 strap in place, east pin order equal | frozen check 4 of 4; pin order table equal | same |
 | Scan, BIST | 16 chains within 5%; BIST under 40,000 cycles at 1.25 GHz; a stuck bit flags its collar | 16 chains of 947 to 948 flops, spare flops named outside them; 5,130 cycles, 22 of 22 flagged | same |
 | Released layouts | releases 1.0, 1.1 and 1.2 rebuild to their final DEF checksums | `make gds eco grade-gds` reran no stage; checksums unchanged (record R31) | |
@@ -102,13 +102,25 @@ Release 1.2 takes revision 1.1's RTL and bench unchanged and lays them out again
 - a port buffer at every pin, and a core-clock root buffer sized after routing so that the mean arrival at the east-edge registers lies within 3 ps of release 1.0's table at every corner;
 - new scan chains (16 of 947 to 948 flops) and its own clock arrival and scan chain tables, *Core clock arrival at the east edge, 1.25 GHz grade* and *Scan chains, 1.25 GHz grade*.
 
+### Release 1.3: spare cells
+
+Release 1.3 lays the grade out once more with spare cells for metal-only fixes (`make spares-gds`, notes in the specification's section *Spare cells (release 1.3)* and the record [runs/r31_release_1_3.rst](runs/r31_release_1_3.rst)). The function, RTL, bench, constraints and synthesized netlist are the grade's, and releases 1.0, 1.1 and 1.2 rebuild unchanged. Its settings and five stage scripts are in `flow/grade_1g25_spares/`, its build folder is `build/fragment_engine_1g25_spares`, and its sign-off configuration `signoff/fragment_engine_1g25_spares.toml` includes the grade's locked limits. It adds:
+
+- 60 clusters of 14 LVT cells (two inverters, an INVx2, a buffer, NAND2, NOR2, two AOI22, OAI22, XOR2, two scan flops, tie-high and tie-low), the mix derived from revision 1.1's ECO cones, placed and fixed as three-row islands after global placement, with every input tied, every output open and a free site beside every cell; every standard-cell site lies within 25 um of a cluster;
+- spare flops (`SDFHx1`, and `SDFLx1` in the collar channels) on ungated branches of the clock tree, joined right after the tree builder on a leaf buffer of their own for each cluster, outside the 16 chains and named in the scan check;
+- M2 fences over the islands while the nets are routed, removed before fill, so that no spare lies under two held M2 wires;
+- an own spare check (`make spares-check`, `scripts/check_spares.py`) with nine bad inputs, a route trial that joins one output and one input of every cluster with every other net held, and a stitch trial that puts one spare flop into a chain by rewiring alone (`make spares-trials`, not released);
+- its own clock arrival, scan chain and spare cell tables, and a picture of the spares in the integration notes.
+
 ## Status
 
-Release 1.2, the 1.25 GHz grade. Its release run R27 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its three faults among them: synthesis stops on a copy of the constraints at 888 ps, the bad inputs find layout stages that no longer stop on another period, and the east-edge arrival check fails on a table 6 ps late. The whole run R26 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); the own checks passed 11 of 11 on the same layout, the read-back of its views 4 of 4, and its bad inputs stopped synthesis and all eleven layout stages and views. One `make signoff` from a clean checkout (R28) rebuilt all three layouts with equal final DEFs and passed the sign-off command and every own check on all three. Release 1.1 (commit `0b9cf94`, runs R19 to R22) and release 1.0 (commit `3b22f24`, run R15) stay as they were: after the grade landed, `make gds eco` reran no stage and both final DEFs kept their checksums. After release 1.1, the bridge test gained a case that places a frame end on the clear's own core cycle, and a fourth release fault, a copy that applies both the clear and the count in that cycle; the four faults alone passed 4 of 4 (R23). No release run of revision 1.1 has been made since.
+Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave @R35LONG@. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. @R36@ Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
+
+Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and stays buildable. Its worst paths are now in its record (R30): the header builder's checksum patch sum at depth 16 (+75.6 ps in sign-off's own report) and the pacer port path (+71.4 ps) limit a faster grade, with wires under 14 ps on the ten worst register paths.
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
@@ -119,6 +131,8 @@ What was not run or stays an estimate:
 - Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode. For revision 1.1: the carry case and the clear meeting a frame end are tested on the bridge alone, which finds the clear's cycle through the bridge's internal `count_clear`; at the top level only the ERROR of a write in BIST mode is checked, since BIST mode starts under a core reset.
 - Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged. Revision 1.1's release faults are four broken copies: three of the bridge's count and clear, and one of the ID.
 - Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro), as in release 1.0. The grade's hold is +8.2 ps at the fast corner, and its drop 1.52%.
+- Release 1.3: hold at the fast corner is +5.1 ps in sign-off (R32), thinner than the grade's +8.2 ps. There are 60 clusters (840 cells, 1.4% of 60,104 placed cells) against the plan's estimate of about 48 and about 1%, because the narrow edge strips beside both macro bands and the header channels each need clusters of their own for the 25 um reach. The spare flops are not sinks of the tree builder, as the plan had it: as sinks they made every register 14 ps later on the same placement, so they join the tree on leaf buffers of their own right after it (specification, section *Spare flops*). The east-edge arrival moved by up to 8 ps between layouts that changed no clock setting (R31), so a later change of the flow may need a root resize; the own check and the release fault would show it. The spare check counts held M2 wires by net; revision 1.1's placement rule counted shapes, and both counts are zero on the final layout. The route trial routes every cluster's pair on the final DEF, and the stitch trial rewires and simulates a netlist copy; neither routes the stitched flop's nets or times a change. The worst-path report counts 1,805 drivers without parasitics (1,079 on the grade's layout), which were not listed one by one.
+- The router reports the SRAM macros as no macros to the constraints helper that picks the register nearest the mean clock arrival, and its final stage reads the constraints before extraction. Release 1.3's final stage corrects both for its written constraints (tools notes); the released stages keep them, and their read-back passed.
 - The grade: its design description keeps the released `flow.sdc` entry, since it may differ from the locked one only in the core clock and the bench's period; sign-off notes this, and every mode of the grade's configuration names the grade's constraints. The east-edge arrival is set by the size of the clock root after routing, from the extracted figure, because the tree builder's result moved by several ps with small changes of its input and the flow's own estimate did not follow it (R26 record). The IR map ([runs/fragment_engine_1g25_ir.png](runs/fragment_engine_1g25_ir.png)) needs ImageMagick for its text. The grade's leakage at the full 28% SLVT share was not estimated.
 
 ## What sign-off did not judge
@@ -154,7 +168,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, and the grade's period stops on a bad input for synthesis and the placement stages. It took 14 to 17 minutes on a clean clone. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, and release 1.3's placement with its spare clusters. It took @CITIME@ on a clean clone. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -165,14 +179,20 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make grade-gds` | the 1.25 GHz grade: synthesis at 0.800 ns, layout in release 1.0's slot, final database and GDS |
 | `make grade-signoff-own`, `make grade-cases` | the grade's own checks (11), and its synthesis and every layout stage stopped by a copy of its constraints at 888 ps |
 | `make grade-ir-map` | the IR map of the grade's last whole sign-off run, copied to `runs/` |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1 and the grade |
+| `make spares-gds` | release 1.3: the grade's netlist laid out again with spare clusters, final database and GDS |
+| `make spares-signoff-own`, `make spares-cases` | release 1.3's own checks (12, the spare check among them), and the spare and scan checks failing on their bad inputs |
+| `make spares-trials` | release 1.3's trials, not released: a route to one output and one input of every cluster with every other net held, and a spare flop stitched into a chain and shifted |
+| `make spares-picture`, `make spares-handoff-check` | the spares drawn over release 1.3's layout, copied to `runs/`; its views read back |
+| `make paths PATHS_BUILD=... PATHS_CONFIG=...` | the worst setup paths at the slow corner and hold path at the fast corner of a final layout |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1 and the grade (`make spares-handoff` for release 1.3) |
 | `make handoff-check` | reads the views of all three back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
-| `make signoff` | all stages of the three, the sign-off command on release 1.0 and revision 1.1 side by side and then on the grade, the project's own checks on all three layouts and the grade's bad inputs |
+| `make signoff` | all stages of the four, the sign-off command on release 1.0 and revision 1.1 side by side and then on the grade and release 1.3 side by side, the project's own checks on all four layouts and the bad inputs of the grade and release 1.3 |
+| `signoff run signoff/fragment_engine_1g25_spares.toml --release` | release 1.3's release run, with its faults |
 | `signoff run signoff/fragment_engine_1g25.toml --release` | the grade's release run, with its faults |
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the three layouts take about 6 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each, and the grade's run after the other two; in R28 the memory in use read 13 to 14 GB of the 47 GB when the two shared runs were looked at (the peak was not measured), and the whole target took 114 minutes from an empty build folder.
+Make `build/` a link to a folder with room (the four layouts take about 9 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; @R36USE@
 
 ## Documents
 
