@@ -186,7 +186,7 @@ Release 1.3 (the 1.25 GHz grade laid out again with spare cells) was reviewed ag
    * - S1
      - Spare outputs lose pin access, so a metal-only fix cannot reach them. A fix is routed in a scratch session with every other net held as special wiring, and a cell under two or more held M2 wires has no legal pin access there. Spares placed before routing at 57% utilization abut logic and get routed over, worst in the header channels.
      - serious
-     - Every spare keeps a free site on each side, held by a fixed filler from the moment its cluster is placed. Each island row holds the cells of one tie level with their tie cell, so no tie net crosses a spare that it does not hold. During routing an M2 fence in every free site keeps other nets from running along an island row on M2, and the final stage removes the fences before fill. The spare check applies revision 1.1's access rule.
+     - Every spare keeps a free site on each side, held by a fixed filler from the moment its cluster is placed. Each island row holds the cells of one tie level with their tie cell, so no tie net crosses a spare that it does not hold. During routing, M2 fences in every free site, over the outer tracks of the gates and over the flops' free tracks keep other nets off the islands' M2, and the final stage removes them before fill. The spare check applies revision 1.1's access rule.
      - ``make spares-check`` on the final layout, shown failing on two held M2 wires over a spare output among its bad inputs (``make spares-cases``), and the route trial (``make spares-trial-route``), which joins one output and one input of every cluster on a scratch copy of the final DEF with every other net held
    * - S2
      - Plain spare flops do not match the block's registers. A fix using one would add the block's only register outside scan, the scan check fails on any plain flop, no spare is a falling-edge flop for the collar channels, and the kit's 7.5-track library has no two-input mux.

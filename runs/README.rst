@@ -326,6 +326,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - not run
      - 9,833
+   * - R35
+     - ``9b9afba``
+     - release run of release 1.3: SIGNOFF PASS, 32 passed, faults 2 of 2, record 28 of 28 (release 1.3)
+     - +60.6
+     - 0
+     - +23.7 / +5.1
+     - none
+     - 0
+     - 9,833
 
 Records
 -------

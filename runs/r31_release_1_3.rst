@@ -204,3 +204,30 @@ Hold (fast corner)          ``macro_wdata[9]`` to ``macro_wdata[0]``          +9
 =========================== ================================================ ===== ===== ===== ===== ============================
 
 The worst register path is the grade's, the header builder's checksum patch sum, now 9.3 ps thinner, with two more cells (repair) and a launch clock 29 ps later than its capture. The ten worst register endpoints lie in the header builder (4), the CRC (4), the template reader and the state unit. The worst hold path is a scan stitch between two falling-edge collar registers, at +9.1 ps against the grade's +8.2 ps on a pacer input. The report counts 1,805 drivers without parasitics, against 1,079 on the grade's layout. The difference, 726, is close to the 720 spare outputs, which drive no wire; the drivers were not listed one by one.
+
+R35: release run of release 1.3
+-------------------------------
+
+``signoff run signoff/fragment_engine_1g25_spares.toml --release -j 4`` at ``9b9afba`` on layout 16 (final DEF ``eec7da80...eeaa003e``), 49 minutes beside the runs of R36 and CI:
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  frozen       4 of 4 items passed, 294 s
+   PASS  faults       2 of 2 items passed, 36 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_1g25_spares: 32 passed; not applicable: antenna, levels
+
+The two release faults are the east-edge arrival table 6 ps late (``make spares-check-east-arrival`` fails) and two held M2 wires laid over a spare output (``make spares-check`` fails on pin access).
+
+``make ci`` on a clean clone of ``3d81a7b`` with the shared folder beside it and an empty ``HOME`` passed 15 of 15 steps in 1,310 s, with two sign-off runs beside it; release 1.3's placement stage with its spare clusters is the new step.
+
+R36: make signoff from a clean checkout
+---------------------------------------
+
+One ``make signoff`` on a clean clone of ``33bfb0a``, with an empty build folder and an empty ``HOME``, started at 15:51. It rebuilt the four layouts with final DEFs equal to main's (``2ab629e4...eeacec``, ``639bb991...e520bd``, ``7377a3c6...0a5dc6`` and ``eec7da80...eeaa003e``), then ran the sign-off command on release 1.0 and revision 1.1 side by side and on the grade and release 1.3 side by side, at 4 threads each, with R35 and CI on the machine beside it:
+
+.. code-block:: text
+
+   SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fragment_engine_eco: 31 passed; not applicable: antenna, levels, faults

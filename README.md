@@ -8,13 +8,13 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.3: the 1.25 GHz grade with spare cells
 
-Release 1.3 is commit `9b9afba`. Its figures come from runs in [runs/](runs/r31_release_1_3.rst): R31, the layout study (sixteen layouts); R32, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_spares.toml` at commit `33bfb0a` (**SIGNOFF PASS**, 30 checks passed, figures recorded); R33, the project's own checks on the same layout (12 of 12), the read-back of its views, the bad inputs and the two trials; R34, the worst paths; and R35, the release run (`signoff run signoff/fragment_engine_1g25_spares.toml --release`) at commit `9b9afba` on the same layout: @R35@. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.3 is commit `9b9afba`. Its figures come from runs in [runs/](runs/r31_release_1_3.rst): R31, the layout study (sixteen layouts); R32, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_spares.toml` at commit `33bfb0a` (**SIGNOFF PASS**, 30 checks passed, figures recorded); R33, the project's own checks on the same layout (12 of 12), the read-back of its views, the bad inputs and the two trials; R34, the worst paths; and R35, the release run (`signoff run signoff/fragment_engine_1g25_spares.toml --release`) at commit `9b9afba` on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 2 of 2, record 28 of 28), in func, shift and bist at the slow, typical and fast corners. Later commits change only documents and run records. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Spare clusters of release 1.3 over its final layout](runs/fragment_engine_1g25_spares.png)
 
 | Target | Limit | Result (release 1.3) | Result (release 1.2) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | @SIGNOFF@ | PASS (R26, R27) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | PASS (R32, 30 passed); release run R35 PASS, 32 passed, faults 2 of 2, record 28 of 28 | PASS (R26, R27) |
 | Core clock | 0.800 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack; port budgets as the grade | setup +60.6 ps, hold +5.1 ps (fast) | setup +71.4 ps, hold +8.2 ps |
 | Spare cells | about 1% of placed cells (about 48 clusters, some 600 cells) of the specified mix | 60 clusters of 14 LVT cells, 840 cells (1.4% of 60,104 placed cells), 120 of them scan flops; spare check passes | none |
 | Reach | every standard-cell site within 25 um of a cluster | 23.1 um at most, over 1,997,427 sites | none |
@@ -114,7 +114,7 @@ Release 1.3 lays the grade out once more with spare cells for metal-only fixes (
 
 ## Status
 
-Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave @R35LONG@. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. @R36@ Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
+Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its two faults among them: the east-edge arrival check fails on a table 6 ps late, and the spare check fails on two held M2 wires over a spare output. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. One `make signoff` from a clean checkout of `33bfb0a` (R36) rebuilt all four layouts with final DEFs equal to main's and passed the sign-off command on release 1.0 (30 passed) and revision 1.1 (31 passed); its runs on the grade and release 1.3 and the own checks were still running when this was written (record R36). Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
 
 Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and stays buildable. Its worst paths are now in its record (R30): the header builder's checksum patch sum at depth 16 (+75.6 ps in sign-off's own report) and the pacer port path (+71.4 ps) limit a faster grade, with wires under 14 ps on the ten worst register paths.
 
@@ -168,7 +168,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, and release 1.3's placement with its spare clusters. It took @CITIME@ on a clean clone. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, and release 1.3's placement with its spare clusters. It took 22 minutes on a clean clone of `3d81a7b` with two sign-off runs beside it (15 of 15 steps passed). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -192,7 +192,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the four layouts take about 9 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; @R36USE@
+Make `build/` a link to a folder with room (the four layouts take about 9 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R36 the four layouts rebuilt from an empty build folder in about 40 minutes, and the memory in use read 15 to 20 GB of the 47 GB when looked at, with a third sign-off run beside it (the peak was not measured).
 
 ## Documents
 
