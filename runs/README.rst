@@ -335,6 +335,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,833
+   * - R36
+     - ``33bfb0a``
+     - ``make signoff`` from a clean checkout, all four: SIGNOFF PASS for releases 1.0, 1.1 and 1.2; release 1.3 30 passed, failed only record (no recorded row at that commit); own checks 9, 10, 11 and 12, all bad inputs caught; 145 minutes
+     - +66.3 / +66.3 / +71.4 / +60.6
+     - 0
+     - +8.6 / +8.6 / +8.2 / +5.1 (fast)
+     - none
+     - 0
+     - 9,755, 9,757, 9,632 and 9,833
 
 Records
 -------

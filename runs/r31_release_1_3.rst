@@ -231,3 +231,14 @@ One ``make signoff`` on a clean clone of ``33bfb0a``, with an empty build folder
 
    SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
    SIGNOFF PASS fragment_engine_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF FAIL fragment_engine_1g25_spares (not signed off): 30 passed; failed: record; not applicable: antenna, levels, faults
+     error run: runs/signoff.csv has no row for fragment_engine_1g25_spares: run once with --record, and commit it
+   own checks: 9 passed, 0 failed
+   own checks: 10 passed, 0 failed
+   own checks: 11 passed, 0 failed
+   own checks: 12 passed, 0 failed
+   spare cases: 11 passed, 0 failed
+   make signoff exit 2 after 8697 s
+
+The grade's bad inputs stopped synthesis and all eleven layout stages and views. The one failure is the record check of release 1.3: ``33bfb0a`` is the commit that R32 judged, and R32's figures were committed after it (``9b9afba``), so the clean checkout had no record row to compare. Every other check of the four configurations passed. At the release commit the row is present, and the release run R35 passed the record check, 28 of 28. We did not repeat the 145-minute run at a later commit.

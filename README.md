@@ -114,7 +114,7 @@ Release 1.3 lays the grade out once more with spare cells for metal-only fixes (
 
 ## Status
 
-Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its two faults among them: the east-edge arrival check fails on a table 6 ps late, and the spare check fails on two held M2 wires over a spare output. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. One `make signoff` from a clean checkout of `33bfb0a` (R36) rebuilt all four layouts with final DEFs equal to main's and passed the sign-off command on release 1.0 (30 passed) and revision 1.1 (31 passed); its runs on the grade and release 1.3 and the own checks were still running when this was written (record R36). Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
+Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its two faults among them: the east-edge arrival check fails on a table 6 ps late, and the spare check fails on two held M2 wires over a spare output. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. One `make signoff` from a clean checkout of `33bfb0a` (R36, 145 minutes) rebuilt all four layouts with final DEFs equal to main's, passed the sign-off command on release 1.0, revision 1.1 and the grade, and every own check on all four layouts (9, 10, 11 and 12) and every bad input; on release 1.3 the sign-off command passed 30 checks and failed only `record`, because that commit predates the recorded figures of R32 (committed in `9b9afba`), so the target exited with an error. At the release commit the record is present, and R35 passed it (28 of 28). Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
 
 Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and stays buildable. Its worst paths are now in its record (R30): the header builder's checksum patch sum at depth 16 (+75.6 ps in sign-off's own report) and the pacer port path (+71.4 ps) limit a faster grade, with wires under 14 ps on the ten worst register paths.
 
@@ -192,7 +192,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the four layouts take about 9 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R36 the four layouts rebuilt from an empty build folder in about 40 minutes, and the memory in use read 15 to 20 GB of the 47 GB when looked at, with a third sign-off run beside it (the peak was not measured).
+Make `build/` a link to a folder with room (the four layouts take about 9 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R36 the four layouts rebuilt from an empty build folder in about 40 minutes, the memory in use read 15 to 20 GB of the 47 GB when looked at with a third sign-off run beside it (the peak was not measured), and the whole target took 145 minutes.
 
 ## Documents
 
