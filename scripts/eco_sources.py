@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Copy the released sources into a build folder, apply an ECO patch there and point a design file at the copy."""
+"""Copy the released sources into a build folder, apply one or more ECO patches there in order and point a design file at the copy."""
 
 import argparse
 import json
@@ -11,7 +11,7 @@ from pathlib import Path
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="applied in the order given")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the repository root")
     parser.add_argument("--design", default="design.json")
     args = parser.parse_args()
@@ -24,14 +24,15 @@ def main():
         shutil.copytree(folder, out / folder)
     shutil.copy(args.design, out / "design.json")
 
-    result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out), "-i",
-                             str(Path(args.patch).resolve())], capture_output=True, text=True)
-    print(result.stdout, end="")
-    if result.returncode != 0:
-        print(result.stderr, end="", file=sys.stderr)
-        sys.exit(f"eco_sources: {args.patch} does not apply")
-    if list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
-        sys.exit("eco_sources: the patch left rejects")
+    for patch in args.patch:
+        result = subprocess.run(["patch", "-p1", "--forward", "--no-backup-if-mismatch", "-d", str(out), "-i",
+                                 str(Path(patch).resolve())], capture_output=True, text=True)
+        print(result.stdout, end="")
+        if result.returncode != 0:
+            print(result.stderr, end="", file=sys.stderr)
+            sys.exit(f"eco_sources: {patch} does not apply")
+        if list(out.rglob("*.rej")) or list(out.rglob("*.orig")):
+            sys.exit(f"eco_sources: {patch} left rejects")
 
     # DESIGN FILE OF THE COPY
     design_path = out / "design.json"
@@ -44,7 +45,7 @@ def main():
     design["bench"]["files"] = [moved(path) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"])
     design_path.write_text(json.dumps(design, indent=2) + "\n")
-    print(f"eco_sources: {args.patch} applied to a copy in {out}")
+    print(f"eco_sources: {', '.join(args.patch)} applied to a copy in {out}")
 
 
 if __name__ == "__main__":

@@ -26,14 +26,15 @@ def differences(old, new, path=""):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--patch", required=True)
+    parser.add_argument("--patch", required=True, action="append", help="the revision's patches, in order")
     parser.add_argument("--out", required=True, help="folder of the copy, relative to the repository root")
     parser.add_argument("--design", default="design.json")
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--period", required=True, type=float, help="ns")
     args = parser.parse_args()
 
-    result = subprocess.run([sys.executable, str(Path(__file__).with_name("eco_sources.py")), "--patch", args.patch,
+    patches = [word for patch in args.patch for word in ("--patch", patch)]
+    result = subprocess.run([sys.executable, str(Path(__file__).with_name("eco_sources.py")), *patches,
                              "--out", args.out, "--design", args.design])
     if result.returncode != 0:
         sys.exit("grade_sources: the revision's copy failed")
