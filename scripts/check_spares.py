@@ -507,8 +507,9 @@ def manhattan(box, x, y):
 
 
 class Check:
-    def __init__(self, layout, library, mix, chains):
+    def __init__(self, layout, library, mix, chains, used=()):
         self.layout = layout
+        self.used = set(used)               # spares that a metal-only fix wires up
         self.library = library
         self.mix = mix
         self.chains = chains
@@ -533,6 +534,12 @@ class Check:
                 self.spares[component.name] = cluster
         if not self.clusters:
             raise InputError("the layout has no spare cell")
+        unknown = sorted(self.used - set(self.spares))
+        if unknown:
+            raise InputError("used spares that the layout lacks: %s" % ", ".join(unknown[:5]))
+        if self.used:
+            self.figures.append("spares wired up by the fix and left out of the tie, output, chain and access "
+                                "rules: %d" % len(self.used))
         empty = [cluster.name for cluster in self.clusters.values() if not cluster.cells]
         if empty:
             raise InputError("clusters with gaps and no cell: %s" % ", ".join(sorted(empty)))
@@ -614,7 +621,7 @@ class Check:
         checked = 0
         for name, cluster in sorted(self.spares.items()):
             cell = self.layout.components[name]
-            if self.tie_level(cell):
+            if self.tie_level(cell) or name in self.used:
                 continue
             level = self.mix.get(self.base(cell.master), (0, 0, None))[2]
             if level not in ("low", "high"):
@@ -645,7 +652,9 @@ class Check:
                         if (instance, other) == (tie.name, pin):
                             continue
                         owner = self.spares.get(instance)
-                        if owner is not None and owner.index == index:
+                        if instance in self.used:
+                            fits = True
+                        elif owner is not None and owner.index == index:
                             load = self.layout.components[instance]
                             fits = self.macro(load).pins.get(other) == ["INPUT", "SIGNAL"] and not self.tie_level(load)
                         else:
@@ -671,7 +680,7 @@ class Check:
         checked = 0
         for name in sorted(self.spares):
             cell = self.layout.components[name]
-            if self.tie_level(cell):
+            if self.tie_level(cell) or name in self.used:
                 continue
             for pin in self.macro(cell).signal_pins("OUTPUT"):
                 checked += 1
@@ -750,7 +759,7 @@ class Check:
             else:
                 roots[root] += 1
         chained = sorted({element["name"] for chain in self.chains.values() for element in chain["elements"]}
-                         & set(self.spares))
+                         & (set(self.spares) - self.used))
         problems += ["%s is in scan chain %s" % (name, ", ".join(
             str(index) for index, chain in sorted(self.chains.items())
             if any(element["name"] == name for element in chain["elements"]))) for name in chained]
@@ -866,6 +875,8 @@ class Check:
         row_x, row_y, width, height = self.grid()
         by_row = defaultdict(list)
         for name in self.spares:
+            if name in self.used:
+                continue
             box = self.layout.components[name].box
             own = set(self.layout.pins_of.get(name, {}).values())
             for row in range((box[1] - row_y) // height, (box[3] - 1 - row_y) // height + 1):
@@ -923,6 +934,7 @@ def main():
     parser.add_argument("--chains", required=True, help="chain description of the layout's scan chains")
     parser.add_argument("--spec", default="doc/specification.rst", help="specification with the cluster mix table")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
+    parser.add_argument("--used", help="spares_used.txt of a metal-only fix, whose spares are excepted by name")
     arguments = parser.parse_args()
 
     print("spare check of %s" % arguments.def_file)
@@ -939,7 +951,15 @@ def main():
             raise InputError("the chain description %s lists no chain" % arguments.chains)
         layout = Layout(arguments.def_file, library)
         layout.boxes()
-        check = Check(layout, library, mix, chains)
+        used = []
+        if arguments.used:
+            try:
+                used = [line.split("\t")[0] for line in open(arguments.used) if line.strip()]
+            except OSError as error:
+                raise InputError("cannot read the used spares: %s" % error)
+            if not used:
+                raise InputError("%s lists no used spare" % arguments.used)
+        check = Check(layout, library, mix, chains, used)
         for rule in (check.mix_rule, check.tie_rule, check.output_rule, check.clock_rule, check.reach_rule,
                      check.free_rule, check.access_rule):
             rule()

@@ -300,7 +300,7 @@ def main():
 
     components, nets, pin_net = read_def(args.def_path, args.lef)
     mapper = Mapper(components, nets, pin_net, read_spare_clocks(args.spare_table))
-    print(f"metal_map: {len(components)} components, {len(nets)} nets, {len(mapper.free)} spares in {args.def_path}")
+    print(f"metal_map: {len(components)} components, {len(nets)} nets, {len(mapper.free)} spares of the kinds a fix takes in {args.def_path}")
 
     signal = {}
     for role, (net, driver, pin) in EXISTING.items():
@@ -418,15 +418,20 @@ def main():
     mapper.redrive(read_data[0], "D", "rev14_read0")
 
     # SCAN STITCHES
-    # Each new flop goes between two rising-edge flops of its clock, nearest it, taking
-    # that segment's scan enable.
+    # Each synchronizer goes into one chain link as a pair, so that its first stage feeds
+    # its second stage alone, and the fail OR register into a link of its own. Each link
+    # lies between two rising-edge flops of the group's clock, nearest the group, and the
+    # group takes the scan enable of that segment.
+    flops = {output: spare for spare, master, role, inputs, output, x, y in mapper.used if master == "SDFHx1"}
+    groups = [(["rev14_done_first_n", "rev14_done_second_n"], "ahb_clk"),
+              (["rev14_pass_first", "rev14_fail_second"], "ahb_clk"),
+              (["rev14_pass_n"], "core_clk")]
     links = chain_links(mapper)
     taken = set()
     stitches = []
-    for spare, master, role, inputs, output, x, y in list(mapper.used):
-        if master != "SDFHx1":
-            continue
-        clock = "core_clk" if "core_clk" in role else "ahb_clk"
+    for outputs, clock in groups:
+        members = [flops[output] for output in outputs]
+        x, y = mapper.place(members[0])
         best = None
         for driver, load_flop, net, kind in links:
             if kind != clock or net in taken or driver in taken or load_flop in taken:
@@ -445,13 +450,16 @@ def main():
             if best is None or key < best[0]:
                 best = (key, driver, load_flop, net, se)
         if best is None:
-            sys.exit(f"metal_map: no scan link of {clock} for {spare}")
+            sys.exit(f"metal_map: no scan link of {clock} for {members}")
         _, driver, load_flop, net, se = best
         taken.update({net, driver, load_flop})
-        mapper.join(spare, "SI", net)
-        mapper.join(spare, "SE", se)
-        mapper.redrive(load_flop, "SI", output)
-        stitches.append((spare, driver, load_flop, net, se, best[0][0]))
+        scan_in = net
+        for spare, output in zip(members, outputs):
+            mapper.join(spare, "SI", scan_in)
+            mapper.join(spare, "SE", se)
+            scan_in = output
+        mapper.redrive(load_flop, "SI", scan_in)
+        stitches.append((" ".join(members), driver, load_flop, net, se, best[0][0]))
 
     # TAPPED NETS
     # Every net whose pins change is routed again from nothing on M2 to M5, so none may

@@ -202,7 +202,11 @@ def read_spare_table(path):
     for rows in tables:
         headings = [cell.lower() for cell in rows[0]] if rows else []
         column = headings.index("instance") if "instance" in headings else 0
+        use = headings.index("use") if "use" in headings else None
         for row in rows[1 if "instance" in headings else 0:]:
+            # A spare that a metal-only fix wires up is no longer a spare.
+            if use is not None and len(row) > use and row[use] not in ("-", "\\-"):
+                continue
             if len(row) > column and row[column]:
                 flop = any(re.search(r"(^|_)(sdf|dff)", cell, re.I) for cell in row)
                 entries.append((row[column], flop))

@@ -72,7 +72,16 @@ def main():
     parser.add_argument("def_file", metavar="def")
     parser.add_argument("table")
     parser.add_argument("--title", default="Spare cells")
+    parser.add_argument("--used", help="spares_used.txt of a metal-only fix, whose spares are marked")
     arguments = parser.parse_args()
+    used = {}
+    if arguments.used:
+        for line in open(arguments.used):
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) >= 6:
+                used[fields[0]] = fields[5]
+        if not used:
+            sys.exit("spare table: %s lists no spare" % arguments.used)
     units, cells, nets = read_def(arguments.def_file)
     pin_nets = {}
     for name, connections in nets.items():
@@ -99,6 +108,12 @@ def main():
     flops = sum(1 for row in rows if row[2].startswith("SDF"))
     header = ("Cluster", "Instance", "Cell", "x (um)", "y (um)", "Clock")
     lines = [(str(row[0]), row[1], row[2], "%.3f" % row[3], "%.3f" % row[4], row[5]) for row in rows]
+    if arguments.used:
+        missing = sorted(set(used) - {row[1] for row in rows})
+        if missing:
+            sys.exit("spare table: used spares not in the layout: %s" % missing[:5])
+        header += ("Use",)
+        lines = [line + (used.get(line[1], "\\-"),) for line in lines]
     widths = [max(len(header[index]), max(len(line[index]) for line in lines)) for index in range(len(header))]
     rule = " ".join("=" * width for width in widths)
 
@@ -111,6 +126,9 @@ def main():
         handle.write("The %d spare cells of the final layout in %d clusters, %d of them flops, with the lower left "
                      "corner of each cell and the clock port that each flop's clock pin is traced to.\n\n"
                      % (len(rows), clusters, flops))
+        if arguments.used:
+            handle.write("The %d spares that the metal-only fix wires up are marked with their use; the others "
+                         "keep their tied inputs and open outputs.\n\n" % len(used))
         handle.write(rule + "\n" + format_row(header) + "\n" + rule + "\n")
         for line in lines:
             handle.write(format_row(line) + "\n")
