@@ -31,6 +31,7 @@ include tools/handoff.mk
 include tools/eco.mk
 include tools/grade.mk
 include tools/spares.mk
+include tools/metal.mk
 include tools/paths.mk
 
 # FUNCTION
@@ -48,10 +49,15 @@ early: place-ci
 # CONTINUOUS INTEGRATION
 # Each step runs even when an earlier one failed; the closing line counts them.
 CI_STEPS := tools-present model function place-ci equiv-global early eco-function eco-bridge-test eco-cases \
-  grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed spares-place
+  grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed spares-place metal-function \
+  metal-ci-map
 
 equiv-global:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
+
+# Release 1.3's final layout, which revision 1.4's mapping reads, and the mapping's bad input
+metal-ci-map: spares-final
+	$(MAKE) metal-map-cases
 
 ci:
 	@passed=0; failed=0; \
@@ -64,18 +70,18 @@ ci:
 
 # HAND-OFF VIEWS
 # The views, and the tables of the integration notes built from them into the build folder
-handoff: gds views handoff-tables eco-handoff grade-handoff
+handoff: gds views handoff-tables eco-handoff grade-handoff metal-handoff
 
 # SIGN-OFF
 # Release 1.0 and revision 1.1 are judged side by side, each run with its own threads and
-# log, and then the 1.25 GHz grade and release 1.3, so that no more than two runs share
-# the machine's memory. The project's own checks follow on all four layouts even when a
-# run fails, and the target fails if anything did.
+# log, then the 1.25 GHz grade and release 1.3, and then release 1.4 alone, so that no
+# more than two runs share the machine's memory. The project's own checks follow on all
+# five layouts even when a run fails, and the target fails if anything did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
 
 signoff-command: gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-handoff-tables spares-gds \
-  spares-handoff-tables
+  spares-handoff-tables metal-gds metal-handoff-tables
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
@@ -84,7 +90,8 @@ signoff-command: gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-h
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/spares.log 2>&1 & spares=$$!; \
 	wait $$grade || status=1; wait $$spares || status=1; \
-	for log in release revision grade spares; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/metal.log 2>&1 || status=1; \
+	for log in release revision grade spares metal; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status
 
 signoff:
@@ -96,7 +103,9 @@ signoff:
 	echo "== bad inputs, 1.25 GHz grade"; $(MAKE) grade-cases || status=1; \
 	echo "== own checks, release 1.3"; $(MAKE) spares-signoff-own || status=1; \
 	echo "== bad inputs, release 1.3"; $(MAKE) spares-cases || status=1; \
+	echo "== own checks, release 1.4"; $(MAKE) metal-signoff-own || status=1; \
+	echo "== bad inputs, release 1.4"; $(MAKE) metal-cases || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(SIGNOFF_OUT)
+	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(METAL_BUILD) $(SIGNOFF_OUT)

@@ -74,6 +74,9 @@ module reset_tb;
   int unknown_samples = 0;
   int phase_unknown = 0;
   string first_unknown = "";
+  int register_reads = 0;
+  int wrong_reads = 0;
+  string first_wrong = "";
 
   function automatic void report_unknown(string port, string value);
     string line;
@@ -120,10 +123,10 @@ module reset_tb;
 
   // AHB READS
   // One read at a time; an unknown hreadyout is reported above and ends the
-  // wait at its limit.
-  task automatic ahb_read(logic [15:0] address);
+  // wait at its limit. Response and data are taken at the falling edge of the
+  // last data-phase cycle.
+  task automatic ahb_read(logic [15:0] address, output logic response, output logic [31:0] data);
     int cycles;
-    logic response;
     @(posedge ahb_clk);
     ahb_hsel <= 1'b1;
     ahb_haddr <= address;
@@ -139,22 +142,49 @@ module reset_tb;
     ahb_htrans <= 2'b00;
     cycles = 0;
     do begin
-      @(posedge ahb_clk);
-      response = ahb_hresp;
+      @(negedge ahb_clk);
       cycles++;
     end while (ahb_hreadyout !== 1'b1 && cycles < 200);
+    response = ahb_hresp;
+    data = ahb_hrdata;
+    @(posedge ahb_clk);
     if (cycles >= 200)
       report_unknown("ahb_hreadyout", $sformatf("read of 0x%h not finished after 200 cycles", address));
     else
       $display("read 0x%h: %s, data %h, %0d wait cycles", address, response === 1'b0 ? "OKAY" :
-               response === 1'b1 ? "ERROR" : "unknown response", ahb_hrdata, cycles - 1);
+               response === 1'b1 ? "ERROR" : "unknown response", data, cycles - 1);
+  endtask
+
+  // ID AND STATUS
+  // The read data must carry no unknown bit. Values are judged only where every
+  // revision agrees: ID bits 31:8, and STATUS zero, since no phase reads it after
+  // a finished BIST run.
+  task automatic read_register(string name, logic [15:0] address, logic [31:0] mask, logic [31:0] value);
+    logic response;
+    logic [31:0] data;
+    ahb_read(address, response, data);
+    register_reads++;
+    if (response !== 1'b0)
+      report_unknown({name, " response"}, $sformatf("%b, expected OKAY", response));
+    else if ($isunknown(data))
+      report_unknown({name, " read data"}, $sformatf("%h", data));
+    else if ((data & mask) != value) begin
+      if (wrong_reads == 0)
+        first_wrong = $sformatf("%s read data %h at %0.3f ns (%s), expected %h in bits %h", name, data, $realtime, phase,
+                                value, mask);
+      wrong_reads++;
+      $display("WRONG %s read data at %0.3f ns (%s): %h", name, $realtime, phase, data);
+    end
   endtask
 
   // RESET PHASES
   // Both pins fall together at a time that is no clock edge, stay low for
   // exactly the minimum length, and the outputs are judged from the last part
-  // of the reset on.
-  task automatic reset_phase(string name, bit core, bit fabric);
+  // of the reset on. BIST mode changes only within a core reset, and a core
+  // reset in BIST mode is followed by a BIST start.
+  task automatic reset_phase(string name, bit core, bit fabric, bit bist = 1'b0);
+    logic response;
+    logic [31:0] data;
     phase = name;
     phase_unknown = 0;
     #0.137;
@@ -164,14 +194,23 @@ module reset_tb;
       ahb_rst_n = 1'b0;
     #(reset_ns - settled_ns);
     judging = 1'b1;
+    if (core)
+      test_mbist_mode = bist;
     #(settled_ns);
     core_rst_n = 1'b1;
     ahb_rst_n = 1'b1;
     #(40.0);
-    ahb_read(16'hF000);
-    ahb_read(16'hF004);
-    ahb_read(16'hF008);
-    #(observe_ns - 40.0);
+    if (core && bist) begin
+      test_mbist_start = 1'b1;
+      #(20.0);
+      test_mbist_start = 1'b0;
+    end
+    read_register("ID", 16'hF000, 32'hFFFF_FF00, 32'h4645_0100);
+    read_register("STATUS", 16'hF004, 32'hFFFF_FFFF, 32'h0000_0000);
+    ahb_read(16'hF008, response, data);
+    #(observe_ns / 2.0 - 40.0);
+    read_register("STATUS", 16'hF004, 32'hFFFF_FFFF, 32'h0000_0000);
+    #(observe_ns / 2.0);
     judging = 1'b0;
     $display("phase %s: %0d unknown samples", name, phase_unknown);
   endtask
@@ -189,16 +228,25 @@ module reset_tb;
     reset_phase("fabric reset alone", 1'b0, 1'b1);
     reset_phase("both resets", 1'b1, 1'b1);
 
+    // BIST mode, with a run started after each core reset. A run takes some 5,000 core
+    // cycles, so it is still going through the fabric reset.
+    reset_phase("core reset into BIST mode", 1'b1, 1'b0, 1'b1);
+    reset_phase("fabric reset alone in BIST mode", 1'b0, 1'b1, 1'b1);
+    reset_phase("both resets in BIST mode", 1'b1, 1'b1, 1'b1);
+    reset_phase("core reset out of BIST mode", 1'b1, 1'b0);
+
     $display("FIGURE reset_samples %0d", core_samples + fabric_samples);
     $display("FIGURE reset_unknown_samples %0d", unknown_samples);
-    if (core_samples == 0 || fabric_samples == 0)
+    if (core_samples == 0 || fabric_samples == 0 || register_reads == 0)
       $display("RESET FAIL: no samples were judged");
-    else if (unknown_samples == 0)
-      $display("RESET PASS: no control output unknown in %0d core and %0d fabric samples, resets of %0.1f ns",
-               core_samples, fabric_samples, reset_ns);
-    else
+    else if (unknown_samples > 0)
       $display("RESET FAIL: %0d unknown samples, the first %s", unknown_samples, first_unknown);
-    if (core_samples == 0 || fabric_samples == 0 || unknown_samples > 0)
+    else if (wrong_reads > 0)
+      $display("RESET FAIL: %0d register reads with a wrong value, the first %s", wrong_reads, first_wrong);
+    else
+      $display("RESET PASS: no control output unknown in %0d core and %0d fabric samples, resets of %0.1f ns, %0d %s",
+               core_samples, fabric_samples, reset_ns, register_reads, "known ID and STATUS reads");
+    if (core_samples == 0 || fabric_samples == 0 || register_reads == 0 || unknown_samples > 0 || wrong_reads > 0)
       $error("RESET FAIL");
     $finish;
   end
