@@ -15,9 +15,12 @@ SPARES_LEF := $(SPARES_LEF_DIR)/asap7_tech_1x_201209.lef \
   $(foreach vt,L SL R,$(SPARES_LEF_DIR)/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
   $(foreach master,fakeram_256x64 fakeram7_64x256 fakeregfile_128x64,$(SPARES_LEF_DIR)/$(master).lef)
 
+# Spares that a metal-only fix wires up, excepted by name
+SPARES_USED ?=
+
 # Arguments: DEF, chain description, log.
 spares_check = $(PYTHON) scripts/check_spares.py $(1) --chains $(2) --spec doc/specification.rst \
-  $(addprefix --lef ,$(SPARES_LEF)) > $(3) 2>&1
+  $(addprefix --lef ,$(SPARES_LEF)) $(if $(SPARES_USED),--used $(SPARES_USED)) > $(3) 2>&1
 
 .PHONY: spares-check spares-cases
 
