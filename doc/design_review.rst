@@ -199,6 +199,36 @@ Release 1.3 (the 1.25 GHz grade laid out again with spare cells) was reviewed ag
      - Release 1.3 chooses its own root on its own routed layout, in its own stage script, so that release 1.2 rebuilds unchanged, and every own check of the grade runs on the new layout, the east-edge arrival check against release 1.0's table among them.
      - ``make spares-check-east-arrival`` on release 1.3's table, with its release fault on a table 6 ps late (``signoff/fragment_engine_1g25_spares.toml``)
 
+Metal-only fix review
+---------------------
+
+Revision 1.4 (the BIST result in STATUS, made in metal alone on release 1.3) was reviewed against the requirements and the plan with its revision 1.4 section, the AHB slave, the BIST controller and collars, revision 1.1's patch and ECO stage scripts, the pin placement script, the grade's constraints, release 1.3's spare and chain tables and the sign-off command's notes on frozen checks, equivalence, crossings, ECOs and scan. These held: the order of the fail and done bits at the synchronizers, no stale result after a second BIST start, both bits 0 outside BIST mode, ID and STATUS served in BIST mode, the list of changed registers (``hrdata[2:0]`` and five new ones), reset settling, the spare resources, the OR path in one core period on spare gates, the chain lengths, an unchanged clock table, and equivalence across the renamed registers that have only a QN output. The findings concern the method of the fix and its checks. The results of the tests and runs named below are in the run record from R37 on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - Tapping a long net reroutes it whole, above M5. The route removes the wiring of every net whose pins change and holds all others as special wiring. The ``test_mbist_fail`` nets run from the collars to M7 pins at the south edge, so 11 of them would be routed again without reaching their pins on M2 to M5, and any tapped net with wiring on V5 or above would break the frozen layers and the mask set.
+     - serious
+     - The fix taps only short local nets: each collar's fail register ahead of its mode gate, the done register, chain nets between neighbours and scan-enable leaf nets. STATUS takes the registers, which read 0 outside BIST mode after the core reset that ends it. The read data logic goes around the strobe and D nets that reach V5. The mapping script stops before routing on a changed net with a shape on V5 or above.
+     - The mapping script's stop, shown on ``tests/cases/metal/tap_above_m5.py`` (an M6 wire and a V5 via on the done register's output net) by ``make metal-map-cases`` and by the release fault ``metal_tap_above_m5``; sign-off's frozen layers item (V5 to M9 against release 1.3's final DEF); the mask check (``make metal-masks``), shown failing on a GDS with one cell moved
+   * - M2
+     - The new crossings have no bound. The grade's constraints bound each crossing by register name and the new first stages keep their spare names, so sign-off would time the fail OR register into its first stage as a synchronous path (0.4 ns from the core edge at 1.6 ns to the fabric edge at 2.0 ns, hold included), and its crossings check would find unlisted crossings.
+     - serious
+     - Revision 1.4's own constraints read the grade's and add, on each new crossing by spare name, a bound of one core period that ignores clock latency and a hold false path, with their reasons. The configuration's crossing entries name the same flops.
+     - Sign-off's crossings and timing checks of ``signoff/fragment_engine_1g25_metal.toml``, with the two bounds listed among its exceptions
+   * - M3
+     - The four-state reset check could not see an unknown new register. It read 0xF004 after each reset phase but judged only other outputs, and it ran with ``test_mbist_mode`` low, where both synchronizer inputs are constant.
+     - serious
+     - The check judges the ID and STATUS read data for unknown bits after every reset phase and has phases in BIST mode, with a BIST run started after each core reset.
+     - The reset check (``make check-reset``, among the own checks of release 1.4), shown failing on ``tests/cases/metal/r_first_stage_undriven.patch``, in which the done synchronizer's first stage reads an undriven net (``make metal-reset-cases``)
+
 Watch items
 -----------
 

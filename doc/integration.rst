@@ -121,6 +121,20 @@ Release 1.3 is the 1.25 GHz grade laid out once more with spare cells for metal-
 
    The spare clusters of release 1.3 in red over the final layout, each marked by its number (an A marks the two clusters on ``ahb_clk``).
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 is revision 1.4, a metal-only fix on release 1.3 that lets software read the memory BIST result (*Fragment engine specification*, section *Revision 1.4 (release 1.4)*). Every cell of release 1.3 keeps its name, master and place, fill and fillers included, and only the layers from V1 to M5 change. Its views lie under ``build/fragment_engine_1g25_metal/`` with the same names as above, in ``final/``, ``views/`` and ``handoff/``. ``make metal-handoff`` builds them, and ``make metal-handoff-check`` reads them back.
+
+- **Registers.** ``ID`` reads 0x4645_0104. ``STATUS`` bit 1 shows that the BIST has finished and bit 2 that it has found a fault, two to three ``ahb_clk`` cycles after the test pins show it, and both bits read 0 outside BIST mode (interface note, section *AHB slave*). The test pins and the BIST procedure do not change.
+- **Slot and timing.** The outline, every pin with the M9 supply straps and the east pin order are release 1.3's, which sign-off's frozen check compares with release 1.3's final DEF. No pin and no port budget changes. The written constraints add the two new crossings into ``ahb_clk``, which lie inside the block, each bounded by one core period. The fix's gates lie on paths from the AHB inputs to the read data registers, so the AHB input arcs of the timing views can move, within the 1.0 ns budget that sign-off holds them to. No other change of the timing views is expected.
+- **Clock arrival.** The clock tree keeps its cells, wires and sinks. The table *Core clock arrival at the east edge, release 1.4* differs from release 1.3's by at most 0.1 ps in any column, from new wires that couple onto clock wires, and its east-edge means are release 1.3's (256.4, 192.6 and 156.1 ps). ``make metal-arrival-as-1-3`` holds every figure of the table within 0.5 ps of release 1.3's, and ``make metal-check-east-arrival`` the east-edge means within 5 ps of release 1.0's. The MAC's tree keeps release 1.0's arrival.
+- **Scan chains.** The five spare flops that the fix uses are stitched into chains 1 and 7, which now hold 951 and 949 flops. The table *Scan chains, release 1.4* gives the chains, and the test controller's patterns must be generated again from this netlist (*BIST and scan access*, section *Spare flops of release 1.4*).
+- **Spares.** The fix uses 46 of the 840 spares (5 flops and 41 gates), and 794 are left. The table *Spare cells, release 1.4* marks each used spare with its use. The fabric domain had four spare flops, in clusters 0 and 1, and the fix uses all of them, so no spare flop on ``ahb_clk`` is left. A later fix that needs a new ``ahb_clk`` register cannot be made in metal alone on this layout.
+- **Masks.** Only the masks from V1 to M5 may change. ``make metal-masks`` (``scripts/mask_list.py``) compares release 1.3's and release 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved. The list below is its result on the two final layouts.
+
+MASK TABLE
+
 Placing the copies
 ------------------
 

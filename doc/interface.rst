@@ -184,15 +184,21 @@ Address         Size            Domain       Contents
 ============= ====== ===== ============ ==========================================================
 Register      Bits   Reset Access       Meaning
 ============= ====== ===== ============ ==========================================================
-ID            31:0   —     read-only    0x4645_0101 (revision 1.1)
+ID            31:0   —     read-only    0x4645_0104 in revision 1.4, 0x4645_0101 in revision 1.1 and releases 1.2 and 1.3, 0x4645_0100 in 1.0
 STATUS        0      —     read-only    ``core_reset``: the core domain is in reset
-STATUS        31:1   0     read-only    Zero
+STATUS        1      —     read-only    ``bist_done``: the memory BIST has finished (revision 1.4, zero before)
+STATUS        2      —     read-only    ``bist_fail``: the memory BIST has found a fault (revision 1.4, zero before)
+STATUS        31:3   0     read-only    Zero
 FRAME_COUNT   31:0   0     read, clear  Frames whose last beat has been sent, modulo 2^32; cleared by core reset and by a write
 ============= ====== ===== ============ ==========================================================
 
 Writes to ID and STATUS are ignored with an OKAY response. A write of any size to FRAME_COUNT (a byte, halfword or word at 0xF008 to 0xF00B) clears all 32 bits, whatever the write data. The write crosses into the core like a read, and its OKAY comes after the clear has taken effect, so a read that follows it sees the cleared count plus the frames that ended since. A write that gets ERROR (unaligned, core in reset, BIST mode) clears nothing.
 
 The count steps its upper half one cycle after the lower half wraps, through a flag that is high while the lower half is 0xFFFF. A clear clears the flag too: after a clear at 0x0000_FFFF, one frame end reads 1.
+
+**BIST result.** In revision 1.4 ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes both bits at the ``ahb_clk`` edge that ends its address phase and returns them in its data phase. At that edge bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
+
+Outside BIST mode both bits read 0. BIST mode changes only while the core is in reset, and a core reset clears both bits with the same delay. A fabric reset leaves them as they are.
 
 Where requests meet
 -------------------
@@ -220,7 +226,7 @@ Memory BIST
 
 ``test_mbist_mode`` may change only while ``core_rst_n`` is low. While it is high, ``pacer_ready`` stays low, AHB accesses that need the core get ERROR, and the BIST controller owns all 22 macros.
 
-A rising edge on ``test_mbist_start`` (synchronized into ``core_clk``) starts a March C- test of all macros at once, with a solid and then a checkerboard background. ``test_mbist_done`` and every ``test_mbist_fail`` bit fall when the test starts. ``test_mbist_done`` rises when the test has finished, and stays high until the next start. ``test_mbist_fail[k]`` rises when macro ``k`` has read a wrong value, and stays high until the next start. The whole test takes under 40,000 ``core_clk`` cycles from the start edge to done (about 5,200). It overwrites every macro: software reloads the memories afterwards.
+A rising edge on ``test_mbist_start`` (synchronized into ``core_clk``) starts a March C- test of all macros at once, with a solid and then a checkerboard background. ``test_mbist_done`` and every ``test_mbist_fail`` bit fall when the test starts. ``test_mbist_done`` rises when the test has finished, and stays high until the next start. ``test_mbist_fail[k]`` rises when macro ``k`` has read a wrong value, and stays high until the next start. The whole test takes under 40,000 ``core_clk`` cycles from the start edge to done (about 5,200). It overwrites every macro: software reloads the memories afterwards. From revision 1.4 software can also read the result in ``STATUS`` (see `AHB slave`_).
 
 =============== ======================= =================================
 Fail bit        Macro                   Instance
@@ -245,4 +251,7 @@ Revision     Change
 ============ ===============================================================================================
 1.0          First release. ID reads 0x4645_0100. A write to FRAME_COUNT is ignored with an OKAY response; only a core reset clears the count.
 1.1          ID reads 0x4645_0101. A write of any size to FRAME_COUNT clears the count and its carry flag; the clear wins over a frame end in the same cycle. Applied as an ECO on the released layout; no register is added, renamed or removed.
+1.2          Release 1.2 is revision 1.1 with ``core_clk`` at 1.25 GHz (the 1.25 GHz grade). No function or register changes, and ID reads 0x4645_0101.
+1.3          Release 1.3 is the 1.25 GHz grade laid out again with spare cells. No function or register changes, and ID reads 0x4645_0101.
+1.4          ID reads 0x4645_0104. STATUS bit 1 shows that the memory BIST has finished and bit 2 that it has found a fault. Made in metal alone on release 1.3. No port is added, renamed or removed.
 ============ ===============================================================================================

@@ -328,3 +328,104 @@ Clock arrival
 ~~~~~~~~~~~~~
 
 The core-clock root is sized on this layout's own routed database, in its own stage script (``spares_clock_root_trim`` in ``flow/grade_1g25_spares/eco.tcl``). The mean arrival at the east-edge registers must stay within 5 ps of release 1.0's table (256.1, 192.0 and 155.5 ps at the slow, typical and fast corners). The final layout met it with the tree builder's own ``BUFx24`` root (256.4, 192.6 and 156.1 ps), so the setting is empty. A smaller root would only make the arrival later.
+
+Revision 1.4 (release 1.4)
+--------------------------
+
+Revision 1.4 lets the chip's software read the result of the memory BIST, which only the test controller could see at the pins before. It is made in metal alone on release 1.3's final database, the grade's tape-out base. Every cell keeps its name, master and place, fill and fillers included, and M1 and below, and V5 and above, stay as release 1.3's, so only the masks from V1 to M5 are made again. Every target is the grade's. The sign-off level is ``fragment_engine_1g25_metal``, and ``make metal-gds`` builds the layout in ``build/fragment_engine_1g25_metal``. Releases 1.0 to 1.3 are not changed.
+
+The change
+~~~~~~~~~~
+
+The RTL and bench change is one patch, ``eco/revision_1_4.patch``, which ``make`` applies on top of revision 1.1's patch to a copy of the sources. In the RTL:
+
+- each collar gets an output ``fail_flag``, its fail register ``fail_q`` ahead of the mode gate, and the BIST controller an output ``done_flag``, its done register ahead of the mode gate
+- the top registers ``bist_pass <= ~|bist_fail_flag`` on ``core_clk``, which reads "no collar has failed"
+- the AHB slave takes ``bist_done`` and ``bist_pass`` through a two-stage synchronizer each on ``ahb_clk``
+- ``STATUS`` reads ``{29'd0, ~pass_second, done_second, core_in_reset}``, so bit 1 is BIST done and bit 2 BIST fail
+- ``ID`` reads 0x4645_0104
+
+The interface note gives what software sees (*Fragment engine interface*, section *AHB slave*). The five new registers are these:
+
+================ ========== ======================== ======================
+Register         Clock      Next value               Spare flop
+================ ========== ======================== ======================
+``bist_pass``    core_clk   ``~|bist_fail_flag``     ``spare_c30_sdfhx1_0``
+``done_first_n`` ahb_clk    ``~bist_done``           ``spare_c01_sdfhx1_1``
+``done_second``  ahb_clk    ``~done_first_n``        ``spare_c01_sdfhx1_0``
+``pass_first_n`` ahb_clk    ``~bist_pass``           ``spare_c00_sdfhx1_0``
+``pass_second``  ahb_clk    ``~pass_first_n``        ``spare_c00_sdfhx1_1``
+================ ========== ======================== ======================
+
+The kit's scan flops have only an inverted output (QN). Each first stage therefore holds the complement of its core register and takes that register's QN directly, so that nothing but the one register drives it. The fail OR is registered in the core domain first for the same reason. The last fail flag settles before done rises, since the controller raises done only after a drain of six cycles, so a fabric edge that sees done also sees the final fail bit. The equivalence run of the grade's and the patched synthesized netlists (register by register, with a placeholder register in the grade's netlist for each new one) lists 8 registers that change or are new: ``bist_pass``, ``u_ahb_slave.done_first_n``, ``done_second``, ``pass_first_n``, ``pass_second`` and ``hrdata[0]`` to ``hrdata[2]``.
+
+Resources and mapping
+~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/metal_map.py`` maps the patch onto release 1.3's final DEF in terms of its existing nets and free spares, and writes the rewiring, the nets to route, the spares used and the scan stitches. It uses 46 of the 840 spares:
+
+- 5 ``SDFHx1``, the four ``ahb_clk`` spare flops of clusters 0 and 1 and one ``core_clk`` flop of cluster 30
+- 21 two-input gates for the fail OR, a tree over the QN nets of the 22 collars' fail registers, built from ``NAND2x1`` and ``NOR2x1``, and from ``OAI22x1`` and ``AOI22x1`` with each input on both pins of a pair
+- 20 gates for the read data
+
+The fabric domain had four spare flops, and none is left.
+
+The fix taps these nets of release 1.3, besides the chain nets and scan-enable leaf nets of the stitches and the tie nets of the clusters it uses:
+
+======================================= ======================================================
+Net                                     Signal
+======================================= ======================================================
+``_023992_``                            Transfer to a fabric register with no decode error
+``_020601_``                            Phase IDLE, fabric domain out of reset
+``net3876``                             ``hwrite``
+``net3825``                             Inverse of ``haddr[2]``
+``_024014_``                            ID read
+``_023995_``                            Bridge read strobe
+QN of ``read_return`` bits 1 to 7 and 9 Bridge read data of those bits
+D of read data bit 0                    Old next value of bit 0
+QN of the done register                 BIST done, inverted
+QN of the 22 fail registers             Collar fail flags, inverted
+======================================= ======================================================
+
+A net whose pins change is removed and routed again from nothing on M2 to M5. A net with wiring on V5 or above therefore cannot be tapped, and the mapping script stops before any layout stage if a changed net has a shape there. The D nets of read data bits 1 and 2 and the bridge's buffered read strobe (``net2246``, which feeds the read data AND gates of bits 1 to 7 and 9) all have wires on M6 or M7 and V5, so the read data logic is built around them:
+
+- The strobe's buffer (``rebuffer2246``) takes the strobe ORed with a fabric (ID or STATUS) read.
+- The other input of each AND gate on that buffer masks its bridge bit during a fabric read. Bits 1 and 2 add their STATUS and ID terms at the same input.
+- The buffer chain that carries the strobe on to the other bits (``rebuffer5664``) is fed the inverse of the plain strobe, as before.
+- Bit 0 loses the ID's 1 at its D input, whose net is short.
+
+Each read data gate sits on the free spare nearest its load. Each gate of the OR tree sits on the free spare nearest the middle of the two signals that it joins. Placed nearest its load, every gate would move towards the root, and each collar would be left with one long wire.
+
+Each synchronizer pair is stitched into one chain link between two rising-edge ``ahb_clk`` flops, so the first stage feeds only its second stage (through D and SI), and both take that segment's scan enable. The fail OR register gets a ``core_clk`` link of its own. Chain 1 takes the fail OR register and one pair (951 flops) and chain 7 the other pair (949 flops), so the chains hold 947 to 951 flops, within 5%. No chain ends on a synchronizer's first stage. The other 115 spare flops stay outside the chains.
+
+The layout stages of ``make metal-gds`` are these:
+
+1. Rewiring on release 1.3's final DEF. The stage checks that no cell is added, removed, moved or resized.
+2. A scratch route of the 120 nets whose pins change on M2 to M5, with every other net held as special wiring. Ten of them are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
+3. The splice of the routed nets into the rewired DEF.
+4. Release 1.3's final stage. Its filler step adds nothing, and it reports 0 DRC markers and 0 antenna faults. Fill and fillers are kept.
+
+Reset settling
+~~~~~~~~~~~~~~
+
+The five new registers have no reset, since no spare flop has one. Both clocks run while either reset is low. A core reset clears the done and fail registers, and the done register is also held clear while ``test_mbist_mode`` is low. Within three core cycles and three fabric cycles after that, ``bist_pass`` and the four synchronizer stages hold defined values. This is well before the fabric domain leaves reset through the two stages of its reset synchronizer. A fabric reset alone does not touch them, so STATUS keeps showing the core's result through it.
+
+BIST mode changes only under a core reset, so outside BIST mode both bits read 0.
+
+Timing and crossings
+~~~~~~~~~~~~~~~~~~~~
+
+The fix adds two crossings into ``ahb_clk``: from the done register to ``spare_c01_sdfhx1_1/D`` and from ``spare_c30_sdfhx1_0`` to ``spare_c00_sdfhx1_0/D``. The grade's constraints bound each crossing by its registers' names, and the first stages keep their spare names, so revision 1.4 has its own constraints, ``constraints/grade_1g25_metal/fragment_engine_1g25_metal.sdc``. They read the grade's file and add, on each new crossing outside shift, a bound of one core period that ignores clock latency and a hold false path. The bound keeps the wire into a first stage within one core cycle, as for the bridge, and hold has no meaning between two asynchronous clocks. In shift both clocks have the same edges and the paths are timed as they are. The sign-off configuration names the same flops in its crossing entries. Synthesis keeps the grade's constraints.
+
+The path from the farthest collar through the OR tree to ``spare_c30_sdfhx1_0`` has one core period, and its wires are driven only by spare gates. The mapping keeps a stitch's driving flop at least 4 um from the spare, for hold. No cell can be added to mend a miss, so a path that fails on the spares is a failed fix. The paths that the fix does not touch change only through the load added where a net is tapped and the coupling of the new wires. Sign-off's timing judges all of them.
+
+The clock tree keeps its cells, wires and sinks. The east-edge arrival table of release 1.4 differs from release 1.3's by at most 0.1 ps in any column, from new wires that couple onto clock wires.
+
+Test
+~~~~
+
+- **Bench.** In the stuck runs the bench reads STATUS in every fabric cycle while the BIST runs, with a stuck bit in each macro in turn and with none. The first read that shows done must come two to three fabric cycles after ``test_mbist_done`` rises, and every read that shows done must show the OR of ``test_mbist_fail`` as it was at that rise. The run ``test=status`` reads ID and STATUS in functional mode, after each reset, and in BIST mode after a failing run, where the result must hold through a fabric reset and a core reset must clear it. The release fault ``metal_fail_or_misses_a_macro`` (``tests/cases/metal/f_or_missing_macro.patch``) leaves template macro 13 out of the OR, and the stuck run must catch it.
+- **Reset check.** The four-state reset check judges the ID and STATUS read data for unknown bits after every reset phase, and has phases in BIST mode. It is seen to fail on ``tests/cases/metal/r_first_stage_undriven.patch``, in which the done synchronizer's first stage reads an undriven net (``make metal-reset-cases``).
+- **Mapping.** ``tests/cases/metal/tap_above_m5.py`` adds an M6 wire and a V5 via to the done register's output net, and the mapping script stops on it (``make metal-map-cases``, and the release fault ``metal_tap_above_m5``).
+- **Sign-off.** ``signoff/fragment_engine_1g25_metal.toml`` includes the grade's locked limits. Its frozen table holds ports, pins, pin order, outline, clock tree and base layers to release 1.3's final DEF, with V5 to M9 among the layers. Its goals allow no cell added, removed, moved or resized and at most 120 nets rerouted. It rebuilds the east pin order, the clock arrival, this layout's chains and the spare table with the used spares marked.
+- **Masks.** ``scripts/mask_list.py`` (``make metal-masks``) compares release 1.3's and 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved.

@@ -51,6 +51,8 @@ Note that a start pin that is already high when the core reset ends counts as a 
 
 In the BIST mode these outputs are not timed to the tester's clock. The constraints bound the path from their registers to the pins to one core cycle. The test controller must read ``test_mbist_done`` through its own synchronizer and read ``test_mbist_fail`` only after it has seen done. The flags are settled by then, since done waits for the last comparison.
 
+From release 1.4 the chip's software can read the same result in ``STATUS`` (interface note, section *AHB slave*). The pins and this procedure do not change.
+
 Procedure
 ~~~~~~~~~
 
@@ -132,3 +134,27 @@ The pattern generator must treat these cells as untestable:
 - every input of a spare gate or flop, held by its cluster's tie cell, and every spare gate's output, which drives nothing
 
 A fix that uses a spare flop stitches it into the nearest chain in metal (948 to 949 flops, still within 5% of the shortest) and moves its SE to that chain's scan enable, so the chain description and the patterns of the revised netlist must be generated again.
+
+Spare flops of release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.4 wires up 46 spares in metal alone (*Fragment engine specification*, section *Revision 1.4 (release 1.4)*), five of them flops, and stitches those five into the chains:
+
+====================== ======== ==========================================
+Flop                   Clock    Use
+====================== ======== ==========================================
+``spare_c30_sdfhx1_0`` core_clk Fail OR register
+``spare_c01_sdfhx1_1`` ahb_clk  Done synchronizer, first stage
+``spare_c01_sdfhx1_0`` ahb_clk  Done synchronizer, second stage
+``spare_c00_sdfhx1_0`` ahb_clk  Fail synchronizer, first stage
+``spare_c00_sdfhx1_1`` ahb_clk  Fail synchronizer, second stage
+====================== ======== ==========================================
+
+Each synchronizer pair sits in one chain link as a pair, between two rising-edge ``ahb_clk`` flops, so its first stage feeds only its second stage, through D and SI. Both flops take that segment's scan enable. The fail OR register has a ``core_clk`` link of its own. Chain 1 now holds 951 flops and chain 7 949, so the chains hold 947 to 951 flops and stay within 5%. No chain begins or ends on a synchronizer's first stage. The table *Scan chains, release 1.4* and the chain description in ``build/fragment_engine_1g25_metal/scan/chains.txt`` replace release 1.3's, and the patterns must be generated again from release 1.4's netlist.
+
+The other 115 spare flops stay outside the chains. The table *Spare cells, release 1.4* lists every spare by name and marks the 46 that are used, and ``make metal-scan-check`` holds the layout to it.
+
+For the pattern generator:
+
+- The used gates and flops are now part of the function, so their faults are reached like those of the block's own logic. One input of the AOI22 that forms the fabric read stays on its tie cell and remains untestable.
+- The unused spares keep their tied inputs and open outputs, and these faults remain unreachable, as in release 1.3.

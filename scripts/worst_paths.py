@@ -265,7 +265,7 @@ def read_session(folder, corner):
     except OSError as error:
         raise ReportError(f"{location} can't be read ({error.strerror})")
     record = dict(line.split(" ", 1) for line in lines if " " in line)
-    for key in ("corner", "layout", "parasitics", "constraints", "time_unit", "unannotated_drivers"):
+    for key in ("corner", "layout", "parasitics", "extraction", "constraints", "time_unit", "unannotated_drivers"):
         if key not in record:
             raise ReportError(f"{location}: no '{key}' line")
     if record["corner"] != corner:
@@ -356,8 +356,8 @@ def main():
 
     lines = [f"Worst paths in mode func of {sessions['slow']['layout']}", ""]
     for corner, record in sessions.items():
-        lines.append(f"{corner}: parasitics {record['parasitics']}, constraints {record['constraints']}, "
-                     f"{record['unannotated_drivers']} drivers without parasitics")
+        lines.append(f"{corner}: parasitics {record['parasitics']} (extraction: {record['extraction']}), "
+                     f"constraints {record['constraints']}, {record['unannotated_drivers']} drivers without parasitics")
     for warning in warnings:
         lines.append(f"warning in {warning}")
     lines.append("")

@@ -26,9 +26,15 @@ if {![dict exists $corner_tags $paths_corner]} {
 }
 set paths_dir [setting PATHS_DIR $build_dir/paths]
 set def_file $build_dir/final/$design.def
-set spef_file [setting PATHS_SPEF $build_dir/final/${design}_$paths_corner.spef]
+set spef_file [setting PATHS_SPEF ""]
 set constraint_files [setting PATHS_SDC $sdc_files]
-foreach file [list $def_file $spef_file {*}$constraint_files] {
+set inputs [list $def_file {*}$constraint_files]
+if {$spef_file eq ""} {
+  lappend inputs $extraction_rules $rc_script
+} else {
+  lappend inputs $spef_file
+}
+foreach file $inputs {
   if {![file isfile $file] || [file size $file] == 0} {
     cannot_run "'$file' is missing or empty"
   }
@@ -55,7 +61,30 @@ foreach file $liberty {
 }
 
 # LAYOUT AND PARASITICS
+# Without PATHS_SPEF the final DEF is extracted here as sign-off extracts it, by this
+# session's extractor with the kit's rules and the kit's via resistances. The final
+# stage's files come from the router's own extractor, which timed release 1.3's worst
+# fast-corner hold path 4.3 ps better than sign-off.
 read_def $def_file
+if {$spef_file eq ""} {
+  source $rc_script
+  set via_ohms {}
+  foreach layer [[ord::get_db_tech] getLayers] {
+    if {[$layer getType] eq "CUT" && [$layer getResistance] > 0} {
+      lappend via_ohms [$layer getName] [format %.1f [$layer getResistance]]
+    }
+  }
+  if {![dict exists $via_ohms V1]} {
+    cannot_run "the kit's via resistances were not set by $rc_script"
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $extraction_rules
+  set spef_file $paths_dir/parasitics_$paths_corner.spef
+  write_spef $spef_file
+  set extraction "final DEF, rules [file tail $extraction_rules], via ohms $via_ohms"
+} else {
+  set extraction "none, PATHS_SPEF given"
+}
 read_spef $spef_file
 with_output_to_variable annotation {report_parasitic_annotation}
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
@@ -82,6 +111,7 @@ set record [open $paths_dir/session_$paths_corner.txt w]
 puts $record "corner $paths_corner"
 puts $record "layout $def_file"
 puts $record "parasitics $spef_file"
+puts $record "extraction $extraction"
 puts $record "constraints [join $constraint_files] (mode func)"
 puts $record "liberty [join [lmap file $liberty {file tail $file}]]"
 puts $record "time_unit [sta::unit_scale time]"
