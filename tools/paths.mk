@@ -12,7 +12,7 @@ PATHS_THREADS ?= 4
 # Empty for the settings' constraints in mode func. A written SDC (final/*_func.sdc) keeps
 # the reference pins of the session that wrote it, so its port budgets differ a little.
 PATHS_SDC ?=
-# Empty for the final stage's extraction of each corner
+# Empty for a fresh extraction of the final DEF in each session, as sign-off makes it
 PATHS_SPEF_SLOW ?=
 PATHS_SPEF_FAST ?=
 
@@ -45,7 +45,7 @@ paths:
 # Copies of the reports of make paths, each broken in one way, on which the summary must
 # fail with the message given.
 PATHS_CASES := $(PATHS_DIR)/cases
-PATHS_CASE_LIST := truncated:"is cut short" missing:"can't be read" empty:"is empty" no-paths:"no path in the report" \
+PATHS_CASE_LIST := no-extraction:"no 'extraction' line" truncated:"is cut short" missing:"can't be read" empty:"is empty" no-paths:"no path in the report" \
   wrong-corner:"written at the slow corner"
 
 paths-cases:
@@ -61,6 +61,7 @@ paths-cases:
 	    empty) : > $$folder/setup_reg_to_reg.rpt;; \
 	    no-paths) echo "No paths found." > $$folder/setup_ports.rpt;; \
 	    wrong-corner) cp $(PATHS_DIR)/session_slow.txt $$folder/session_fast.txt;; \
+	    no-extraction) sed -i '/^extraction /d' $$folder/session_fast.txt;; \
 	  esac; \
 	  $(PYTHON) scripts/worst_paths.py $$folder > $$folder/log 2>&1; status=$$?; \
 	  if test $$status -eq 1 && grep -qF "$$text" $$folder/log; then \
