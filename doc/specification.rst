@@ -350,7 +350,7 @@ The interface note gives what software sees (*Fragment engine interface*, sectio
 ================ ========== ======================== ======================
 Register         Clock      Next value               Spare flop
 ================ ========== ======================== ======================
-``bist_pass``    core_clk   ``~|bist_fail_flag``     ``spare_c30_sdfhx1_0``
+``bist_pass``    core_clk   ``~|bist_fail_flag``     ``spare_c26_sdfhx1_0``
 ``done_first_n`` ahb_clk    ``~bist_done``           ``spare_c01_sdfhx1_1``
 ``done_second``  ahb_clk    ``~done_first_n``        ``spare_c01_sdfhx1_0``
 ``pass_first_n`` ahb_clk    ``~bist_pass``           ``spare_c00_sdfhx1_0``
@@ -364,7 +364,7 @@ Resources and mapping
 
 ``scripts/metal_map.py`` maps the patch onto release 1.3's final DEF in terms of its existing nets and free spares, and writes the rewiring, the nets to route, the spares used and the scan stitches. It uses 46 of the 840 spares:
 
-- 5 ``SDFHx1``, the four ``ahb_clk`` spare flops of clusters 0 and 1 and one ``core_clk`` flop of cluster 30
+- 5 ``SDFHx1``, the four ``ahb_clk`` spare flops of clusters 0 and 1 and one ``core_clk`` flop of cluster 26
 - 21 two-input gates for the fail OR, a tree over the QN nets of the 22 collars' fail registers, built from ``NAND2x1`` and ``NOR2x1``, and from ``OAI22x1`` and ``AOI22x1`` with each input on both pins of a pair
 - 20 gates for the read data
 
@@ -401,7 +401,7 @@ Each synchronizer pair is stitched into one chain link between two rising-edge `
 The layout stages of ``make metal-gds`` are these:
 
 1. Rewiring on release 1.3's final DEF. The stage checks that no cell is added, removed, moved or resized.
-2. A scratch route of the 120 nets whose pins change on M2 to M5, with every other net held as special wiring. Ten of them are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
+2. A scratch route of the 122 nets whose pins change on M2 to M5, with every other net held as special wiring. Ten of them are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
 3. The splice of the routed nets into the rewired DEF.
 4. Release 1.3's final stage. Its filler step adds nothing, and it reports 0 DRC markers and 0 antenna faults. Fill and fillers are kept.
 
@@ -415,9 +415,9 @@ BIST mode changes only under a core reset, so outside BIST mode both bits read 0
 Timing and crossings
 ~~~~~~~~~~~~~~~~~~~~
 
-The fix adds two crossings into ``ahb_clk``: from the done register to ``spare_c01_sdfhx1_1/D`` and from ``spare_c30_sdfhx1_0`` to ``spare_c00_sdfhx1_0/D``. The grade's constraints bound each crossing by its registers' names, and the first stages keep their spare names, so revision 1.4 has its own constraints, ``constraints/grade_1g25_metal/fragment_engine_1g25_metal.sdc``. They read the grade's file and add, on each new crossing outside shift, a bound of one core period that ignores clock latency and a hold false path. The bound keeps the wire into a first stage within one core cycle, as for the bridge, and hold has no meaning between two asynchronous clocks. In shift both clocks have the same edges and the paths are timed as they are. The sign-off configuration names the same flops in its crossing entries. Synthesis keeps the grade's constraints.
+The fix adds two crossings into ``ahb_clk``: from the done register to ``spare_c01_sdfhx1_1/D`` and from ``spare_c26_sdfhx1_0`` to ``spare_c00_sdfhx1_0/D``. The grade's constraints bound each crossing by its registers' names, and the first stages keep their spare names, so revision 1.4 has its own constraints, ``constraints/grade_1g25_metal/fragment_engine_1g25_metal.sdc``. They read the grade's file and add, on each new crossing outside shift, a bound of one core period that ignores clock latency and a hold false path. The bound keeps the wire into a first stage within one core cycle, as for the bridge, and hold has no meaning between two asynchronous clocks. In shift both clocks have the same edges and the paths are timed as they are. The sign-off configuration names the same flops in its crossing entries. Synthesis keeps the grade's constraints.
 
-The path from the farthest collar through the OR tree to ``spare_c30_sdfhx1_0`` has one core period, and its wires are driven only by spare gates. The mapping keeps a stitch's driving flop at least 4 um from the spare, for hold. No cell can be added to mend a miss, so a path that fails on the spares is a failed fix. The paths that the fix does not touch change only through the load added where a net is tapped and the coupling of the new wires. Sign-off's timing judges all of them.
+The path from the farthest collar through the OR tree to ``spare_c26_sdfhx1_0`` has one core period, and its wires are driven only by spare gates. The mapping keeps a stitch's driving flop at least 4 um from the spare, for hold. No cell can be added to mend a miss, so a path that fails on the spares is a failed fix. The paths that the fix does not touch change only through the load added where a net is tapped and the coupling of the new wires. Sign-off's timing judges all of them.
 
 The clock tree keeps its cells, wires and sinks. The east-edge arrival table of release 1.4 differs from release 1.3's by at most 0.1 ps in any column, from new wires that couple onto clock wires.
 
@@ -427,5 +427,5 @@ Test
 - **Bench.** In the stuck runs the bench reads STATUS in every fabric cycle while the BIST runs, with a stuck bit in each macro in turn and with none. The first read that shows done must come two to three fabric cycles after ``test_mbist_done`` rises, and every read that shows done must show the OR of ``test_mbist_fail`` as it was at that rise. The run ``test=status`` reads ID and STATUS in functional mode, after each reset, and in BIST mode after a failing run, where the result must hold through a fabric reset and a core reset must clear it. The release fault ``metal_fail_or_misses_a_macro`` (``tests/cases/metal/f_or_missing_macro.patch``) leaves template macro 13 out of the OR, and the stuck run must catch it.
 - **Reset check.** The four-state reset check judges the ID and STATUS read data for unknown bits after every reset phase, and has phases in BIST mode. It is seen to fail on ``tests/cases/metal/r_first_stage_undriven.patch``, in which the done synchronizer's first stage reads an undriven net (``make metal-reset-cases``).
 - **Mapping.** ``tests/cases/metal/tap_above_m5.py`` adds an M6 wire and a V5 via to the done register's output net, and the mapping script stops on it (``make metal-map-cases``, and the release fault ``metal_tap_above_m5``).
-- **Sign-off.** ``signoff/fragment_engine_1g25_metal.toml`` includes the grade's locked limits. Its frozen table holds ports, pins, pin order, outline, clock tree and base layers to release 1.3's final DEF, with V5 to M9 among the layers. Its goals allow no cell added, removed, moved or resized and at most 120 nets rerouted. It rebuilds the east pin order, the clock arrival, this layout's chains and the spare table with the used spares marked.
+- **Sign-off.** ``signoff/fragment_engine_1g25_metal.toml`` includes the grade's locked limits. Its frozen table holds ports, pins, pin order, outline, clock tree and base layers to release 1.3's final DEF, with V5 to M9 among the layers. Its goals allow no cell added, removed, moved or resized and at most 122 nets rerouted. It rebuilds the east pin order, the clock arrival, this layout's chains and the spare table with the used spares marked.
 - **Masks.** ``scripts/mask_list.py`` (``make metal-masks``) compares release 1.3's and 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved.

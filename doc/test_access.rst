@@ -143,7 +143,7 @@ Release 1.4 wires up 46 spares in metal alone (*Fragment engine specification*, 
 ====================== ======== ==========================================
 Flop                   Clock    Use
 ====================== ======== ==========================================
-``spare_c30_sdfhx1_0`` core_clk Fail OR register
+``spare_c26_sdfhx1_0`` core_clk Fail OR register
 ``spare_c01_sdfhx1_1`` ahb_clk  Done synchronizer, first stage
 ``spare_c01_sdfhx1_0`` ahb_clk  Done synchronizer, second stage
 ``spare_c00_sdfhx1_0`` ahb_clk  Fail synchronizer, first stage

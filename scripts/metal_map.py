@@ -32,6 +32,7 @@ FAIL_REGISTERS = ["g_template[%d].u_collar.fail_q$_DFF_P_" % k for k in range(16
 # A two-input function on a 22 gate takes each input on both pins of one pair.
 FUNCTIONS = {
     "inv": [("INVx1", [["A"]]), ("INVx2", [["A"]])],
+    "buf": [("BUFx2", [["A"]])],
     "nand2": [("NAND2x1", [["A"], ["B"]]), ("OAI22x1", [["A1", "A2"], ["B1", "B2"]])],
     "nor2": [("NOR2x1", [["A"], ["B"]]), ("AOI22x1", [["A1", "A2"], ["B1", "B2"]])],
     "aoi22": [("AOI22x1", [["A1"], ["A2"], ["B1"], ["B2"]])],
@@ -219,47 +220,57 @@ def mean(points):
     return (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
 
 
-def fail_tree(mapper, leaves):
-    """NAND2 and NOR2 tree whose output is high when no flag is set. Leaves carry the
-    inverted flags (the registers' QN), so a leaf reads 'none of its set failed'."""
-    nodes = [{"signal": net, "sense": "none", "at": mapper.signal_position(net)} for net in leaves]
+def fail_tree(mapper, leaves, repeat_um=50.0):
+    """NAND2 and NOR2 tree whose output is high when no flag is set, one level at a time so
+    that every flag passes the same number of gates. Leaves carry the inverted flags (the
+    registers' QN), so a leaf reads 'none of its set failed'. At each level the nearest two
+    nodes are joined first, on the free spare nearest the middle of the two; a node left
+    over passes an inverter, and an input that has farther than repeat_um to go is first
+    buffered where it starts."""
+    nodes = [{"signal": net, "at": mapper.signal_position(net)} for net in leaves]
+    sense = "none"
     count = 0
-    while len(nodes) > 1 or nodes[0]["sense"] != "none":
-        if len(nodes) == 1:
-            node = nodes.pop()
-            count += 1
-            name = f"rev14_fail_tree_{count}"
-            mapper.gate("inv", [node["signal"]], name, "fail OR, inverter", *node["at"])
-            nodes.append({"signal": name, "sense": "none", "at": mapper.position[name]})
-            continue
-        best = None
-        for i in range(len(nodes)):
-            for j in range(i + 1, len(nodes)):
-                if nodes[i]["sense"] != nodes[j]["sense"]:
-                    continue
-                a, b = nodes[i]["at"], nodes[j]["at"]
-                distance = abs(a[0] - b[0]) + abs(a[1] - b[1])
-                if best is None or distance < best[0]:
-                    best = (distance, i, j)
-        if best is None:
-            # one node of each sense: the "any" node is inverted
-            index = [k for k, node in enumerate(nodes) if node["sense"] == "any"][0]
-            node = nodes.pop(index)
-            count += 1
-            name = f"rev14_fail_tree_{count}"
-            mapper.gate("inv", [node["signal"]], name, "fail OR, inverter", *node["at"])
-            nodes.append({"signal": name, "sense": "none", "at": mapper.position[name]})
-            continue
-        _, i, j = best
-        second = nodes.pop(j)
-        first = nodes.pop(i)
-        function = "nand2" if first["sense"] == "none" else "nor2"
-        sense = "any" if first["sense"] == "none" else "none"
+    levels = 0
+
+    def make(function, inputs, role, x, y):
+        nonlocal count
         count += 1
         name = f"rev14_fail_tree_{count}"
-        x, y = mean([first["at"], second["at"]])
-        mapper.gate(function, [first["signal"], second["signal"]], name, f"fail OR, {function}", x, y)
-        nodes.append({"signal": name, "sense": sense, "at": mapper.position[name]})
+        mapper.gate(function, inputs, name, role, x, y)
+        return {"signal": name, "at": mapper.position[name]}
+
+    def near(node, x, y):
+        if abs(node["at"][0] - x) + abs(node["at"][1] - y) > repeat_um:
+            return make("buf", [node["signal"]], "fail OR, repeater", *node["at"])
+        return node
+
+    while len(nodes) > 1 or sense != "none":
+        levels += 1
+        if len(nodes) == 1:
+            nodes = [make("inv", [nodes[0]["signal"]], "fail OR, inverter", *nodes[0]["at"])]
+            sense = "none"
+            continue
+        function = "nand2" if sense == "none" else "nor2"
+        waiting = list(nodes)
+        joined = []
+        while len(waiting) > 1:
+            best = None
+            for i in range(len(waiting)):
+                for j in range(i + 1, len(waiting)):
+                    a, b = waiting[i]["at"], waiting[j]["at"]
+                    distance = abs(a[0] - b[0]) + abs(a[1] - b[1])
+                    if best is None or distance < best[0]:
+                        best = (distance, i, j)
+            _, i, j = best
+            second = waiting.pop(j)
+            first = waiting.pop(i)
+            x, y = mean([first["at"], second["at"]])
+            first, second = near(first, x, y), near(second, x, y)
+            joined.append(make(function, [first["signal"], second["signal"]], f"fail OR, {function}", x, y))
+        joined += [make("inv", [node["signal"]], "fail OR, inverter", *node["at"]) for node in waiting]
+        nodes = joined
+        sense = "any" if sense == "none" else "none"
+    print(f"metal_map: fail OR over {len(leaves)} flags, {levels} levels, {count} gates")
     return nodes[0]["signal"]
 
 
@@ -296,6 +307,8 @@ def main():
     parser.add_argument("--out", required=True, help="folder for rewire.tcl, nets.txt and the spare list")
     parser.add_argument("--min-stitch-um", type=float, default=4.0,
                         help="shortest distance from a stitch's driver flop, for hold")
+    parser.add_argument("--max-fanout", type=int, default=32, help="loads of a scan-enable net after the stitch")
+    parser.add_argument("--constraints", help="revision 1.4's constraints, which must name the mapping's crossings")
     args = parser.parse_args()
 
     components, nets, pin_net = read_def(args.def_path, args.lef)
@@ -319,48 +332,19 @@ def main():
     done_n = mapper.net_of(DONE_REGISTER, "QN")
     fails_n = [mapper.net_of(inst, "QN") for inst in FAIL_REGISTERS]
 
-    # SYNCHRONIZERS
-    # Each pair takes both fabric-domain spare flops of one cluster, the done pair the
-    # cluster nearest the read data gates of bits 1 and 2, the fail pair the next.
-    load = mean([mapper.signal_position(old[1]), mapper.signal_position(old[2])])
-    pairs = {}
-    for pair in ("done", "pass"):
-        clusters = {}
-        for name, (kind, x, y, clock) in mapper.free.items():
-            if kind == "SDFHx1" and clock == "ahb_clk":
-                clusters.setdefault(name.rsplit("_", 2)[0], []).append((x, y))
-        clusters = {c: mean(p) for c, p in clusters.items() if len(p) >= 2}
-        if not clusters:
-            sys.exit("metal_map: no cluster with two free fabric-domain spare flops")
-        pairs[pair] = min(clusters, key=lambda c: (abs(clusters[c][0] - load[0]) + abs(clusters[c][1] - load[1]), c))
-        for name in [n for n in mapper.free if n.startswith(pairs[pair] + "_") and mapper.free[n][0] == "SDFHx1"]:
-            mapper.free[name] = mapper.free[name][:3] + (f"{pair}_pair",)
-
     at = mapper.place
-    mapper.gate("flop", [done_n], "rev14_done_first_n", "done synchronizer, first stage",
-                *at(DONE_REGISTER), clock="done_pair")
-    mapper.gate("flop", ["rev14_done_first_n"], "rev14_done_second_n", "done synchronizer, second stage",
-                *mapper.position["rev14_done_first_n"], clock="done_pair")
-
-    # FAIL OR
-    # The core register holds 'no collar has failed', so that the second stage's output
-    # is the fail bit itself.
-    pass_first = mapper.nearest("flop", 0, 0, clock="pass_pair")[0]
-    pass_at = mapper.free[pass_first][1:3]
-    pass_d = fail_tree(mapper, fails_n)
-    mapper.gate("flop", [pass_d], "rev14_pass_n", "fail OR register (core_clk)", *pass_at, clock="core_clk")
-    mapper.gate("flop", ["rev14_pass_n"], "rev14_pass_first", "fail synchronizer, first stage",
-                *pass_at, clock="pass_pair")
-    mapper.gate("flop", ["rev14_pass_first"], "rev14_fail_second", "fail synchronizer, second stage",
-                *mapper.position["rev14_pass_first"], clock="pass_pair")
 
     # READ DATA
     # The read data AND gates of bits 1 to 7 and 9 hang on the bridge's buffered read
     # strobe, whose net reaches M7, so the strobe's buffer takes the strobe ORed with the
     # fabric read instead, and the other input of each gate masks its bridge bit on a
-    # fabric read. Bits 1 and 2 add their STATUS and ID terms there. The buffer chain that
-    # continues the strobe to the other bits is fed the strobe alone again. Bit 0 loses
-    # the ID's 1 at its D input. Each gate sits on the free spare nearest its load.
+    # fabric read. Bits 1 and 2 add their STATUS and ID terms there:
+    #   bit 1: ~((returned_n | read) & ~(read & address2 & done))
+    #   bit 2: ~((returned_n | read) & (read_n | (address2 & ~fail)))
+    # The buffer chain that continues the strobe to the other bits is fed the strobe alone
+    # again. Bit 0 loses the ID's 1 at its D input. Each gate sits on the free spare
+    # nearest its load, but for those that read the AHB slave's decode, which sit by it so
+    # that no net of the decode grows and one wire each crosses to the read data gates.
     gates = []
     for inst, pin in nets[signal["strobe"]]["pins"]:
         if pin == "A" and components[inst][0].startswith("AND2"):
@@ -378,44 +362,81 @@ def main():
     print(f"metal_map: the read strobe feeds the AND gates of bits {bits}")
     and_at = mean([mapper.place(inst) for _, inst, _ in gates])
 
-    for bit, inst, returned_n in gates:
-        if bit == 1:
-            mapper.gate("oai22", [returned_n, "rev14_fabric_read", "rev14_status_read_n", "rev14_done_second_n"],
-                        "rev14_read1", "read data bit 1: bridge bit or done", *at(inst))
-        elif bit == 2:
-            mapper.gate("oai22", [returned_n, "rev14_fabric_read", "rev14_read2_set_n", "rev14_read2_set_n"],
-                        "rev14_read2", "read data bit 2: bridge bit, ID or fail", *at(inst))
-            mapper.gate("aoi22", [signal["id_read"], signal["idle_running"], "rev14_status_read", "rev14_fail_second"],
-                        "rev14_read2_set_n", "read data bit 2: ID or fail term", *at(inst))
-        else:
-            mapper.gate("nor2", [returned_n, "rev14_fabric_read"], f"rev14_read{bit}",
-                        f"read data bit {bit}: bridge bit masked", *at(inst))
-        mapper.redrive(inst, "B", f"rev14_read{bit}")
-    mapper.gate("inv", ["rev14_fabric_read_n"], "rev14_fabric_read", "fabric read", *and_at)
-    mapper.gate("nand2", ["rev14_bridge_read_n", "rev14_fabric_read_n"], "rev14_strobe",
-                "bridge or fabric read strobe", *at(signal["strobe_buffer"]))
+    # The fabric read and its select go first, as the read data paths from the address
+    # pins are the tightest. Both are made by the AHB slave's decode and buffered once
+    # towards the read data gates; the strobe's buffer takes them where they are made.
+    sources = mean([mapper.signal_position(signal["fabric_transfer"]), mapper.signal_position(signal["idle_running"])])
+    mapper.gate("buf", ["rev14_fabric_read_near"], "rev14_fabric_read", "fabric read, buffered to the read data gates",
+                *and_at)
+    mapper.gate("nand2", [signal["fabric_transfer"], signal["idle_running"]], "rev14_select_n",
+                "fabric register transfer in IDLE", *sources)
+    mapper.gate("nor2", ["rev14_select_n", signal["write"]], "rev14_fabric_read_near", "fabric read", *sources)
+    mapper.gate("oai22", ["rev14_bridge_read_n", "rev14_bridge_read_n", "rev14_select_n", signal["write"]],
+                "rev14_strobe", "bridge or fabric read strobe", *at(signal["strobe_buffer"]))
     mapper.gate("inv", [signal["bridge_read"]], "rev14_bridge_read_n", "bridge read strobe, inverted",
                 *mean([at(signal["strobe_buffer"]), at(signal["chain_buffer"])]))
     mapper.redrive(signal["strobe_buffer"], "A", "rev14_strobe")
     mapper.redrive(signal["chain_buffer"], "A", "rev14_bridge_read_n")
-    mapper.gate("aoi22", ["rev14_status_read", TIED, signal["id_read"], signal["idle_running"]],
-                "rev14_fabric_read_n", "fabric read, inverted", *mapper.position["rev14_fabric_read"])
-    status_load = mean([mapper.position["rev14_fabric_read_n"], mapper.position["rev14_read2_set_n"]])
-    mapper.gate("nor2", ["rev14_select_n", "rev14_address_n"], "rev14_status_read", "STATUS read accepted",
-                *status_load)
-    mapper.gate("inv", ["rev14_status_read"], "rev14_status_read_n", "STATUS read, inverted",
-                *mapper.position["rev14_read1"])
-    mapper.gate("inv", ["rev14_address"], "rev14_address_n", "STATUS address, inverted",
-                *mapper.position["rev14_status_read"])
-    mapper.gate("nor2", [signal["write"], signal["address2_n"]], "rev14_address", "STATUS address, read",
-                *mapper.position["rev14_address_n"])
-    mapper.gate("nand2", [signal["fabric_transfer"], signal["idle_running"]], "rev14_select_n",
-                "fabric register transfer in IDLE", *mapper.position["rev14_status_read"])
 
+    for bit, inst, returned_n in gates:
+        if bit == 1:
+            mapper.gate("oai22", [returned_n, "rev14_fabric_read", "rev14_read1_set_n", "rev14_read1_set_n"],
+                        "rev14_read1", "read data bit 1: bridge bit or done", *at(inst))
+            mapper.gate("nand2", ["rev14_fabric_read", "rev14_status_done"], "rev14_read1_set_n",
+                        "read data bit 1: STATUS read and done", *at(inst))
+            mapper.gate("nor2", [signal["address2_n"], "rev14_done_second_n"], "rev14_status_done",
+                        "read data bit 1: STATUS address and done", *mapper.signal_position(signal["address2_n"]))
+        elif bit == 2:
+            mapper.gate("oai22", [returned_n, "rev14_fabric_read", "rev14_fabric_read_n", "rev14_status_pass"],
+                        "rev14_read2", "read data bit 2: bridge bit, ID or fail", *at(inst))
+            mapper.gate("inv", ["rev14_fabric_read"], "rev14_fabric_read_n", "fabric read, inverted", *at(inst))
+            mapper.gate("nor2", [signal["address2_n"], "rev14_fail_second"], "rev14_status_pass",
+                        "read data bit 2: STATUS address and no fail", *mapper.signal_position(signal["address2_n"]))
+        else:
+            mapper.gate("nor2", [returned_n, "rev14_fabric_read"], f"rev14_read{bit}",
+                        f"read data bit {bit}: bridge bit masked", *at(inst))
+        mapper.redrive(inst, "B", f"rev14_read{bit}")
     bit0 = at(read_data[0])
     mapper.gate("nor2", ["rev14_read0_old_n", signal["id_read"]], "rev14_read0", "read data bit 0: ID bit cleared", *bit0)
     mapper.gate("inv", [old[0]], "rev14_read0_old_n", "read data bit 0, old term inverted", *bit0)
     mapper.redrive(read_data[0], "D", "rev14_read0")
+
+    # SYNCHRONIZERS
+    # Each pair takes both fabric-domain spare flops of one cluster, the done pair the
+    # cluster nearest the read data gates of bits 1 and 2, the fail pair the next.
+    load = mean([mapper.signal_position(old[1]), mapper.signal_position(old[2])])
+    pairs = {}
+    for pair in ("done", "pass"):
+        clusters = {}
+        for name, (kind, x, y, clock) in mapper.free.items():
+            if kind == "SDFHx1" and clock == "ahb_clk":
+                clusters.setdefault(name.rsplit("_", 2)[0], []).append((x, y))
+        clusters = {c: mean(p) for c, p in clusters.items() if len(p) >= 2}
+        if not clusters:
+            sys.exit("metal_map: no cluster with two free fabric-domain spare flops")
+        pairs[pair] = min(clusters, key=lambda c: (abs(clusters[c][0] - load[0]) + abs(clusters[c][1] - load[1]), c))
+        for name in [n for n in mapper.free if n.startswith(pairs[pair] + "_") and mapper.free[n][0] == "SDFHx1"]:
+            mapper.free[name] = mapper.free[name][:3] + (f"{pair}_pair",)
+
+    mapper.gate("flop", [done_n], "rev14_done_first_n", "done synchronizer, first stage",
+                *at(DONE_REGISTER), clock="done_pair")
+    mapper.gate("flop", ["rev14_done_first_n"], "rev14_done_second_n", "done synchronizer, second stage",
+                *mapper.position["rev14_done_first_n"], clock="done_pair")
+
+    # FAIL OR
+    # The core register holds 'no collar has failed', so that the second stage's output
+    # is the fail bit itself.
+    # The fail OR register sits on the core_clk spare flop nearest the tree's root, and the
+    # crossing's wire takes the distance to the fabric domain's cluster.
+    pass_first = mapper.nearest("flop", 0, 0, clock="pass_pair")[0]
+    pass_at = mapper.free[pass_first][1:3]
+    pass_d = fail_tree(mapper, fails_n)
+    mapper.gate("flop", [pass_d], "rev14_pass_n", "fail OR register (core_clk)", *mapper.position[pass_d],
+                clock="core_clk")
+    mapper.gate("flop", ["rev14_pass_n"], "rev14_pass_first", "fail synchronizer, first stage",
+                *pass_at, clock="pass_pair")
+    mapper.gate("flop", ["rev14_pass_first"], "rev14_fail_second", "fail synchronizer, second stage",
+                *mapper.position["rev14_pass_first"], clock="pass_pair")
 
     # SCAN STITCHES
     # Each synchronizer goes into one chain link as a pair, so that its first stage feeds
@@ -446,6 +467,8 @@ def main():
             se = pin_net.get((load_flop, "SE"))
             if se is None or HIGH_LAYERS & nets[se]["layers"]:
                 continue
+            if len(nets[se]["pins"]) - 1 + len(members) > args.max_fanout:
+                continue
             key = (near + abs(lx - x) + abs(ly - y), net)
             if best is None or key < best[0]:
                 best = (key, driver, load_flop, net, se)
@@ -458,8 +481,24 @@ def main():
             mapper.join(spare, "SI", scan_in)
             mapper.join(spare, "SE", se)
             scan_in = output
-        mapper.redrive(load_flop, "SI", scan_in)
+        # A spare buffer on the way out of the group holds the stitch's hold time, since
+        # the spare flops' leaf buffers are not balanced against the chain's flops.
+        delay = f"{outputs[-1]}_scan"
+        mapper.gate("buf", [scan_in], delay, "scan stitch delay", *mapper.place(load_flop))
+        mapper.redrive(load_flop, "SI", delay)
         stitches.append((" ".join(members), driver, load_flop, net, se, best[0][0]))
+
+    # CONSTRAINTS
+    # The crossings' bounds name the fail OR register and the two first stages, which the
+    # mapping chooses, so the constraints must name exactly those spare flops.
+    if args.constraints:
+        crossing = {flops[name] for name in ("rev14_pass_n", "rev14_done_first_n", "rev14_pass_first")}
+        text = Path(args.constraints).read_text()
+        named = set(re.findall(r"\bspare_c\d+_sdf[hl]x1_\d+", "\n".join(
+            line for line in text.splitlines() if not line.lstrip().startswith("#"))))
+        if named != crossing:
+            sys.exit(f"metal_map: {args.constraints} names {sorted(named)}, the mapping's crossings are {sorted(crossing)}")
+        print(f"metal_map: the constraints bound the crossings at {', '.join(sorted(crossing))}")
 
     # TAPPED NETS
     # Every net whose pins change is routed again from nothing on M2 to M5, so none may

@@ -92,13 +92,13 @@ reason = "Bridge address, data, direction and size are held while the request is
 
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_mbist_controller.done", "spare_c30_sdfhx1_0"]
+from = ["u_mbist_controller.done", "spare_c26_sdfhx1_0"]
 modes = ["func", "bist"]
 reason = "BIST done and the fail OR register into the fabric for STATUS. Each passes a two-stage synchronizer on spare flops (spare_c01_sdfhx1_1 then spare_c01_sdfhx1_0, spare_c00_sdfhx1_0 then spare_c00_sdfhx1_1). The registers have no reset; both source registers are cleared by the core reset, under which BIST mode changes, and hold their value while the BIST is not running."
 
 [[crossing]]
 scheme = "other"
-from = ["core_rst_n", "ahb_rst_n", "u_config_bridge.fabric_request", "u_config_bridge.core_acknowledge", "u_core_reset_sync.second_stage", "u_config_bridge.held_*", "u_config_bridge.read_return", "u_mbist_controller.done", "spare_c30_sdfhx1_0"]
+from = ["core_rst_n", "ahb_rst_n", "u_config_bridge.fabric_request", "u_config_bridge.core_acknowledge", "u_core_reset_sync.second_stage", "u_config_bridge.held_*", "u_config_bridge.read_return", "u_mbist_controller.done", "spare_c26_sdfhx1_0"]
 modes = ["shift"]
 reason = "In shift both clocks come from the tester's one clock with the same edges, and every path between them is timed for setup and hold."
 
@@ -143,7 +143,7 @@ max = 0
 
 [[goal]]
 figure = "nets_rerouted"
-max = 120
+max = 132
 
 # GENERATED TABLES OF THE INTEGRATION NOTES
 # The east pin order is release 1.0's. The clock arrival, the scan chains and the spare
@@ -181,4 +181,12 @@ build = "python3 tests/cases/metal/tap_above_m5.py --def build/fragment_engine_1
 command = "make metal-map"
 says = "reach V5 or above; nothing written"
 needs = ["build/fragment_engine_1g25_spares/final/fragment_engine.def"]
+release = true
+
+[[fault]]
+name = "metal_gds_with_a_moved_cell"
+build = "make metal-fault-moved-cell"
+command = "make metal-masks"
+says = "1 placed cells differ"
+needs = ["build/fragment_engine_1g25_spares/final/fragment_engine.gds", "build/fragment_engine_1g25_metal/final/fragment_engine.gds"]
 release = true

@@ -5,7 +5,7 @@ file mkdir $reports
 
 # SCRATCH SESSION
 # Every net but the fix's is special wiring, which the router only steers around, and the
-# fix's nets are routed on M2 to M5 alone.
+# fix's nets are routed on the layers that the settings give.
 read_def [stage_path rewire def]
 set block [ord::get_db_block]
 set fix_nets {}
