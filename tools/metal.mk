@@ -79,12 +79,13 @@ metal_def = $(METAL_BUILD)/$(1)/$(PNR_DESIGN).def
 # SPARE MAPPING
 # The fix in terms of release 1.3's nets and spare cells, which stops before any layout
 # stage if a net whose pins change reaches V5 or above
-$(eval $(call pnr_hash,$(METAL_BUILD)/map/inputs.sha256,scripts/metal_map.py $(METAL_START_DEF) $(SPARES_TABLE_DOC)))
+$(eval $(call pnr_hash,$(METAL_BUILD)/map/inputs.sha256,scripts/metal_map.py $(METAL_START_DEF) $(SPARES_TABLE_DOC) \
+  $(METAL_SDC)))
 
 $(METAL_BUILD)/map/rewire.tcl: $(METAL_BUILD)/map/inputs.sha256
 	@rm -f $@
 	$(PYTHON) scripts/metal_map.py --def $(METAL_START_DEF) --lef $(METAL_TECH_LEF) \
-	  --spare-table $(SPARES_TABLE_DOC) --out $(@D)
+	  --spare-table $(SPARES_TABLE_DOC) --constraints $(METAL_SDC) --out $(@D)
 
 metal-map: $(METAL_BUILD)/map/rewire.tcl
 
@@ -144,9 +145,11 @@ $(eval $(call pnr_hash,$(METAL_BUILD)/scan/inputs.sha256,scripts/metal_chains.py
 $(METAL_BUILD)/map/stitches.txt $(METAL_BUILD)/map/spares_used.txt: $(METAL_BUILD)/map/rewire.tcl
 	@test -f $@ || { echo "$@ is missing after the spare mapping"; exit 1; }
 
+ifneq ($(PNR_BUILD),$(METAL_BUILD))
 $(METAL_CHAINS): $(METAL_BUILD)/scan/inputs.sha256
 	$(PYTHON) scripts/metal_chains.py --chains $(METAL_START)/scan/chains.txt --stitches $(METAL_BUILD)/map/stitches.txt \
 	  --used $(METAL_BUILD)/map/spares_used.txt --out $@
+endif
 
 .PHONY: metal-chains
 metal-chains: metal-map
@@ -280,9 +283,78 @@ metal-reset-cases: metal-src
 	  failed=$$((failed + 1)); fi; \
 	echo "metal reset cases: $$passed passed, $$failed failed"; test $$failed -eq 0
 
-metal-cases: metal-map-cases metal-reset-cases
+metal-cases: metal-map-cases metal-reset-cases metal-masks-cases
 
 # The release's read-back covers release 1.4's views too.
 ifeq ($(PNR_BUILD),build/$(PNR_DESIGN))
 handoff-check: metal-handoff-check
 endif
+
+# PICTURES OF THE FIX
+# The used spares and the fix's nets over the final layout, drawn by openroad offscreen,
+# around the AHB slave and over the whole die
+METAL_PICTURES := $(METAL_BUILD)/pictures
+
+.PHONY: metal-picture
+metal-picture: metal-final
+	@mkdir -p $(METAL_PICTURES)
+	@cut -f1 $(METAL_BUILD)/map/spares_used.txt > $(METAL_PICTURES)/cells.txt
+	@if ! PICTURE_DEF=$(METAL_BUILD)/final/$(PNR_DESIGN).def PICTURE_CELLS=$(METAL_PICTURES)/cells.txt \
+	  PICTURE_NETS=$(METAL_BUILD)/rewire/nets.txt PICTURE_SPAN=70 PICTURE_AREA_WIDTH=1200 PICTURE_DIE_WIDTH=760 \
+	  PICTURE_AREA_PNG=$(METAL_PICTURES)/fix_area.png PICTURE_DIE_PNG=$(METAL_PICTURES)/fix_die.png \
+	  QT_QPA_PLATFORM=offscreen timeout 300 $(OPENROAD) -no_init -gui -threads 4 scripts/eco_picture.tcl \
+	  > $(METAL_PICTURES)/picture.log 2>&1; then tail -5 $(METAL_PICTURES)/picture.log; exit 1; fi
+	@grep "^eco picture" $(METAL_PICTURES)/picture.log
+	@cp $(METAL_PICTURES)/fix_area.png runs/fragment_engine_1_4_fix_area.png
+	@cp $(METAL_PICTURES)/fix_die.png runs/fragment_engine_1_4_fix_die.png
+
+# MASK LIST
+# Release 1.3's GDS against revision 1.4's: only V1 to M5 may change, and every placed cell
+# keeps its master and place
+MASK_BEFORE := $(SPARES_BUILD)/final/$(PNR_DESIGN).gds
+MASK_AFTER := $(METAL_BUILD)/final/$(PNR_DESIGN).gds
+MASK_LIST := $(METAL_BUILD)/checks/mask_list.rst
+MASK_CASES := $(METAL_BUILD)/checks/mask_cases
+
+.PHONY: metal-masks metal-masks-cases
+
+$(MASK_LIST): $(MASK_BEFORE) $(MASK_AFTER) scripts/mask_list.py
+	@mkdir -p $(@D)
+	@$(ROUTE_PYTHON) scripts/mask_list.py --before $(MASK_BEFORE) --after $(MASK_AFTER) --top $(PNR_DESIGN) \
+	  --before-name "release 1.3" --after-name "revision 1.4" --out $@.new > $(@D)/mask_list.log 2>&1; \
+	status=$$?; grep -v ' same$$' $(@D)/mask_list.log; \
+	if [ $$status -ne 0 ]; then rm -f $@.new; exit 1; fi; \
+	mv $@.new $@
+
+metal-masks: $(MASK_LIST)
+
+# A moved flop, a moved macro and a rectangle on M6 must fail with exit 1 (2 is a check that
+# could not run), and a rectangle on M2 must pass with M2 listed. The macros are empty in the
+# GDS, so only the list of placed cells can see the moved macro.
+metal-masks-cases: $(MASK_BEFORE) scripts/mask_list.py scripts/gds_move_cell.py
+	@rm -rf $(MASK_CASES) && mkdir -p $(MASK_CASES)
+	@$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_BEFORE) --out $(MASK_CASES)/moved_cell.gds \
+	  --cell SDFHx1_ASAP7_75t_L
+	@$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_BEFORE) --out $(MASK_CASES)/moved_macro.gds \
+	  --cell fakeram_256x64 --dx 0 --dy 0.27
+	@$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_BEFORE) --out $(MASK_CASES)/m6_box.gds --add-box 60/0
+	@$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_BEFORE) --out $(MASK_CASES)/m2_box.gds --add-box 20/0
+	@for name in moved_cell moved_macro m6_box m2_box; do \
+	  ( $(ROUTE_PYTHON) scripts/mask_list.py --before $(MASK_BEFORE) --after $(MASK_CASES)/$$name.gds \
+	    --top $(PNR_DESIGN) > $(MASK_CASES)/$$name.log 2>&1; echo $$? > $(MASK_CASES)/$$name.exit ) & \
+	done; wait
+	@failed=0; \
+	check() { got=$$(cat $(MASK_CASES)/$$1.exit); verdict=$$(tail -1 $(MASK_CASES)/$$1.log | cut -c1-100); \
+	  if [ "$$got" = "$$2" ] && grep -Eq "$$3" $(MASK_CASES)/$$1.log; then echo "ok    $$1: exit $$got, $$verdict"; \
+	  else echo "MISS  $$1: exit $$got (expected $$2), $$verdict"; failed=1; fi; }; \
+	check moved_cell 1 '^mask_list: FAIL: layers outside .*M1 drawing.* 1 placed cells differ'; \
+	check moved_macro 1 '^mask_list: FAIL: .*1 placed cells differ'; \
+	check m6_box 1 '^M6 drawing .*changed, not allowed'; \
+	check m2_box 0 '^masks changed: M2$$'; \
+	exit $$failed
+
+# The release fault's bad input: revision 1.4's GDS with one flop moved by a site
+.PHONY: metal-fault-moved-cell
+metal-fault-moved-cell:
+	$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_AFTER) --out $(MASK_AFTER).moved --cell SDFHx1_ASAP7_75t_L
+	mv $(MASK_AFTER).moved $(MASK_AFTER)
