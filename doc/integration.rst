@@ -128,12 +128,26 @@ Release 1.4 is revision 1.4, a metal-only fix on release 1.3 that lets software 
 
 - **Registers.** ``ID`` reads 0x4645_0104. ``STATUS`` bit 1 shows that the BIST has finished and bit 2 that it has found a fault, two to three ``ahb_clk`` cycles after the test pins show it, and both bits read 0 outside BIST mode (interface note, section *AHB slave*). The test pins and the BIST procedure do not change.
 - **Slot and timing.** The outline, every pin with the M9 supply straps and the east pin order are release 1.3's, which sign-off's frozen check compares with release 1.3's final DEF. No pin and no port budget changes. The written constraints add the two new crossings into ``ahb_clk``, which lie inside the block, each bounded by one core period. The fix's gates lie on paths from the AHB inputs to the read data registers, so the AHB input arcs of the timing views can move, within the 1.0 ns budget that sign-off holds them to. No other change of the timing views is expected.
-- **Clock arrival.** The clock tree keeps its cells, wires and sinks. The table *Core clock arrival at the east edge, release 1.4* differs from release 1.3's by at most 0.1 ps in any column, from new wires that couple onto clock wires, and its east-edge means are release 1.3's (256.4, 192.6 and 156.1 ps). ``make metal-arrival-as-1-3`` holds every figure of the table within 0.5 ps of release 1.3's, and ``make metal-check-east-arrival`` the east-edge means within 5 ps of release 1.0's. The MAC's tree keeps release 1.0's arrival.
+- **Clock arrival.** The clock tree keeps its cells, wires and sinks. The table *Core clock arrival at the east edge, release 1.4* differs from release 1.3's by at most 0.2 ps in any column, from new wires that couple onto clock wires, and its east-edge means are release 1.3's (256.4, 192.6 and 156.1 ps). ``make metal-arrival-as-1-3`` holds every figure of the table within 0.5 ps of release 1.3's, and ``make metal-check-east-arrival`` the east-edge means within 5 ps of release 1.0's. The MAC's tree keeps release 1.0's arrival.
 - **Scan chains.** The five spare flops that the fix uses are stitched into chains 1 and 7, which now hold 951 and 949 flops. The table *Scan chains, release 1.4* gives the chains, and the test controller's patterns must be generated again from this netlist (*BIST and scan access*, section *Spare flops of release 1.4*).
-- **Spares.** The fix uses 46 of the 840 spares (5 flops and 41 gates), and 794 are left. The table *Spare cells, release 1.4* marks each used spare with its use. The fabric domain had four spare flops, in clusters 0 and 1, and the fix uses all of them, so no spare flop on ``ahb_clk`` is left. A later fix that needs a new ``ahb_clk`` register cannot be made in metal alone on this layout.
+- **Spares.** The fix uses 55 of the 840 spares (5 flops and 50 gates), and 785 are left. The table *Spare cells, release 1.4* marks each used spare with its use. The fabric domain had four spare flops, in clusters 0 and 1, and the fix uses all of them, so no spare flop on ``ahb_clk`` is left. A later fix that needs a new ``ahb_clk`` register cannot be made in metal alone on this layout.
 - **Masks.** Only the masks from V1 to M5 may change. ``make metal-masks`` (``scripts/mask_list.py``) compares release 1.3's and release 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved. The list below is its result on the two final layouts.
 
-MASK TABLE
+.. code-block:: text
+
+   layer             gds     before   after    xor_polygons  xor_area_um2  result
+   M1 drawing        19/0    1328227  1328262  0             0.0000        same drawing, +35 shapes
+   V1 drawing        21/0    3443409  3443444  575           0.1863        changed
+   M2 drawing        20/0    883012   883151   533           2.0424        changed
+   V2 drawing        25/0    387302   387365   711           0.2304        changed
+   M3 drawing        30/0    726538   727031   642           3.0776        changed
+   V3 drawing        35/0    191992   192221   639           0.2760        changed
+   M4 drawing        40/0    367956   369275   564           23.8478       changed
+   V4 drawing        45/0    168999   169630   645           0.3715        changed
+   M5 drawing        50/0    229676   230645   302           32.4958       changed
+   masks changed: V1, M2, V2, M3, V3, M4, V4, M5
+
+The masks to make again are V1, M2, V2, M3, V3, M4, V4 and M5. The 35 new M1 shapes are the M1 pads of new V1 vias and lie inside the cells' M1 pins, so the M1 mask is unchanged, as is every other layer, and all 180,106 placed cells keep their master and place (run R38).
 
 Placing the copies
 ------------------

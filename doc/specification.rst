@@ -362,11 +362,12 @@ The kit's scan flops have only an inverted output (QN). Each first stage therefo
 Resources and mapping
 ~~~~~~~~~~~~~~~~~~~~~
 
-``scripts/metal_map.py`` maps the patch onto release 1.3's final DEF in terms of its existing nets and free spares, and writes the rewiring, the nets to route, the spares used and the scan stitches. It uses 46 of the 840 spares:
+``scripts/metal_map.py`` maps the patch onto release 1.3's final DEF in terms of its existing nets and free spares, and writes the rewiring, the nets to route, the spares used and the scan stitches. It uses 55 of the 840 spares:
 
 - 5 ``SDFHx1``, the four ``ahb_clk`` spare flops of clusters 0 and 1 and one ``core_clk`` flop of cluster 26
-- 21 two-input gates for the fail OR, a tree over the QN nets of the 22 collars' fail registers, built from ``NAND2x1`` and ``NOR2x1``, and from ``OAI22x1`` and ``AOI22x1`` with each input on both pins of a pair
-- 20 gates for the read data
+- 28 gates for the fail OR, a tree over the QN nets of the 22 collars' fail registers in six levels: 18 two-input gates (``NAND2x1`` and ``NOR2x1``, and ``OAI22x1`` and ``AOI22x1`` with each input on both pins of a pair), 4 ``BUFx2`` repeaters and 6 inverters
+- 19 gates for the read data
+- 3 ``BUFx2`` delays, one on the way out of each stitched group of flops
 
 The fabric domain had four spare flops, and none is left.
 
@@ -394,14 +395,14 @@ A net whose pins change is removed and routed again from nothing on M2 to M5. A 
 - The buffer chain that carries the strobe on to the other bits (``rebuffer5664``) is fed the inverse of the plain strobe, as before.
 - Bit 0 loses the ID's 1 at its D input, whose net is short.
 
-Each read data gate sits on the free spare nearest its load. Each gate of the OR tree sits on the free spare nearest the middle of the two signals that it joins. Placed nearest its load, every gate would move towards the root, and each collar would be left with one long wire.
+Each read data gate sits on the free spare nearest its load, but for the three that read the AHB slave's decode (the fabric register select, the fabric read and the strobe's OAI22), which sit by the decode so that none of its nets grows, and one buffered wire crosses to the read data gates. The OR tree is built one level at a time, so that every flag passes six gates: at each level the two nearest nodes are joined first on the free spare nearest the middle of the two, a node left over passes an inverter, and an input with more than 50 um to go is buffered where it starts. Placed nearest its load, every gate would move towards the root, and each collar would be left with one long wire. The fail OR register is the ``core_clk`` spare flop nearest the tree's root (cluster 26), and the crossing's wire takes the 55 um to the fabric domain's cluster.
 
-Each synchronizer pair is stitched into one chain link between two rising-edge ``ahb_clk`` flops, so the first stage feeds only its second stage (through D and SI), and both take that segment's scan enable. The fail OR register gets a ``core_clk`` link of its own. Chain 1 takes the fail OR register and one pair (951 flops) and chain 7 the other pair (949 flops), so the chains hold 947 to 951 flops, within 5%. No chain ends on a synchronizer's first stage. The other 115 spare flops stay outside the chains.
+Each synchronizer pair is stitched into one chain link between two rising-edge ``ahb_clk`` flops, so the first stage feeds only its second stage (through D and SI), and both take that segment's scan enable, on a net that stays within the fanout limit of 32. A ``BUFx2`` delay follows each stitched group on its way to the next flop, since the spare flops' leaf buffers are not balanced against the chain's flops. The fail OR register gets a ``core_clk`` link of its own. Chain 1 takes the fail OR register and one pair (951 flops) and chain 7 the other pair (949 flops), so the chains hold 947 to 951 flops, within 5%. No chain ends on a synchronizer's first stage. The other 115 spare flops stay outside the chains.
 
 The layout stages of ``make metal-gds`` are these:
 
 1. Rewiring on release 1.3's final DEF. The stage checks that no cell is added, removed, moved or resized.
-2. A scratch route of the 122 nets whose pins change on M2 to M5, with every other net held as special wiring. Ten of them are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
+2. A scratch route of the nets whose pins change on M2 to M5, with every other net held as special wiring. Of the 132 nets, 122 are routed and ten are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
 3. The splice of the routed nets into the rewired DEF.
 4. Release 1.3's final stage. Its filler step adds nothing, and it reports 0 DRC markers and 0 antenna faults. Fill and fillers are kept.
 
@@ -417,9 +418,9 @@ Timing and crossings
 
 The fix adds two crossings into ``ahb_clk``: from the done register to ``spare_c01_sdfhx1_1/D`` and from ``spare_c26_sdfhx1_0`` to ``spare_c00_sdfhx1_0/D``. The grade's constraints bound each crossing by its registers' names, and the first stages keep their spare names, so revision 1.4 has its own constraints, ``constraints/grade_1g25_metal/fragment_engine_1g25_metal.sdc``. They read the grade's file and add, on each new crossing outside shift, a bound of one core period that ignores clock latency and a hold false path. The bound keeps the wire into a first stage within one core cycle, as for the bridge, and hold has no meaning between two asynchronous clocks. In shift both clocks have the same edges and the paths are timed as they are. The sign-off configuration names the same flops in its crossing entries. Synthesis keeps the grade's constraints.
 
-The path from the farthest collar through the OR tree to ``spare_c26_sdfhx1_0`` has one core period, and its wires are driven only by spare gates. The mapping keeps a stitch's driving flop at least 4 um from the spare, for hold. No cell can be added to mend a miss, so a path that fails on the spares is a failed fix. The paths that the fix does not touch change only through the load added where a net is tapped and the coupling of the new wires. Sign-off's timing judges all of them.
+The path from the farthest collar through the OR tree to ``spare_c26_sdfhx1_0`` has one core period, and its wires are driven only by spare gates. The mapping keeps a stitch's driving flop at least 4 um from the spare, and puts a spare buffer after each stitched group, for hold. The constraints name the fail OR register and the two first stages, which the mapping chooses, and the mapping stops if they name any other spare flop. No cell can be added to mend a miss, so a path that fails on the spares is a failed fix. The paths that the fix does not touch change only through the load added where a net is tapped and the coupling of the new wires. Sign-off's timing judges all of them.
 
-The clock tree keeps its cells, wires and sinks. The east-edge arrival table of release 1.4 differs from release 1.3's by at most 0.1 ps in any column, from new wires that couple onto clock wires.
+The clock tree keeps its cells, wires and sinks. The east-edge arrival table of release 1.4 differs from release 1.3's by at most 0.2 ps in any column, from new wires that couple onto clock wires, so release 1.4 has a table of its own and an own check holds it within 0.5 ps of release 1.3's.
 
 Test
 ~~~~

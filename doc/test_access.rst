@@ -138,7 +138,7 @@ A fix that uses a spare flop stitches it into the nearest chain in metal (948 to
 Spare flops of release 1.4
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 wires up 46 spares in metal alone (*Fragment engine specification*, section *Revision 1.4 (release 1.4)*), five of them flops, and stitches those five into the chains:
+Release 1.4 wires up 55 spares in metal alone (*Fragment engine specification*, section *Revision 1.4 (release 1.4)*), five of them flops, and stitches those five into the chains:
 
 ====================== ======== ==========================================
 Flop                   Clock    Use
@@ -150,11 +150,11 @@ Flop                   Clock    Use
 ``spare_c00_sdfhx1_1`` ahb_clk  Fail synchronizer, second stage
 ====================== ======== ==========================================
 
-Each synchronizer pair sits in one chain link as a pair, between two rising-edge ``ahb_clk`` flops, so its first stage feeds only its second stage, through D and SI. Both flops take that segment's scan enable. The fail OR register has a ``core_clk`` link of its own. Chain 1 now holds 951 flops and chain 7 949, so the chains hold 947 to 951 flops and stay within 5%. No chain begins or ends on a synchronizer's first stage. The table *Scan chains, release 1.4* and the chain description in ``build/fragment_engine_1g25_metal/scan/chains.txt`` replace release 1.3's, and the patterns must be generated again from release 1.4's netlist.
+Each synchronizer pair sits in one chain link as a pair, between two rising-edge ``ahb_clk`` flops, so its first stage feeds only its second stage, through D and SI. Both flops take that segment's scan enable. The fail OR register has a ``core_clk`` link of its own. A spare buffer follows each stitched group on its way to the next flop. Chain 1 now holds 951 flops and chain 7 949, so the chains hold 947 to 951 flops and stay within 5%. No chain begins or ends on a synchronizer's first stage. The table *Scan chains, release 1.4* and the chain description in ``build/fragment_engine_1g25_metal/scan/chains.txt`` replace release 1.3's, and the patterns must be generated again from release 1.4's netlist.
 
-The other 115 spare flops stay outside the chains. The table *Spare cells, release 1.4* lists every spare by name and marks the 46 that are used, and ``make metal-scan-check`` holds the layout to it.
+The other 115 spare flops stay outside the chains. The table *Spare cells, release 1.4* lists every spare by name and marks the 55 that are used, and ``make metal-scan-check`` holds the layout to it.
 
 For the pattern generator:
 
-- The used gates and flops are now part of the function, so their faults are reached like those of the block's own logic. One input of the AOI22 that forms the fabric read stays on its tie cell and remains untestable.
+- The used gates and flops are now part of the function, so their faults are reached like those of the block's own logic.
 - The unused spares keep their tied inputs and open outputs, and these faults remain unreachable, as in release 1.3.

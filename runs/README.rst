@@ -344,6 +344,42 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,755, 9,757, 9,632 and 9,833
+   * - R37
+     - ``46d9687``
+     - whole sign-off of release 1.4 (revision 1.4, metal-only on release 1.3): SIGNOFF PASS, 30 passed, frozen 14 of 14, goals 10 of 10, figures recorded
+     - +60.2
+     - 0
+     - +23.7 / +4.4
+     - none
+     - 0
+     - 9,833
+   * - R38
+     - ``46d9687`` and ``3ed9722``
+     - release 1.4's own checks 14 of 14 (after the utilization check read release 1.3's placement), bad inputs 8 of 8, hand-off read-back 4 of 4, masks changed V1 to M5 only
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - 9,833
+   * - R39
+     - ``3ed9722``
+     - worst paths of release 1.4 (``make paths``, fresh extraction): register path +60.2, port +88.1, hold +4.4 (fast), fail OR path +192.7
+     - +60.2
+     - 0
+     - +4.4 (fast)
+     - none
+     - not run
+     - 9,833
+   * - R40
+     - ``3ed9722``
+     - ``make gds eco grade-gds spares-gds`` after release 1.4: no stage reran, four final DEFs unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -359,3 +395,4 @@ Records
 - `R17 to R23 and R29: revision 1.1, the ECO on release 1.0 <r17_revision_1_1.rst>`_
 - `R24 to R28 and R30: the 1.25 GHz grade <r24_grade_1g25.rst>`_
 - `R31 to R36: release 1.3, spare cells in the grade <r31_release_1_3.rst>`_
+- `R37 to R42: release 1.4, revision 1.4 as a metal-only fix on release 1.3 <r37_release_1_4.rst>`_

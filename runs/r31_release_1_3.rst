@@ -242,3 +242,121 @@ One ``make signoff`` on a clean clone of ``33bfb0a``, with an empty build folder
    make signoff exit 2 after 8697 s
 
 The grade's bad inputs stopped synthesis and all eleven layout stages and views. The one failure is the record check of release 1.3: ``33bfb0a`` is the commit that R32 judged, and R32's figures were committed after it (``9b9afba``), so the clean checkout had no record row to compare. Every other check of the four configurations passed. At the release commit the row is present, and the release run R35 passed the record check, 28 of 28. We did not repeat the 145-minute run at a later commit.
+
+Review findings: the worst hold path and the drivers without parasitics
+------------------------------------------------------------------------
+
+Sign-off's worst hold path
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+R32 timed release 1.3 (final DEF ``eec7da80...eeaa003e``) with a worst hold slack of +5.1 ps at the fast corner. Its report (``timing/func/FF/hold.rpt`` and ``sta.tsv`` of the run) gives the path below, and the fast corner of modes shift and bist has the same worst slack.
+
+============== ===========================================================
+Startpoint     ``pacer_stream[2]`` (input port, core_clk)
+Endpoint       ``u_request_input.request_stream[2]$_DFF_P_/D``
+Mode, corner   func, fast (FF)
+Slack          +5.082 ps
+Input budget   from ``g_template[11].u_collar.config_write_q$_DFF_P_/CLK`` at 155.0 ps
+Data           ``port_buffer_617``, ``_060316_`` (AO32x1), ``hold8189``, ``hold8190``
+============== ===========================================================
+
+R34's worst-path report gave +9.1 ps on a scan stitch in the ``g_template[10]`` collar (``macro_wdata[9]`` to ``macro_wdata[0]``), which sign-off times at +8.7 ps.
+
+What we ran
+~~~~~~~~~~~
+
+We loaded the final layout in openroad at the fast corner in mode func, as ``scripts/worst_paths.tcl`` loads it, and timed the path above with ``report_checks -from -to`` while changing one input at a time (4 threads).
+
+=========================================================== ============ =====================
+Parasitics read                                             Pacer path   Worst core_clk hold
+=========================================================== ============ =====================
+Final stage's SPEF, as ``make paths`` reads it              +9.36 ps     +9.11 ps (stitch)
+The same, read again after the constraints                  +9.36 ps     +9.11 ps
+Our own checks' extraction (openroad, no via resistance)    +5.57 ps     +5.57 ps (pacer)
+Sign-off's extraction of R32                                +5.08 ps     +5.08 ps (pacer)
+=========================================================== ============ =====================
+
+The report did not miss the path. It timed it at +9.36 ps, second in group core_clk behind the +9.11 ps stitch, and it prints one path for each group.
+
+Cause
+~~~~~
+
+The difference is the parasitics, and nothing else we tried:
+
+- Mode and constraints are the same. Both read ``constraints/grade_1g25/fragment_engine_1g25.sdc`` in mode func, and sign-off's worst fast-corner hold is the same in all three modes.
+- The libraries make no difference. Sign-off's copies of the sequential Liberty files drop the ``when`` condition of the clock gate's checks, but with sign-off's SPEF and our libraries the path times +5.08 ps.
+- The kit has one set of extraction rules, so each corner reads one file either way. Clocks are propagated in both sessions.
+- The capture flop's leaf buffer (``clkbuf_leaf_152``, BUFx6f) hangs on ``clknet_5_9__f_core_clk_tree6359``, which also drives three spare flops' leaf buffers (``clkbuf_spare_c03``, ``c29``, ``c51``). Both extractions hold those buffers, so they do not explain the gap.
+
+The final stage's SPEF comes from the router's own extractor. Sign-off extracts the final DEF afresh in openroad with the kit's rules (``rcx_patterns.rules``) and the kit's via resistances (V1 to V3 17.2, V4 and V5 11.8, V6 and V7 8.2, V8 6.3 ohm). Over all 61,797 nets the router's file has 8.2% more capacitance (126.6 against 116.3 pF), and 23% more on nets named for a clock. On the core clock's trunk it has far less resistance. ``clknet_0_core_clk`` reads 26.1 fF and 465 ohm against 14.5 fF and 1,528 ohm. The grade's final SPEF differs from its sign-off extraction in the same way.
+
+On the pacer path the router's parasitics move each term as follows.
+
+=================================== ============== ============== ========
+Term                                Router's SPEF  Sign-off's     Change
+=================================== ============== ============== ========
+Reference pin arrival               155.15 ps      155.01 ps      -0.14
+Data, port to D                     43.53 ps       43.15 ps       -0.38
+Capture clock at the flop           172.39 ps      176.19 ps      +3.80
+of which at ``core_clk_root6359/A`` 31.20 ps       34.91 ps       +3.71
+Library hold time                   6.92 ps        6.89 ps        -0.03
+Slack                               +9.36 ps       +5.08 ps       -4.28
+=================================== ============== ============== ========
+
+The mean clock arrival is 155 ps with either file, but the branch to ``request_stream[2]`` runs through the trunk wire from ``clkbuf_0_core_clk`` to ``core_clk_root6359``, which the router's extractor gives 6.9 ps and sign-off's 12.8 ps. The via resistances alone account for 0.5 ps of the 4.3 ps (+5.57 against +5.08 ps). The rest is the extractor.
+
+Fix
+~~~
+
+``scripts/worst_paths.tcl`` now extracts the final DEF in each session as sign-off does, unless ``PATHS_SPEF`` names a file. It sources the kit's RC script (the setting ``rc_script``) for the via resistances and stops if V1 has none, extracts with ``extraction_rules``, writes ``parasitics_slow.spef`` or ``parasitics_fast.spef`` into ``PATHS_DIR`` and reads it. The session record has a new line, ``extraction``, which ``scripts/worst_paths.py`` requires and prints. The written file equals sign-off's ``FF.spef`` of R32 byte for byte, apart from its date line. Each session takes about 70 s longer, and ``make paths`` on release 1.3 took 142 s.
+
+``tools/paths.mk`` needs no functional change. Its comment on ``PATHS_SPEF_SLOW`` and ``PATHS_SPEF_FAST`` ("Empty for the final stage's extraction of each corner") is now wrong and should read "Empty for a fresh extraction of the final DEF in each session, as sign-off makes it". A bad input for the new line can be added to ``PATHS_CASE_LIST`` as ``no-extraction:"no 'extraction' line"``, made by ``sed -i '/^extraction /d' $$folder/session_fast.txt``.
+
+Results
+~~~~~~~
+
+``make paths PATHS_BUILD=... PATHS_CONFIG=... PATHS_DIR=...`` on each final layout, with the DEF checksums that the sign-off runs in ``build/signoff`` read. Sign-off's figures are those runs' worst setup at the slow corner and worst hold at the fast corner, in mode func. Every new worst path has the same start and end as sign-off's.
+
+============ ========================== ============== =================== ==============
+Layout       Figure                     ``make paths`` Sign-off            Before the fix
+============ ========================== ============== =================== ==============
+Release 1.0  hold                       +8.6 ps        +8.578 ps           not run
+Release 1.0  setup, register path       +66.3 ps       +66.326 ps          not run
+Revision 1.1 hold                       +8.6 ps        +8.578 ps           not run
+Revision 1.1 setup, register path       +66.3 ps       +66.326 ps          not run
+Grade        hold (``pacer_stream[4]``) +8.2 ps        +8.154 ps           +7.9 ps (R30)
+Grade        setup, pacer port path     +71.4 ps       +71.375 ps          +69.5 ps (R30)
+Grade        setup, register path       +75.6 ps       not its worst       +71.4 ps (R30)
+Release 1.3  hold (``pacer_stream[2]``) +5.1 ps        +5.082 ps           +9.1 ps (R34)
+Release 1.3  setup, register path       +60.6 ps       +60.639 ps          +62.1 ps (R34)
+Release 1.3  setup, pacer port path     +87.5 ps       not its worst       +78.9 ps (R34)
+============ ========================== ============== =================== ==============
+
+``make paths-cases`` passed 5 of 5 on release 1.3's new reports. Two new bad inputs failed as they should. A copy of the kit's RC script without via resistances stopped the fast session with ``FAIL  worst paths: cannot run, the kit's via resistances were not set by`` the copy, and a session record without its ``extraction`` line stopped the summary with ``no 'extraction' line``. With ``PATHS_SPEF`` set to the final stage's fast SPEF the script still reads that file and gives R34's +9.1 ps.
+
+Drivers without parasitics
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+We listed the 1,805 drivers of R34 with ``report_parasitic_annotation -report_unannotated`` in an openroad session loaded as the report loads it, and sorted them by kind:
+
+=================================================== ===== =====
+Driver and net                                      Count Timed
+=================================================== ===== =====
+FAx1 carry output ``CON`` on a net with one pin     1,084 yes
+Spare cell outputs left open (no net)               720   no
+Port buffer output with no load (``ahb_htrans[0]``) 1     no
+=================================================== ===== =====
+
+None of them is a net that should carry parasitics. Every net with two or more pins has parasitics in both extractions, the spare cells' tie and clock nets included, and the fresh extraction gives the same count. The open spare outputs and the port buffer have infinite slack, and ``report_checks -through`` finds no path through samples of each. The ``CON`` pins lie on timed paths, but only through the cell's own arc to ``SN``, with a load of 0.0 fF, which is what their nets hold.
+
+The grade's 1,079 are 1,078 ``CON`` outputs and the same port buffer. The 726 more in release 1.3 are the 720 open spare outputs and six ``CON`` outputs of FAx1 cells that the synthesized netlist holds, that the grade's final netlist no longer has and that release 1.3's keeps.
+
+Not checked
+~~~~~~~~~~~
+
+- We ran no sign-off. The comparison is with the sign-off reports already in ``build/signoff``.
+- We did not find out why the router's extractor differs. Its extraction still feeds the router's repair, the reference pins of the final stage's written constraints and the hand-off timing views, which read ``final/*_fast.spef`` and ``*_slow.spef``. On release 1.3 those numbers can be about 4 ps optimistic at hold on clock branches like the one above, which is close to the 5 ps routed hold margin.
+- The report still times mode func only, and prints one hold path for each group.
+- Records R30 and R34 and their rows in the runs table keep the figures of the router's extraction.
+
+The breakdown by master of the 720 open spare outputs: AOI22x1 120, INVx1 120, SDFHx1 94, BUFx2 60, INVx2 60, NAND2x1 60, NOR2x1 60, OAI22x1 60, XOR2x1 60, SDFLx1 26. The carry outputs are 1,034 LVT and 50 SLVT FAx1 cells. No tie net, clock net, port net or net of a physical-only cell is among them.

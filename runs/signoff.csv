@@ -51,6 +51,32 @@ fragment_engine_1g25,setup_slack_ns,0.071375
 fragment_engine_1g25,synth_cells,50515
 fragment_engine_1g25,timed_endpoints,115099
 fragment_engine_1g25,wire_length_um,689826
+fragment_engine_1g25_metal,bench_beat_rate_pct,100
+fragment_engine_1g25_metal,bench_frames,1140
+fragment_engine_1g25_metal,bench_held_frames,62
+fragment_engine_1g25_metal,bench_latency_cycles,15
+fragment_engine_1g25_metal,bench_mbist_cycles,5130
+fragment_engine_1g25_metal,bench_same_stream_distance_1_pairs,452
+fragment_engine_1g25_metal,bench_same_stream_distance_1_written,247
+fragment_engine_1g25_metal,bench_same_stream_distance_2_pairs,571
+fragment_engine_1g25_metal,bench_same_stream_distance_2_written,183
+fragment_engine_1g25_metal,bench_same_stream_distance_3_pairs,769
+fragment_engine_1g25_metal,bench_same_stream_distance_3_written,163
+fragment_engine_1g25_metal,bench_traffic_end_ns,18533
+fragment_engine_1g25_metal,bench_traffic_start_ns,15679.5
+fragment_engine_1g25_metal,cell_area_um2,9832.64
+fragment_engine_1g25_metal,core_area_um2,48809.2
+fragment_engine_1g25_metal,die_area_um2,50776
+fragment_engine_1g25_metal,excepted_endpoints,490
+fragment_engine_1g25_metal,exceptions,33
+fragment_engine_1g25_metal,hold_slack_ns,0.004384
+fragment_engine_1g25_metal,max_delays_ns,0.8
+fragment_engine_1g25_metal,period_ns,0.8
+fragment_engine_1g25_metal,power_mw,183.31
+fragment_engine_1g25_metal,setup_slack_ns,0.060239
+fragment_engine_1g25_metal,synth_cells,50624
+fragment_engine_1g25_metal,timed_endpoints,115134
+fragment_engine_1g25_metal,wire_length_um,693362
 fragment_engine_1g25_spares,bench_beat_rate_pct,100
 fragment_engine_1g25_spares,bench_frames,1140
 fragment_engine_1g25_spares,bench_held_frames,62

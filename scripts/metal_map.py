@@ -20,7 +20,6 @@ EXISTING = {
     "strobe_buffer": ("rebuffer2246", "rebuffer2246", None),
     "chain_buffer": ("rebuffer5664", "rebuffer5664", None),  # continues the strobe, inverted twice
 }
-TIED = "@tied"                                         # an input left on its tie cell
 READ_DATA = "u_ahb_slave.hrdata[{bit}]$_DFF_P_"
 DONE_REGISTER = "u_mbist_controller.done$_SDFF_PP0_"
 FAIL_REGISTERS = ["g_template[%d].u_collar.fail_q$_DFF_P_" % k for k in range(16)] + \
@@ -197,8 +196,6 @@ class Mapper:
         self.new_nets.append(output)
         self.changed.add(output)
         for group, signal in zip(pins, inputs):
-            if signal == TIED:
-                continue
             for pin in group:
                 self.cut(spare, pin)
                 self.join(spare, pin, signal)

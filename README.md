@@ -1,10 +1,28 @@
 # Fragment engine
 
-The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base.
+The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base. Release 1.4 is that first fix, revision 1.4: the BIST result in `STATUS`, made in metal alone on release 1.3's final layout.
 
 ![Final layout of revision 1.1: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine_1_1.png)
 
 ## Targets and results
+
+### Release 1.4: revision 1.4, a metal-only fix on release 1.3
+
+Release 1.4 is revision 1.4 made in metal alone on release 1.3's final layout (`make metal-gds`, notes in the specification's section *Revision 1.4 (release 1.4)* and the record [runs/r37_release_1_4.rst](runs/r37_release_1_4.rst)). Its figures come from R37, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_metal.toml` at commit `46d9687` (**SIGNOFF PASS**, 30 checks passed, figures recorded), R38, the own checks (14 of 14 at `3ed9722`), bad inputs and hand-off read-back, R39, the worst paths, and R40, the released layouts rebuilt unchanged. The release run and the clean `make signoff` of all five layouts follow in the record (R41, R42). Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+
+![Revision 1.4's fix over release 1.3's layout: used spares (red crosses) and the fix's nets](runs/fragment_engine_1_4_fix_die.png)
+
+| Target | Limit | Result (release 1.4) | Result (release 1.3) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R37, 30 passed); release run and clean `make signoff`: see R41, R42 | PASS (R32, R35) |
+| Function | the bench and its gate-level runs pass; the final netlist equals the patched synthesis | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R37); 8 registers change or are new (5 new, `hrdata[0]` to `hrdata[2]`) | \- |
+| Metal only | frozen base layers, V5 to M9, clock tree and slot against release 1.3; no cell added, removed, moved or resized; masks changed only within V1 to M5 | frozen 14 of 14; cells 0, 0, 0, 0; 132 nets rerouted (goal 132); masks changed V1, M2, V2, M3, V3, M4, V4, M5, M1 drawing unchanged (R38) | \- |
+| Core clock | 0.800 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack; untouched paths at release 1.3's slack; new stitches hold at least +5.1 ps; crossings bounded | setup +60.2 ps, hold +4.4 ps (fast, the pacer path: 0.7 ps below release 1.3, see the record); new stitches +13.8 ps or more (own timing); two crossings bounded by one core period | setup +60.6 ps, hold +5.1 ps |
+| Clock tree | unchanged; arrival as release 1.3's; insertion, skew and slew as release 1.3 | same cells, wires and sinks (frozen); arrival table within 0.2 ps of release 1.3's in every column; 294.7 ps, 34.3 ps, 57.2 ps (slow, own checks) | 294.7 ps, 34.2 ps, 57.2 ps |
+| Scan, BIST | 16 chains within 5% with the five new flops stitched; BIST under 40,000 cycles; a stuck bit flags its collar and `STATUS` bit 2 | chains of 947 to 951 flops (0.4%), shift simulation passes; 5,130 cycles, 22 of 22 flagged; the bench's stuck run reads bit 2 for each of the 22 macros | 947 to 948 flops; same |
+| Spares | about 30 used, within reach | 55 used (5 flops, 28 gates of the fail OR, 19 of the read data, 3 stitch delays), 785 left; the fabric domain has no spare flop left | 840, none used |
+| IR, SLVT | at most 2% per rail; SLVT at most 28% | 1.52% (estimate); 4.58% | 1.52%; 4.58% |
+| Released layouts | releases 1.0 to 1.3 rebuild to their final DEF checksums | `make gds eco grade-gds spares-gds` reran no stage, checksums unchanged (R40) | |
 
 ### Release 1.3: the 1.25 GHz grade with spare cells
 
@@ -112,7 +130,13 @@ Release 1.3 lays the grade out once more with spare cells for metal-only fixes (
 - an own spare check (`make spares-check`, `scripts/check_spares.py`) with nine bad inputs, a route trial that joins one output and one input of every cluster with every other net held, and a stitch trial that puts one spare flop into a chain by rewiring alone (`make spares-trials`, not released);
 - its own clock arrival, scan chain and spare cell tables, and a picture of the spares in the integration notes.
 
+### Release 1.4: a metal-only fix
+
+Revision 1.4 changes two things that software sees (see the interface note, Revision history): `STATUS` bit 1 reads BIST done and bit 2 BIST fail, each through a two-stage synchronizer into the fabric domain, and `ID` reads 0x4645_0104. The RTL and bench change is `eco/revision_1_4.patch`, applied on top of revision 1.1's patch; synthesis keeps the grade's script and constraints. `scripts/metal_map.py` writes the fix in terms of release 1.3's nets and free spare cells, and stops before any layout stage if a net whose pins change reaches V5 or above. The layout stages in `flow/grade_1g25_metal/` rewire the spares on release 1.3's final DEF, route the 122 wired nets on M2 to M5 in a scratch session with every other net held, splice them back and run release 1.3's final stage: no cell is added, removed, moved or resized, and fill and fillers stay. Revision 1.4 has its own sign-off constraints (`constraints/grade_1g25_metal/`), which bound its two crossings by the spare flops' names, and its own configuration `signoff/fragment_engine_1g25_metal.toml`. The hand-off adds the mask list, the spare table with the used spares marked ([doc/spare_cells_1g25_metal.rst](doc/spare_cells_1g25_metal.rst)), the scan chain and clock arrival tables of release 1.4, and the pictures [runs/fragment_engine_1_4_fix_die.png](runs/fragment_engine_1_4_fix_die.png) and [runs/fragment_engine_1_4_fix_area.png](runs/fragment_engine_1_4_fix_area.png) (`make metal-picture`).
+
 ## Status
+
+Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run (R41) and a `make signoff` of all five layouts from a clean checkout of the release commit (R42) are in the record.
 
 Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its two faults among them: the east-edge arrival check fails on a table 6 ps late, and the spare check fails on two held M2 wires over a spare output. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. One `make signoff` from a clean checkout of `33bfb0a` (R36, 145 minutes) rebuilt all four layouts with final DEFs equal to main's, passed the sign-off command on release 1.0, revision 1.1 and the grade, and every own check on all four layouts (9, 10, 11 and 12) and every bad input; on release 1.3 the sign-off command passed 30 checks and failed only `record`, because that commit predates the recorded figures of R32 (committed in `9b9afba`), so the target exited with an error. At the release commit the record is present, and R35 passed it (28 of 28). Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
 
@@ -120,9 +144,11 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
+
+- Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
 - The GDS is read back only by sign-off's DRC and LVS; the hand-off read-back leaves out the views' clock insertion and pulse-width arcs and the scan and BIST modes.
@@ -131,7 +157,7 @@ What was not run or stays an estimate:
 - Known limits of the bench: a configuration window one cycle short (5 cycles) is caught by no run; a grant in mid-frame is caught only by the random phase of `config_traffic`; the count of state writes between same-stream requests uses the write's window from address phase to response, not its slot cycle; the held state word after a pacer request, rather than a state access, is not checked in test mode. For revision 1.1: the carry case and the clear meeting a frame end are tested on the bridge alone, which finds the clear's cycle through the bridge's internal `count_clear`; at the top level only the ERROR of a write in BIST mode is checked, since BIST mode starts under a core reset.
 - Known limits of the release faults: one kept bad input is planted for each own check (the others run under `make check-cases`), some faults take the built netlists and layouts as they are (`make -o`), and the floorplan check's clean pass is read from its stored result when its inputs are unchanged. Revision 1.1's release faults are four broken copies: three of the bridge's count and clear, and one of the ID.
 - Thin margins: hold at the fast corner is +8.6 ps (scan paths between neighbouring flops) and static IR drop 1.92% of 2% (`VSS` at the west state macro), as in release 1.0. The grade's hold is +8.2 ps at the fast corner, and its drop 1.52%.
-- Release 1.3: hold at the fast corner is +5.1 ps in sign-off (R32), thinner than the grade's +8.2 ps. There are 60 clusters (840 cells, 1.4% of 60,104 placed cells) against the plan's estimate of about 48 and about 1%, because the narrow edge strips beside both macro bands and the header channels each need clusters of their own for the 25 um reach. The spare flops are not sinks of the tree builder, as the plan had it: as sinks they made every register 14 ps later on the same placement, so they join the tree on leaf buffers of their own right after it (specification, section *Spare flops*). The east-edge arrival moved by up to 8 ps between layouts that changed no clock setting (R31), so a later change of the flow may need a root resize; the own check and the release fault would show it. The spare check counts held M2 wires by net; revision 1.1's placement rule counted shapes, and both counts are zero on the final layout. The route trial routes every cluster's pair on the final DEF, and the stitch trial rewires and simulates a netlist copy; neither routes the stitched flop's nets or times a change. The worst-path report counts 1,805 drivers without parasitics (1,079 on the grade's layout), which were not listed one by one.
+- Release 1.3: hold at the fast corner is +5.1 ps in sign-off (R32), thinner than the grade's +8.2 ps; its path is the pacer port path `pacer_stream[2]`, which the worst-path report timed at +9.1 ps (R34) on the router's own parasitics, and at +5.1 ps since it extracts the final DEF as sign-off does. There are 60 clusters (840 cells, 1.4% of 60,104 placed cells) against the plan's estimate of about 48 and about 1%, because the narrow edge strips beside both macro bands and the header channels each need clusters of their own for the 25 um reach. The spare flops are not sinks of the tree builder, as the plan had it: as sinks they made every register 14 ps later on the same placement, so they join the tree on leaf buffers of their own right after it (specification, section *Spare flops*). The east-edge arrival moved by up to 8 ps between layouts that changed no clock setting (R31), so a later change of the flow may need a root resize; the own check and the release fault would show it. The spare check counts held M2 wires by net; revision 1.1's placement rule counted shapes, and both counts are zero on the final layout. The route trial routes every cluster's pair on the final DEF, and the stitch trial rewires and simulates a netlist copy; neither routes the stitched flop's nets or times a change. The worst-path report counts 1,805 drivers without parasitics (1,079 on the grade's layout): 1,084 full-adder carry outputs on one-pin nets, 720 open spare outputs and the unused `ahb_htrans[0]` port buffer, none on a timed path (record of release 1.3, section on the review findings).
 - The router reports the SRAM macros as no macros to the constraints helper that picks the register nearest the mean clock arrival, and its final stage reads the constraints before extraction. Release 1.3's final stage corrects both for its written constraints (tools notes); the released stages keep them, and their read-back passed.
 - The grade: its design description keeps the released `flow.sdc` entry, since it may differ from the locked one only in the core clock and the bench's period; sign-off notes this, and every mode of the grade's configuration names the grade's constraints. The east-edge arrival is set by the size of the clock root after routing, from the extracted figure, because the tree builder's result moved by several ps with small changes of its input and the flow's own estimate did not follow it (R26 record). The IR map ([runs/fragment_engine_1g25_ir.png](runs/fragment_engine_1g25_ir.png)) needs ImageMagick for its text. The grade's leakage at the full 28% SLVT share was not estimated.
 
@@ -168,7 +194,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, and release 1.3's placement with its spare clusters. It took 22 minutes on a clean clone of `3d81a7b` with two sign-off runs beside it (15 of 15 steps passed). Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), and release 1.3's final layout with revision 1.4's mapping and its bad input. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -183,10 +209,14 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make spares-signoff-own`, `make spares-cases` | release 1.3's own checks (12, the spare check among them), and the spare and scan checks failing on their bad inputs |
 | `make spares-trials` | release 1.3's trials, not released: a route to one output and one input of every cluster with every other net held, and a spare flop stitched into a chain and shifted |
 | `make spares-picture`, `make spares-handoff-check` | the spares drawn over release 1.3's layout, copied to `runs/`; its views read back |
+| `make metal-gds` | release 1.4: revision 1.4's synthesis, the spare mapping, the rewiring, the scratch route, the splice and the final stage on release 1.3's final layout, and GDS |
+| `make metal-signoff-own`, `make metal-cases` | release 1.4's own checks (14, the mask list and the spare check with the used spares excepted among them), and the bad inputs of its mapping, reset check and mask list |
+| `make metal-changed`, `make metal-picture`, `make metal-handoff-check` | the registers that revision 1.4 changes or adds; the fix drawn over the layout, copied to `runs/`; its views read back |
 | `make paths PATHS_BUILD=... PATHS_CONFIG=...` | the worst setup paths at the slow corner and hold path at the fast corner of a final layout |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1 and the grade (`make spares-handoff` for release 1.3) |
-| `make handoff-check` | reads the views of all three back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
-| `make signoff` | all stages of the four, the sign-off command on release 1.0 and revision 1.1 side by side and then on the grade and release 1.3 side by side, the project's own checks on all four layouts and the bad inputs of the grade and release 1.3 |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1, the grade and release 1.4 (`make spares-handoff` for release 1.3) |
+| `make handoff-check` | reads the views of release 1.0, revision 1.1, the grade and release 1.4 back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
+| `make signoff` | all stages of the five, the sign-off command on release 1.0 and revision 1.1 side by side, then on the grade and release 1.3 side by side, then on release 1.4, the project's own checks on all five layouts and the bad inputs of the grade, release 1.3 and release 1.4 |
+| `signoff run signoff/fragment_engine_1g25_metal.toml --release` | release 1.4's release run, with its faults |
 | `signoff run signoff/fragment_engine_1g25_spares.toml --release` | release 1.3's release run, with its faults |
 | `signoff run signoff/fragment_engine_1g25.toml --release` | the grade's release run, with its faults |
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
