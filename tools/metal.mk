@@ -357,5 +357,5 @@ metal-masks-cases: $(MASK_BEFORE) scripts/mask_list.py scripts/gds_move_cell.py
 # The release fault's bad input: revision 1.4's GDS with one flop moved by a site
 .PHONY: metal-fault-moved-cell
 metal-fault-moved-cell:
-	$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_AFTER) --out $(MASK_AFTER).moved --cell SDFHx1_ASAP7_75t_L
-	mv $(MASK_AFTER).moved $(MASK_AFTER)
+	$(ROUTE_PYTHON) scripts/gds_move_cell.py --in $(MASK_AFTER) --out $(MASK_AFTER:.gds=_moved.gds) --cell SDFHx1_ASAP7_75t_L
+	mv $(MASK_AFTER:.gds=_moved.gds) $(MASK_AFTER)
