@@ -380,6 +380,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - \-
      - \-
      - \-
+   * - R41
+     - ``91516c6``
+     - release run of release 1.4: SIGNOFF PASS, 32 passed, faults 3 of 3, record 28 of 28
+     - +60.2
+     - 0
+     - +23.7 / +4.4
+     - none
+     - 0
+     - 9,833
 
 Records
 -------

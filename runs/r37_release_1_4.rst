@@ -149,5 +149,28 @@ R40: released layouts
 
 After release 1.4 was built, ``make gds eco grade-gds spares-gds`` reran no stage (15 s), and the four final DEFs kept their checksums: ``2ab629e4...0eeeacec``, ``639bb991...86e520bd``, ``7377a3c6...8b0a5dc6`` and ``eec7da80...eeaa003e``.
 
-RECORD_RELEASE
+R41: release run
+----------------
+
+``signoff run signoff/fragment_engine_1g25_metal.toml --release -j 4`` at ``91516c6`` on the same layout (final DEF ``b1b0dfed...b7a3141e``), 60 minutes beside CI and R42. A first start at ``1ead379`` was stopped after 35 s: a trial of the moved-cell fault's input in a copy of the project showed that the layout writer would not write a file named ``fragment_engine.gds.moved``, and ``91516c6`` names it with the GDS extension.
+
+.. code-block:: text
+
+   PASS  rebuilt      4 of 4 items passed, 0 s
+   PASS  frozen       14 of 14 items passed
+   PASS  slack        54 of 54 items passed, 1132 s
+   PASS  gatesim      24 of 24 items passed, 2323 s
+   PASS  mutants      2 of 2 items passed, 3079 s
+   PASS  drc          3 of 3 items passed, 3101 s
+   PASS  goals        10 of 10 items passed, 0 s
+   PASS  faults       3 of 3 items passed, 495 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_1g25_metal: 32 passed; not applicable: antenna, levels
+
+The three release faults are a patch copy whose fail OR leaves out template macro 13 (the bench's stuck test fails with ``STATUS should be 0x00000004``), release 1.3's final DEF with an M6 wire and a V5 via on the done register's output net (the mapping stops), and release 1.4's GDS with one flop moved by a site (the mask list fails on the cell layers and the placed cell).
+
+``make ci`` on a clean clone of ``1ead379`` with the shared folder beside it and an empty ``HOME`` passed 17 of 17 steps in 1,508 s, with R41 and R42 beside it; revision 1.4's bench and release 1.3's final layout with the mapping's bad input are the new steps. ``91516c6`` changes only the release fault's make target.
+
+RECORD_R42
+
 
