@@ -171,6 +171,9 @@ The three release faults are a patch copy whose fail OR leaves out template macr
 
 ``make ci`` on a clean clone of ``1ead379`` with the shared folder beside it and an empty ``HOME`` passed 17 of 17 steps in 1,508 s, with R41 and R42 beside it; revision 1.4's bench and release 1.3's final layout with the mapping's bad input are the new steps. ``91516c6`` changes only the release fault's make target.
 
-RECORD_R42
+R42: make signoff from a clean checkout
+---------------------------------------
+
+One ``make signoff`` on a clean clone of ``91516c6``, with an empty build folder and an empty ``HOME``, started at 21:40 beside R41 and CI. It rebuilt the five layouts in 41 minutes with final DEFs equal to main's (``2ab629e4...0eeeacec``, ``639bb991...86e520bd``, ``7377a3c6...8b0a5dc6``, ``eec7da80...eeaa003e`` and ``b1b0dfed...b7a3141e``). Its sign-off runs, own checks and bad inputs had not ended at this commit.
 
 
