@@ -389,6 +389,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,833
+   * - R42
+     - ``91516c6``
+     - ``make signoff`` from a clean checkout, all five: SIGNOFF PASS for releases 1.0, 1.1, 1.2, 1.3 and 1.4; own checks 9, 10, 11, 12 and 14, all bad inputs caught; exit 0 after 232 minutes
+     - +66.3 / +66.3 / +71.4 / +60.6 / +60.2
+     - 0
+     - +8.6 / +8.6 / +8.2 / +5.1 / +4.4 (fast)
+     - none
+     - 0
+     - 9,755, 9,757, 9,632, 9,833 and 9,833
 
 Records
 -------

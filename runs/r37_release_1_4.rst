@@ -174,6 +174,24 @@ The three release faults are a patch copy whose fail OR leaves out template macr
 R42: make signoff from a clean checkout
 ---------------------------------------
 
-One ``make signoff`` on a clean clone of ``91516c6``, with an empty build folder and an empty ``HOME``, started at 21:40 beside R41 and CI. It rebuilt the five layouts in 41 minutes with final DEFs equal to main's (``2ab629e4...0eeeacec``, ``639bb991...86e520bd``, ``7377a3c6...8b0a5dc6``, ``eec7da80...eeaa003e`` and ``b1b0dfed...b7a3141e``). Its sign-off runs, own checks and bad inputs had not ended at this commit.
+One ``make signoff`` on a clean clone of the release commit ``91516c6``, with an empty build folder and an empty ``HOME``, started at 21:40 beside R41 and CI. It rebuilt the five layouts in 41 minutes with final DEFs equal to main's (``2ab629e4...0eeeacec``, ``639bb991...86e520bd``, ``7377a3c6...8b0a5dc6``, ``eec7da80...eeaa003e`` and ``b1b0dfed...b7a3141e``), then ran the sign-off command on release 1.0 and revision 1.1 side by side, on the grade and release 1.3 side by side, and on release 1.4, at 4 threads each, followed by the own checks and bad inputs:
 
+.. code-block:: text
 
+   SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fragment_engine_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25_spares: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25_metal: 31 passed; not applicable: antenna, levels, faults
+   own checks: 9 passed, 0 failed
+   own checks: 10 passed, 0 failed
+   own checks: 11 passed, 0 failed
+   own checks: 12 passed, 0 failed
+   spare cases: 11 passed, 0 failed
+   own checks: 14 passed, 0 failed
+   metal map cases: 2 passed, 0 failed
+   metal reset cases: 2 passed, 0 failed
+   ok    moved_cell, moved_macro, m6_box (exit 1), m2_box (exit 0)
+   make signoff exit 0 after 13892 s
+
+The grade's bad inputs stopped synthesis and all eleven layout stages and views. The record check of every configuration passed against the committed rows, release 1.4's among them. The run took 232 minutes, 87 more than R36's four layouts: release 1.4's sign-off run alone took about 55 minutes, and its own checks and bad inputs about 20.

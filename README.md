@@ -8,13 +8,13 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.4: revision 1.4, a metal-only fix on release 1.3
 
-Release 1.4 is revision 1.4 made in metal alone on release 1.3's final layout (`make metal-gds`, notes in the specification's section *Revision 1.4 (release 1.4)* and the record [runs/r37_release_1_4.rst](runs/r37_release_1_4.rst)). Its figures come from R37, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_metal.toml` at commit `46d9687` (**SIGNOFF PASS**, 30 checks passed, figures recorded), R38, the own checks (14 of 14 at `3ed9722`), bad inputs and hand-off read-back, R39, the worst paths, and R40, the released layouts rebuilt unchanged. R41, the release run (`signoff run signoff/fragment_engine_1g25_metal.toml --release`) at commit `91516c6`, the release commit, on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28), in func, shift and bist at the slow, typical and fast corners. The clean `make signoff` of all five layouts follows in the record (R42). Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.4 is revision 1.4 made in metal alone on release 1.3's final layout (`make metal-gds`, notes in the specification's section *Revision 1.4 (release 1.4)* and the record [runs/r37_release_1_4.rst](runs/r37_release_1_4.rst)). Its figures come from R37, the whole sign-off of the final layout with `signoff/fragment_engine_1g25_metal.toml` at commit `46d9687` (**SIGNOFF PASS**, 30 checks passed, figures recorded), R38, the own checks (14 of 14 at `3ed9722`), bad inputs and hand-off read-back, R39, the worst paths, and R40, the released layouts rebuilt unchanged. R41, the release run (`signoff run signoff/fragment_engine_1g25_metal.toml --release`) at commit `91516c6`, the release commit, on the same layout: **SIGNOFF PASS** with nothing open (32 checks passed, antenna and levels not applicable; faults 3 of 3, record 28 of 28), in func, shift and bist at the slow, typical and fast corners. R42, one `make signoff` from a clean checkout of `91516c6` with an empty build folder (232 minutes): all five layouts rebuilt with final DEFs equal to main's, SIGNOFF PASS on all five, own checks 9, 10, 11, 12 and 14 of as many, every bad input caught, exit 0. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Revision 1.4's fix over release 1.3's layout: used spares (red crosses) and the fix's nets](runs/fragment_engine_1_4_fix_die.png)
 
 | Target | Limit | Result (release 1.4) | Result (release 1.3) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R37, 30 passed); release run R41 PASS, 32 passed, faults 3 of 3, record 28 of 28; clean `make signoff`: see R42 | PASS (R32, R35) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R37, 30 passed); release run R41 PASS, 32 passed, faults 3 of 3, record 28 of 28; clean `make signoff` R42 exit 0 | PASS (R32, R35) |
 | Function | the bench and its gate-level runs pass; the final netlist equals the patched synthesis | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R37); 8 registers change or are new (5 new, `hrdata[0]` to `hrdata[2]`) | \- |
 | Metal only | frozen base layers, V5 to M9, clock tree and slot against release 1.3; no cell added, removed, moved or resized; masks changed only within V1 to M5 | frozen 14 of 14; cells 0, 0, 0, 0; 132 nets rerouted (goal 132); masks changed V1, M2, V2, M3, V3, M4, V4, M5, M1 drawing unchanged (R38) | \- |
 | Core clock | 0.800 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack; untouched paths at release 1.3's slack; new stitches hold at least +5.1 ps; crossings bounded | setup +60.2 ps, hold +4.4 ps (fast, the pacer path: 0.7 ps below release 1.3, see the record); new stitches +13.8 ps or more (own timing); two crossings bounded by one core period | setup +60.6 ps, hold +5.1 ps |
@@ -136,7 +136,7 @@ Revision 1.4 changes two things that software sees (see the interface note, Revi
 
 ## Status
 
-Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. A `make signoff` of all five layouts from a clean checkout of the release commit (R42) is in the record.
+Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. One `make signoff` from a clean checkout of the release commit (R42, 232 minutes, empty build folder and `HOME`) rebuilt all five layouts with final DEFs equal to main's, passed the sign-off command on all five, every own check on all five layouts (9, 10, 11, 12 and 14) and every bad input, and exited 0.
 
 Release 1.3, the 1.25 GHz grade with spare cells. Its release run R35 gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), its two faults among them: the east-edge arrival check fails on a table 6 ps late, and the spare check fails on two held M2 wires over a spare output. The whole run R32 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges); on the same layout the own checks passed 12 of 12, the read-back of its views 4 of 4, its bad inputs 11 of 11, and the route and stitch trials passed. One `make signoff` from a clean checkout of `33bfb0a` (R36, 145 minutes) rebuilt all four layouts with final DEFs equal to main's, passed the sign-off command on release 1.0, revision 1.1 and the grade, and every own check on all four layouts (9, 10, 11 and 12) and every bad input; on release 1.3 the sign-off command passed 30 checks and failed only `record`, because that commit predates the recorded figures of R32 (committed in `9b9afba`), so the target exited with an error. At the release commit the record is present, and R35 passed it (28 of 28). Releases 1.0, 1.1 and 1.2 stay as they were: after release 1.3's layout was built, `make gds eco grade-gds` reran no stage and all three final DEFs kept their checksums. Revision 1.1's release run at the current head with its fourth fault (R29) passed, faults 4 of 4.
 
@@ -222,7 +222,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the four layouts take about 9 GB). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R36 the four layouts rebuilt from an empty build folder in about 40 minutes, the memory in use read 15 to 20 GB of the 47 GB when looked at with a third sign-off run beside it (the peak was not measured), and the whole target took 145 minutes.
+Make `build/` a link to a folder with room (the five layouts and their sign-off folders took 21 GB in R42). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R42 the five layouts rebuilt from an empty build folder in 41 minutes, the memory in use read 10 to 25 GB of the 47 GB when looked at with a release run and CI beside it (the peak was not measured), and the whole target took 232 minutes.
 
 ## Documents
 
