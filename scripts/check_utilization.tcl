@@ -11,7 +11,17 @@ proc cannot_run {reason} {
 }
 
 # TARGETS
-set start_utilization 0.53                  ;# cells and macros over the core at the first synthesis
+# The release's start figure, unless the settings give a layout's own start with the words
+# that name it, and a limit for its layouts
+if {![info exists start_utilization]} {
+  set start_utilization 0.53                ;# cells and macros over the core at the first synthesis
+}
+set start_words "the start figure"
+set start_label "start"
+if {[info exists start_utilization_wording]} {
+  set start_words $start_utilization_wording
+  set start_label $start_utilization_wording
+}
 set slvt_share_limit 0.28                   ;# of the cells, by count
 
 # LAYOUT
@@ -79,12 +89,21 @@ set share [expr {double($slvt) / $cells}]
 puts "layout $def_file"
 puts [format "core %.1f um2, cells %d in %.1f um2, taps %.1f um2, macros %.1f um2" $core_area $cells $cell_area \
   $tap_area $macro_area]
-puts [format "utilization %.2f%% against the start figure of %.0f%% (%+.2f points)" [expr {100 * $utilization}] \
-  [expr {100 * $start_utilization}] [expr {100 * ($utilization - $start_utilization)}]]
+set limit_words ""
+if {[info exists utilization_limit]} {
+  set limit_words [format ", limit %.0f%%" [expr {100 * $utilization_limit}]]
+}
+puts [format "utilization %.2f%% against %s of %.0f%% (%+.2f points)%s" [expr {100 * $utilization}] $start_words \
+  [expr {100 * $start_utilization}] [expr {100 * ($utilization - $start_utilization)}] $limit_words]
 puts [format "SLVT %d cells (%.2f%%), %.1f um2 (%.2f%% of the cell area)" $slvt [expr {100 * $share}] $slvt_area \
   [expr {100 * $slvt_area / $cell_area}]]
-set figures [format "SLVT %.2f%% of %d cells (limit %.0f%%), utilization %.2f%% (start %.0f%%)" [expr {100 * $share}] \
-  $cells [expr {100 * $slvt_share_limit}] [expr {100 * $utilization}] [expr {100 * $start_utilization}]]
+set figures [format "SLVT %.2f%% of %d cells (limit %.0f%%), utilization %.2f%% (%s %.0f%%%s)" [expr {100 * $share}] \
+  $cells [expr {100 * $slvt_share_limit}] [expr {100 * $utilization}] $start_label [expr {100 * $start_utilization}] \
+  $limit_words]
+if {[info exists utilization_limit] && $utilization > $utilization_limit} {
+  puts "FAIL  utilization: over the limit, $figures"
+  exit 1
+}
 if {$share > $slvt_share_limit} {
   puts "FAIL  utilization: $figures"
   exit 1
