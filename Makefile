@@ -32,6 +32,7 @@ include tools/eco.mk
 include tools/grade.mk
 include tools/spares.mk
 include tools/metal.mk
+include tools/compact.mk
 include tools/paths.mk
 
 # FUNCTION
