@@ -229,6 +229,47 @@ Revision 1.4 (the BIST result in STATUS, made in metal alone on release 1.3) was
      - The check judges the ID and STATUS read data for unknown bits after every reset phase and has phases in BIST mode, with a BIST run started after each core reset.
      - The reset check (``make check-reset``, among the own checks of release 1.4), shown failing on ``tests/cases/metal/r_first_stage_undriven.patch``, in which the done synchronizer's first stage reads an undriven net (``make metal-reset-cases``)
 
+Compact derivative review
+-------------------------
+
+Release 1.5 (revision 1.4's function laid out again in a 3:2 outline of at most 43,000 um2, with spare cells) was reviewed against the requirements and the plan with its section on the compact derivative, the collar RTL, the specification's floorplan, grade and spare sections, the flow's floorplan settings, the released and grade constraints, the utilization check, the spare clock tree stage and the kit's macro and cell sizes. These held: the 524 east pins on the shorter middle band (about 9 M4 or 6.7 M6 tracks a pin a layer), the 92 north and 59 south pins, the M5 and M7 tracks over the template band for the read data, the farthest macro clock pin at about 207 um from the die centre against about 225 um in release 1.0, the static IR drop on the grade's grid (about 1.4% at 3 mW a macro, at most about 1.6% scaled for the power density, estimates), chains of 947 to 948 flops with revision 1.4's five new registers, and the spares' reach with a cluster in every channel section. The findings concern the outline's rule, the collar channels and the constraints.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - A 43,000 um2 die cannot start at 53% utilization. With 18,022 um2 of macros and about 7,900 um2 of cells, a core of about 41,200 um2 starts at about 63%, and running release 1.3's utilization check "with the derivative's figures" would quietly present another number as the requirement.
+     - serious
+     - The 53% start belongs to release 1.0's outline, which releases 1.0 to 1.4 keep. The derivative states its own rule: a 3:2 die of at most 43,000 um2, derived in its settings (169.290 by 253.800 um), a start of 63% (62.92% at its floorplan) and at most 72% in every layout. Its settings give the utilization check that start, the words that name it and the limit.
+     - ``make compact-check-utilization`` and ``make compact-floorplan-final``, which print the derivative's own rule and figures and never 53%. ``make compact-cases``, whose case ``outline_stretched`` (a die 10 um taller) the floorplan check fails. The die area is sign-off's goal (``die_area_um2`` at most 43,000).
+   * - C2
+     - The template channels cannot hold their collars. A template collar holds 241 registers (96 rising-edge request, 74 falling-edge, 65 read data, 6 check), about 225 um2 a facing pair with their gates, and a channel of at most 8 um would be 93 to 101% full. Release 1.0's 9 um channels were already about 79% full. Bank 1's collars can spill only into bank 0's channel, which is full too.
+     - serious
+     - Only the falling-edge input registers with their select gates and the read-data registers with their clock gate stay in a channel. The rising-edge request registers and the comparator go into a region at the channel's mouth under bank 0. Channel widths and region depths are derived from the cell area they hold (density 0.70 in a channel, 0.60 in a region), and the half-cycle path from a request register to bank 1's falling-edge registers (444 ps, up to about 90 um) is judged at placement.
+     - ``make compact-trial`` (each fence's fill, overflow, congestion map and the half-cycle paths timed at placement). The channel and fill lines of the floorplan check on the placed and final layouts (``make compact-floorplan-check``, ``make compact-floorplan-final``). ``make compact-cases``, whose case ``channel_narrowed`` the floorplan check fails.
+   * - C3
+     - The header channels overflow, and the named fallback does not fit. A header collar holds 811 registers, about 750 um2 a pair with its XOR and select gates, against about 600 um2 in a channel of at most about 16 um. Release 1.0's 18 um channels were already about 101% full. Stacking the header pairs in the south-west corner (94.1 um tall) would leave about 68 um of west edge, where the state macros and the pacer pins take about 77 um.
+     - serious
+     - The header collars are split as in C2, with the request registers and comparators in regions north of the header band beside the header builder. The bands keep their places, and any later rearrangement of them is checked first against the west edge's 77 um.
+     - The same trial and floorplan check lines for ``header_channel_0`` and ``header_channel_1`` and their regions
+   * - C4
+     - The derivative's constraints had no fanout limit. The released constraints set none, so sign-off would leave fanout unjudged, while release 1.3's spare method relies on the limit. The tree builder sizes its sink clusters from it, and the spare flops' leaf buffers join only nets under 32 loads.
+     - serious
+     - The derivative's constraints set the grade's limit of 32 on the whole design, and its sign-off configuration names it under ``[timing]`` (``max_fanout = 32``).
+     - Sign-off's electrical check of ``signoff/fragment_engine_compact.toml``, which judges fanout on every net, clock nets included
+
+The review also raised three minor items.
+
+- The plan's core of 165 by 250 um gives a die of 43,061 um2, over the goal. The outline is now derived from the die goal in the derivative's settings, which stop if the derived die exceeds it. The die is 169.290 by 253.800 um (42,965.8 um2).
+- A sixth layout makes a clean ``make signoff`` longer (about 4.3 to 4.5 hours, estimated from the 232 minutes that five layouts took in R42), and two sign-off runs at once took 10 to 25 GB of the machine's 47 GB. ``make signoff`` builds the derivative's layout beside the others, each at the flow's pinned thread count, and runs at most two sign-off runs at once. The clean run is started first in a session. CI gains one short step for the derivative (``make compact-ci``: synthesis, floorplan and first placement timed in every mode, with the floorplan check).
+- Sign-off's power activity is the functional workload's, not BIST's. The grid is still sized for BIST, because the locked limits count every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once. The specification states this in its section on the derivative's power grid.
+
 Watch items
 -----------
 

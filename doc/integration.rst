@@ -149,6 +149,97 @@ Release 1.4 is revision 1.4, a metal-only fix on release 1.3 that lets software 
 
 The masks to make again are V1, M2, V2, M3, V3, M4, V4 and M5. The 35 new M1 shapes are the M1 pads of new V1 vias and lie inside the cells' M1 pins, so the M1 mask is unchanged, as is every other layer, and all 180,106 placed cells keep their master and place (run R38).
 
+Release 1.5
+~~~~~~~~~~~
+
+Release 1.5 is the compact derivative, revision 1.4's function laid out afresh for a derivative chip in a smaller 3:2 outline, with spare cells (*Fragment engine specification*, section *The compact derivative (release 1.5)*). Its ports, registers, clocks, port budgets, resets and test procedures are release 1.4's, and software sees the same ``ID`` (0x4645_0104) and ``STATUS`` bits. Its views lie under ``build/fragment_engine_compact/`` with the same names as above. ``make compact-handoff`` builds them, and ``make compact-handoff-check`` reads them back with the checks of *Read-back checks* (LEF abstract, timing views, constraints) and compares its four tables with the committed ones.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 50 32
+
+   * - View
+     - Where
+     - Notes
+   * - GDS
+     - ``build/fragment_engine_compact/final/fragment_engine.gds``
+     - Checked by the kit's DRC and LVS at sign-off
+   * - Layout (DEF)
+     - ``build/fragment_engine_compact/final/fragment_engine.def``
+     -
+   * - Netlist
+     - ``build/fragment_engine_compact/final/fragment_engine.v``
+     - With the scan chains, lockup latches, clock tree and spare cells
+   * - LEF abstract
+     - ``build/fragment_engine_compact/views/fragment_engine.lef``
+     -
+   * - Liberty
+     - ``build/fragment_engine_compact/views/fragment_engine_CORNER.lib``
+     - Slow, typical and fast, each written in a session of its own
+   * - Parasitics (SPEF)
+     - ``build/fragment_engine_compact/final/fragment_engine_CORNER.spef``
+     - Slow, typical and fast
+   * - Constraints
+     - ``build/fragment_engine_compact/final/fragment_engine_MODE.sdc``
+     - func, shift and bist, written from ``constraints/compact/fragment_engine_compact.sdc``
+   * - Chain description
+     - ``build/fragment_engine_compact/scan/chains.txt``
+     -
+   * - Tables
+     - ``build/fragment_engine_compact/handoff/``
+     - ``east_pin_order.rst``, ``clock_arrival.rst``, ``scan_chains.rst`` and ``spare_cells.rst``
+
+The four tables are generated from the final layout and committed with the notes by ``make compact-handoff-docs``. Sign-off compares each committed table with the one built from the layout (``[[rebuilt]]``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Table
+     - Committed as
+   * - East-edge pin order of release 1.5
+     - ``doc/east_pin_order_compact.rst``
+   * - *Core clock arrival at the east edge, release 1.5*
+     - ``doc/clock_arrival_compact.rst``
+   * - *Scan chains, release 1.5*
+     - ``doc/scan_chains_compact.rst``
+   * - *Spare cells, release 1.5*
+     - ``doc/spare_cells_compact.rst``
+
+These change from release 1.4:
+
+- **Outline.** The die is 169.290 by 253.800 um instead of 184.734 by 274.860 um, still 3:2 with the long edges east and west. The derivative does not fit release 1.0's slot and is placed in a slot of the derivative chip. A copy may be placed as drawn (R0) or mirrored about its horizontal axis (MX), as *Placing the copies* describes.
+- **Pins.** Every pin keeps its edge and the data flow is release 1.0's, but the places follow the shorter edges. The east pins keep release 1.0's order from north to south, so the MAC's connection list is unchanged. They span 117.924 um of the east edge at a mean pitch of 0.225 um, against 138.932 um and 0.266 um before, with ``core_clk`` and ``core_rst_n`` at the middle. The chip's pin plan must take the places from the east-edge pin order of release 1.5, not from release 1.0's table.
+- **Supply pins.** The block is fed at eight ``VDD`` and eight ``VSS`` straps on M9, 1.6 um wide at a pitch of 22.38 um, against nine of each at 21.6 um before. The chip's grid must meet them at their new places. Below M9 the grid is the 1.25 GHz grade's, with M8 straps at 10.8 um.
+- **Clock arrival.** The derivative chip places its own MAC, so the mean arrival at the east-edge registers is published in the table *Core clock arrival at the east edge, release 1.5* and is not held to release 1.0's. The MAC's tree on that chip must be built to this table, as *Balance with the MAC* describes.
+- **Scan chains.** The 16 chains are stitched for the new placement, and the table *Scan chains, release 1.5* gives them. Revision 1.4's five registers are ordinary synthesized registers here, stitched like any other, so the patterns must be generated from this netlist (*BIST and scan access*, section *Release 1.5*).
+- **Spares.** The table *Spare cells, release 1.5* lists every spare cell with its instance, cell, place and clock. There are 56 clusters of 14 LVT cells (784 cells). Four of them, beside the AHB slave and the bridge, hang on ``ahb_clk`` and hold eight spare flops, so a later fix that needs new fabric-domain registers can again be made in metal alone, which release 1.4 cannot. A fix uses the spares as described for release 1.3.
+- **Constraints.** The written constraints come from the derivative's own. They add the fanout limit of 32 and bound revision 1.4's two crossings into ``ahb_clk`` by one core period, naming them by their synthesized registers. No port budget changes.
+
+Figures
+"""""""
+
+The die size and area follow from the derivative's outline. The other figures of the hand-off come from the sign-off run of the release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Die
+     - 184.734 by 274.860 um
+     - 169.290 by 253.800 um
+   * - Die area
+     - 50,776 um2
+     - 42,965.8 um2 (15.4% less)
+   * - Core
+     - 180.4 by 270.5 um
+     - 164.970 by 249.480 um
+
+Current per copy and supply pins: see the run record of the release run.
+
 Placing the copies
 ------------------
 

@@ -430,3 +430,255 @@ Test
 - **Mapping.** ``tests/cases/metal/tap_above_m5.py`` adds an M6 wire and a V5 via to the done register's output net, and the mapping script stops on it (``make metal-map-cases``, and the release fault ``metal_tap_above_m5``).
 - **Sign-off.** ``signoff/fragment_engine_1g25_metal.toml`` includes the grade's locked limits. Its frozen table holds ports, pins, pin order, outline, clock tree and base layers to release 1.3's final DEF, with V5 to M9 among the layers. Its goals allow no cell added, removed, moved or resized and at most 122 nets rerouted. It rebuilds the east pin order, the clock arrival, this layout's chains and the spare table with the used spares marked.
 - **Masks.** ``scripts/mask_list.py`` (``make metal-masks``) compares release 1.3's and 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved.
+
+The compact derivative (release 1.5)
+------------------------------------
+
+A derivative of the tester chip must fit its eight ports into less area. Release 1.5 lays the block out a third time for it, as the sign-off level ``fragment_engine_compact``, in a 3:2 outline of at most 43,000 um2 of die, 15% below release 1.0's 50,776 um2. The function is revision 1.4's (``ID`` 0x4645_0104, ``STATUS`` bits 0 to 2) at release 1.0's clocks and port budgets, and the layout carries spare cells as release 1.3 does. ``make compact-gds`` builds it in ``build/fragment_engine_compact`` from a synthesis of its own. Releases 1.0 to 1.4 are not changed. The stage scripts that the derivative shares with them take their inputs from variables whose defaults keep the released stages as they are.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 38 42
+
+   * - Item
+     - Release 1.0 and revision 1.1
+     - Compact derivative (release 1.5)
+   * - Level and configuration
+     - ``fragment_engine`` and ``fragment_engine_eco``
+     - ``fragment_engine_compact``, with constraints, settings and a sign-off configuration of its own
+   * - RTL and bench
+     - Release 1.0's, and revision 1.1's with its patch
+     - The released RTL and bench with revision 1.1's and revision 1.4's patches, applied in that order to a copy
+   * - Clocks and uncertainty
+     - ``core_clk`` 0.888 ns, ``ahb_clk`` 2.0 ns, 10 ns in shift, 25 ps setup and 10 ps hold uncertainty, 5% OCV
+     - Same
+   * - Port budgets
+     - Pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns
+     - Same
+   * - Fanout
+     - Not limited
+     - At most 32 loads a net, clock nets included
+   * - Outline
+     - 184.734 by 274.860 um (50,776 um2)
+     - 169.290 by 253.800 um (42,965.8 um2)
+   * - Utilization
+     - 53% at the start
+     - 63% at the start, at most 72% in every layout
+   * - Macros
+     - Template band north, header band south, state macros on the west edge
+     - The same bands, with each collar split between its channel and a region at the channel's mouth
+   * - Supply grid
+     - M8 and M9 straps at 21.6 um, nine M9 pairs
+     - M8 straps at 10.8 um, eight M9 pairs at 22.38 um
+   * - Spare cells
+     - None
+     - Release 1.3's method, with eight spare flops on ``ahb_clk``
+   * - Clock tree
+     - Insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps
+     - Same, with an east-edge arrival table of its own
+   * - IR drop and SLVT
+     - At most 2% per rail, at most 28% of cells in SLVT
+     - Same, aiming at 1.8% per rail
+   * - Scan and BIST
+     - 16 chains within 5% of each other, March C- in 5,130 cycles
+     - Same, with the chains stitched for the new placement
+
+Synthesis with the released script against the derivative's constraints gives 50,099 cells, 15,164 of them registers (revision 1.4's five new registers among them), with 7,873.8 um2 of cells beside 18,022.0 um2 of macros.
+
+Outline
+~~~~~~~
+
+We derive the outline from the die goal alone, so that no netlist figure enters it. The die is 3:2, height over width, with the long edges east and west. The core keeps the release's 2.16 um to each die edge and is cut to whole sites (0.054 um) and rows (0.270 um). The die height is then the tallest that keeps the ratio at or under 3:2.
+
+==================================================== =======================
+Step                                                 Figure
+==================================================== =======================
+Widest 3:2 die within 43,000 um2, sqrt(43,000 / 1.5) 169.31 um
+Core width, in whole sites                           3,055 sites, 164.970 um
+Die width                                            169.290 um
+Tallest die at 3:2, 1.5 x 169.290 um                 253.935 um
+Core height, in whole rows                           924 rows, 249.480 um
+Die height                                           253.800 um
+==================================================== =======================
+
+The die is 169.290 by 253.800 um, 42,965.8 um2 with a height over width of 1.4992, and the core is 164.970 by 249.480 um, 41,156.7 um2. The die area is 15.4% below release 1.0's. The ratio applies to the die, as the requirements' outline does, so the core is 0.7 um narrower and 1.0 um taller than a 3:2 core under the same goal would be (about 165.7 by 248.5 um). ``flow/compact/config.tcl`` computes these figures and stops if the derived die exceeds the goal.
+
+The macro bands take the core's width. The eight template macros of a row (16.72 um each) leave 31.2 um for its four channels, and the four header macros (33.25 um each) leave 32.0 um for two channels. Release 1.0 had channels of 9 um and 18 um.
+
+Utilization
+~~~~~~~~~~~
+
+The requirements' starting utilization of 53% belongs to release 1.0's outline, which releases 1.0 to 1.4 keep. The derivative is another outline for another chip and has a rule of its own, and none of its documents or checks judges it against 53%.
+
+- The die is 3:2 with the long edges east and west, and at most 43,000 um2.
+- The start (synthesized cells and macros over the core) is 63%.
+- Every layout of the derivative, the final one included, is at most 72% full.
+
+We expect about 68% once scan, the clock tree, repair and the spares are in, which leaves about four points below the limit for the repairs after routing.
+
+============================ =========== =====================================================================================
+Layout                       Utilization Counted from
+============================ =========== =====================================================================================
+Floorplan of release 1.5     62.92%      7,873.8 um2 of synthesized cells and 18,022.0 um2 of macros over 41,156.7 um2 of core
+Placed layout of release 1.5 67.12%      55,900 cells in 9,444.3 um2, 157.8 um2 of taps and the macros
+============================ =========== =====================================================================================
+
+The settings give the utilization check the derivative's start of 63%, the words that name it and the 72% limit. ``make compact-check-utilization`` prints the placed and final figures against them, and ``make compact-floorplan-final`` prints the outline rule, the die and core, and the start measured from the synthesized netlist. The die area itself is sign-off's goal (``die_area_um2`` at most 43,000 in the locked limits).
+
+Collar split
+~~~~~~~~~~~~
+
+Counted from the collar RTL, a template collar holds 241 registers and a header collar 811. Release 1.0's channels were already about 79% (template) and 101% (header) full, so whole collars cannot stay in the derivative's narrower channels. Only what must sit at the macro stays in a channel. These are the falling-edge input registers with their select gates, so that every macro input is still driven by a register beside it, and the read-data registers with their clock gate, so that read data still goes straight from the macro into a flop. The rising-edge request registers and the comparator go into a placement region at the channel's mouth. The regions of the template channels lie under bank 0, and those of the header channels north of the header band beside the header builder. The read data passes there on its way to the rotator and the header builder anyway.
+
+========================================================================================= ========= =========
+Part of a template collar                                                                 Registers Placed in
+========================================================================================= ========= =========
+Falling-edge input registers (``macro_*``) and their select gates                         74        Channel
+Read-data registers (``read_data_q``), ``read_issued`` and the clock gate ``u_read_gate`` 65        Channel
+Rising-edge request registers of the reader, the bridge and the BIST controller           96        Region
+Check registers (``expected_*``, ``check_valid``, ``fail_q``) and the comparator          6         Region
+========================================================================================= ========= =========
+
+The floorplan sorts each collar's registers by name. ``macro_*``, ``read_data_q``, ``read_issued`` and the clock gate ``u_read_gate`` go to the channel, and every other register of the collar to the region. Gates are taken as logic cones. The select gates are the cells up to 3 levels ahead of the falling-edge registers' D pins, and the comparator is the cells up to 8 levels ahead of the D pin of ``fail_q``. A cell joins a cone only when every load of its output is already taken and it drives no port, so a gate that also feeds other logic is placed freely. Each channel and each region is an exclusive fence with its cells as a group. A cell that a later stage adds inside a fence (a tree or repair buffer, a spare) joins that fence's group ahead of every legalization (``flow/compact/regions.tcl``).
+
+Channel widths and regions
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A channel is as wide as the macros of its band leave, shared among the band's channels and cut to whole sites. (164.970 - 8 x 16.72) / 4 = 7.802 um gives 7.776 um for a template channel, and (164.970 - 4 x 33.25) / 2 = 15.985 um gives 15.984 um for a header channel. Each channel must be at least as wide as its cells need at a density that routes:
+
+.. code-block:: text
+
+   least width = A / (0.70 x h) + 2 x 1.0 um
+
+Here A is the cell area in the channel's fence, h the channel's height (84.48 um through both template rows, 46.80 um in the header band), 0.70 the channel density and 1.0 um the halo on each macro edge. The floorplan stops if a channel is narrower than its least width. A region spans its facing pair and stands at least one halo from the band's edge, on the row grid. Its depth is A / (0.60 x span) at a region density of 0.60, at least 2.7 um (ten rows), in whole rows.
+
+The figures below come from the floorplan of release 1.5 (``build/fragment_engine_compact/floorplan/regions.txt``), with the fill of the placed layout from the floorplan check. A channel's fill at the floorplan is over its rows between the halos. The placed fill is over the rows inside the fence and counts the cells that placement added to it.
+
+====================== ===== ========== ============== ================ =============== ============
+Fence                  Cells Area (um2) Size (um)      Least width (um) Fill, floorplan Fill, placed
+====================== ===== ========== ============== ================ =============== ============
+``template_channel_0`` 1,172 246.6      7.776 wide     6.171            50.5%           55.6%
+``template_channel_1`` 1,173 246.7      7.776 wide     6.172            50.6%           56.1%
+``template_channel_2`` 1,174 246.8      7.776 wide     6.174            50.6%           55.4%
+``template_channel_3`` 1,173 246.7      7.776 wide     6.172            50.6%           56.0%
+``header_channel_0``   2,111 452.8      15.984 wide    15.823           69.2%           77.1%
+``header_channel_1``   2,120 453.0      15.984 wide    15.827           69.2%           77.6%
+``template_mouth_0``   594   169.6      41.216 x 7.020 \-               58.6%           59.1%
+``template_mouth_1``   595   169.8      41.216 x 7.020 \-               58.7%           59.2%
+``template_mouth_2``   596   169.8      41.216 x 7.020 \-               58.7%           59.3%
+``template_mouth_3``   600   170.0      41.216 x 7.020 \-               58.8%           59.3%
+``header_mouth_0``     983   251.1      82.484 x 5.130 \-               59.3%           59.8%
+``header_mouth_1``     958   248.1      82.484 x 5.130 \-               58.6%           59.4%
+====================== ===== ========== ============== ================ =============== ============
+
+The template channels have 1.6 um more than they need. The header channels have only 0.16 um more and are the fullest fences, at 77% after placement. The floorplan check (``scripts/check_compact_floorplan.tcl``) derives each channel's least width again from the cells that the floorplan put into its fence, and fails on a narrower channel or on a fence more than 85% full.
+
+Half-cycle request path
+~~~~~~~~~~~~~~~~~~~~~~~
+
+A request register in a region launches on the rising edge, and the falling-edge input register beside the macro captures half a core period later, 444 ps. Through the select gates, the way to bank 1's registers at the top of a template channel is up to about 90 um. We judge these paths at placement, at the slow corner with placement parasitics, in the floorplan trial (``make compact-trial``). It reports the worst path from each region to the falling-edge registers of its channel. On the placed layout of release 1.5:
+
+==================== ================== ===================== ========= ========
+Region               Collar             End of the worst path Slack     Distance
+==================== ================== ===================== ========= ========
+``template_mouth_0`` ``g_template[8]``  ``macro_address[1]``  +117.6 ps 73.1 um
+``template_mouth_1`` ``g_template[10]`` ``macro_address[6]``  +112.6 ps 74.0 um
+``template_mouth_2`` ``g_template[12]`` ``macro_address[7]``  +132.8 ps 65.9 um
+``template_mouth_3`` ``g_template[14]`` ``macro_address[7]``  +120.4 ps 81.7 um
+``header_mouth_0``   ``g_header[0]``    ``macro_address[4]``  +173.0 ps 9.0 um
+``header_mouth_1``   ``g_header[2]``    ``macro_address[1]``  +174.8 ps 36.6 um
+==================== ================== ===================== ========= ========
+
+Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +11.9 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics.
+
+Routing room
+~~~~~~~~~~~~
+
+The 512-bit read data leaves the template channels south through the regions towards the rotator, and the collars' request buses come north from the template reader, so both cross the south edge of the template regions. On the first trial, which had no room there, the global route overflowed along the south edge of the two centre template regions. A soft placement blockage 4.05 um (15 rows) deep therefore runs across the whole core directly south of the template regions (y 154.98 to 159.03 um). It keeps logic out of that band, so the crossing wires keep their tracks.
+
+A second band, 2.7 um deep north of the header regions, was tried as well and left out (``header_room_depth`` 0), because it raised the trial's total overflow from 33 to 53. With the template band alone the trial's global route has a total overflow of 33. Its tightest place lies in the middle band at (73.0, 65.0) um, at 114% of what detailed routing can fill, and 2.8% of the die is above 100%.
+
+Pins
+~~~~
+
+The pins keep their edges and release 1.0's data flow, and the release's pin script places them on the derivative's edges. The east pins keep release 1.0's order from north to south, so the MAC's connection list is unchanged, while their places follow the shorter edge. The script spreads them evenly over the middle band, between the top of the header band and the bottom of bank 0, so the pitch follows from that span. ``core_clk`` and ``core_rst_n`` stay between the two halves of the data bus, at the middle of the edge. The figures of release 1.5 are those of the placed layout.
+
+=============================== ============= ====================================
+East edge                       Release 1.0   Release 1.5
+=============================== ============= ====================================
+Pins, on M4 and M6 in turn      524           524
+Span                            138.932 um    117.924 um
+Mean pitch                      0.266 um      0.225 um
+``core_clk`` and ``core_rst_n`` At the middle 0.11 and 0.31 um south of the middle
+=============================== ============= ====================================
+
+``make compact-check-east-order`` compares the east pins of a layout with release 1.0's table, by name and from north to south, and fails on the first position that differs. The floorplan check holds the clock and reset pins within 5 um of the middle of the east pins' span. The derivative's own pin order table gives the places.
+
+Power grid
+~~~~~~~~~~
+
+The same power in 85% of the area raises the current in each strap, so the derivative takes the grade's grid. Its M8 straps are 1.6 um wide at 10.8 um, half release 1.0's pitch (23 M8 straps a net on this core), with release 1.0's via stacks down to the rails and into the state macros' supply pins. M7 and the layers below it are as in release 1.0.
+
+The M9 straps are the block's supply pins. They keep release 1.0's width (1.6 um), spacing (1.0 um) and offset (2.0 um). Release 1.0's 21.6 um pitch gives eight pairs over this core's width (164.970 / 21.6 = 7.6, rounded), and the settings spread those eight pairs across the core at 22.38 um, the largest multiple of 0.02 um that fits. Release 1.0 has nine pairs.
+
+Sign-off counts every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once, so the grid is sized for BIST even though sign-off's power activity is the functional workload's. The review estimated the static drop at about 1.4% on the grade's grid, and at most about 1.6% scaled for the power density (estimates). Sign-off's IR check gives the figure of the final layout.
+
+Spare cells
+~~~~~~~~~~~
+
+The spares follow release 1.3 (section *Spare cells (release 1.3)*). They have the same cluster mix, with an ``SDFLx1`` in each collar-channel cluster, islands of three rows with fixed fillers, the same tie rules, M2 fences during routing and pin access rule. Clusters are placed beside units, on a diamond grid of 23 um and then wherever a site is still out of reach, so that every standard-cell site lies within 25 um of a cluster.
+
+The derivative changes two settings. Four clusters hang on ``ahb_clk``, two beside the AHB slave and two beside the bridge, which gives eight spare flops in the fabric domain, since revision 1.4 used all four of release 1.3's. The clock tree stage may also hang four spare leaf buffers on one net of the tree instead of three. The clusters of the placed layout of release 1.5 are these:
+
+============ ======== ========================================================================================================================
+Placed by    Clusters Clock
+============ ======== ========================================================================================================================
+Unit         7        ``ahb_clk`` (two beside the AHB slave, two beside the bridge), ``core_clk`` (state unit, request input, BIST controller)
+Diamond grid 27       ``core_clk``
+Reach fill   22       ``core_clk``
+All          56       19 of them in collar channels, each with an ``SDFLx1``
+============ ======== ========================================================================================================================
+
+The cluster count follows from the reach, not from a share of the cells. On the placed layout of release 1.5 the 56 clusters hold 784 cells, 112 of them flops, which is 1.40% of the 55,900 placed cells. The clock tree and the repairs add cells after placement, so the share in the final layout is lower.
+
+The fabric clock's tree has 12 leaf buffers for its 121 sinks, and the leaf buffers at the depth where most of them hang are all driven from one net (``clknet_2_0__f_ahb_clk``, depth 3). Each cluster's two flops get a leaf buffer of their own on that net, as in release 1.3, so the four ``ahb_clk`` clusters put four new buffers on it, and it then drives 16 loads. Release 1.3's tree stage allows three such buffers on a net, and the derivative's settings, read after it, allow four (``spares_per_net``). No other spare setting changes.
+
+Constraints
+~~~~~~~~~~~
+
+The released constraints, settings and synthesis script stay as they are. The derivative's constraints (``constraints/compact/fragment_engine_compact.sdc``) read the released file and add the constraints below. Revision 1.4's own constraints name the synchronizers' first stages by their spare names, which the derivative does not have, so its two crossings are named here by their synthesized registers.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 34 40
+
+   * - Constraint
+     - Objects
+     - Reason
+   * - ``set_max_fanout 32``
+     - The whole design
+     - The grade's limit, which the released file lacks. The tree builder sizes its sink clusters from it, and the spare flops' leaf buffers join only nets below it.
+   * - ``set_max_delay 888 -ignore_clock_latency`` and ``set_false_path -hold``, outside shift
+     - ``u_mbist_controller.done$_SDFF_PP0_`` to ``u_ahb_slave.done_first_n$_DFF_P_/D``
+     - BIST done into the fabric's two-stage synchronizer. One core period bounds the wire into the first stage, as for the bridge, and hold has no meaning between the two unrelated clocks.
+   * - The same
+     - ``bist_pass$_DFF_P_`` to ``u_ahb_slave.pass_first_n$_DFF_P_/D``
+     - The register that reads "no collar has failed", into the fabric's two-stage synchronizer, for the same reasons
+
+In shift both clocks come from the tester's one clock with the same edges, and the two crossings are timed for setup and hold as they are. The sign-off configuration names the fanout limit under ``[timing]`` (``max_fanout = 32``) and the same two source registers in its crossing entries.
+
+Synthesis, every layout stage and sign-off read these constraints. Synthesis and each layout stage read the core period back after loading them and stop on any period other than 888 ps (the layout stages in func and bist). ``make compact-period-cases`` shows this on a copy of the constraints at 800 ps, which stops synthesis and each of the ten layout stages (floorplan, power, pins, global, place, cts, route, eco, final and view).
+
+Checks
+~~~~~~
+
+Every own check of release 1.3 runs on the derivative with its own figures (``make compact-signoff-own``). These are equivalence, reset, clock tree and clock slew, utilization with the derivative's rule, BIST, the scan chains and the scan simulation, the floorplan, the east pin order, the spares and the worst paths. The floorplan check adds the 3:2 outline, the channels' derived widths and every fence's fill, and the east order is compared with release 1.0's table. ``make compact-cases`` runs the derivative's own checks on damaged copies of the final layout, and each of them must fail:
+
+===================== =========== ===========================================================================================
+Case                  Check       Damage
+===================== =========== ===========================================================================================
+``outline_stretched`` Floorplan   The die 10 um taller, off 3:2
+``channel_narrowed``  Floorplan   A macro of bank 0 moved 1.5 um into ``template_channel_0``, narrower than its derived width
+``east_pins_swapped`` East order  ``mac_data[200]`` and ``mac_data[201]`` swapped
+``utilization_over``  Utilization 30% of the logic cells placed twice, over the 72% limit
+===================== =========== ===========================================================================================

@@ -232,20 +232,33 @@ foreach inst $state {
 }
 
 # CHANNELS AND REGIONS
-# Each channel's least width is derived again from the collar cells that the floorplan put
-# into its fence, and compared with the width between the facing
-# macros' edges. Each fence's fill is its cells' area over its rows.
+# The fences guide placement and are taken away ahead of the clock tree, so their boxes and
+# groups are read from the floorplan stage's layout. Each channel's least width is derived
+# again from the collar cells that the floorplan put into its fence, and compared with the
+# width between the facing macros' edges. Each fence's fill is the area of the logic cells
+# that stand in its box over its rows.
 proc fence {name} {
-  set region [$::block findRegion $name]
-  if {$region eq "NULL" || [llength [$region getBoundaries]] != 1} {
+  if {![info exists ::floorplan_areas]} {
+    set ::floorplan_areas [floorplan_fence_areas]
+  }
+  if {![dict exists $::floorplan_boxes $name]} {
     return {}
   }
-  set box [lindex [$region getBoundaries] 0]
+  lassign [dict get $::floorplan_boxes $name] x0 y0 x1 y1
   set members {}
-  foreach group [$region getGroups] {
-    set members [concat $members [$group getInsts]]
+  foreach inst [$::block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} [$master getName]]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set cx [expr {$x + [$master getWidth] / 2}]
+    set cy [expr {$y + [$master getHeight] / 2}]
+    if {$cx >= $x0 && $cx < $x1 && $cy >= $y0 && $cy < $y1} {
+      lappend members $inst
+    }
   }
-  return [list box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] members $members]
+  return [list box [list $x0 $y0 $x1 $y1] members $members]
 }
 
 proc row_area {box} {
@@ -275,6 +288,7 @@ proc floorplan_fence_areas {} {
   if {![info exists ::env(CHECK_FLOORPLAN_DEF)] || ![file isfile $::env(CHECK_FLOORPLAN_DEF)]} {
     cannot_run "CHECK_FLOORPLAN_DEF does not name the floorplan stage's layout"
   }
+  set ::floorplan_boxes {}
   set handle [open $::env(CHECK_FLOORPLAN_DEF)]
   set section ""
   set masters {}
@@ -282,6 +296,10 @@ proc floorplan_fence_areas {} {
   set group ""
   while {[gets $handle line] >= 0} {
     if {[regexp {^(COMPONENTS|GROUPS) } $line -> section]} {
+      continue
+    }
+    if {[regexp {^\s*- (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \) \+ TYPE FENCE} $line -> region x0 y0 x1 y1]} {
+      dict set ::floorplan_boxes $region [list $x0 $y0 $x1 $y1]
       continue
     }
     if {[regexp {^END (COMPONENTS|GROUPS)} $line]} {
@@ -305,6 +323,9 @@ proc floorplan_fence_areas {} {
     }
   }
   close $handle
+  if {[dict size $::floorplan_boxes] != [dict size $groups]} {
+    cannot_run "the floorplan layout has [dict size $::floorplan_boxes] fence boxes and [dict size $groups] groups"
+  }
   set areas {}
   dict for {group members} $groups {
     set area 0.0
@@ -380,7 +401,8 @@ proc check_mouth {name west east edge side} {
 for {set c 0} {$c < 4} {incr c} {
   set pair0 [lrange $template [expr {2 * $c}] [expr {2 * $c + 1}]]
   set pair1 [lrange $template [expr {8 + 2 * $c}] [expr {9 + 2 * $c}]]
-  check_channel template_channel_$c [concat $pair0 $pair1]
+  check_channel template_channel_${c}_bank0 $pair0
+  check_channel template_channel_${c}_bank1 $pair1
   check_mouth template_mouth_$c {*}$pair0 $bank0_bottom south
 }
 for {set c 0} {$c < 2} {incr c} {

@@ -131,3 +131,31 @@ built = "build/fragment_engine_compact/handoff/scan_chains.rst"
 [[rebuilt]]
 committed = "doc/spare_cells_compact.rst"
 built = "build/fragment_engine_compact/handoff/spare_cells.rst"
+
+# OWN CHECKS OF RELEASE 1.5
+# Each breaks what an own check of this layout must catch, in a copy of the project and
+# its build.
+
+[[fault]]
+name = "compact_outline_off_3_to_2"
+build = "python3 tests/cases/compact/outline_stretched.py build/fragment_engine_compact/final/fragment_engine.def build/compact_fault.def && mv build/compact_fault.def build/fragment_engine_compact/final/fragment_engine.def"
+command = "make compact-floorplan-final"
+says = "FAIL  outline/aspect"
+needs = ["build/fragment_engine_compact/final/fragment_engine.def", "build/fragment_engine_compact/floorplan/fragment_engine.def", "build/fragment_engine_compact/synth/fragment_engine.v"]
+release = true
+
+[[fault]]
+name = "compact_template_channel_narrowed"
+build = "python3 tests/cases/compact/channel_narrowed.py build/fragment_engine_compact/final/fragment_engine.def build/compact_fault.def && mv build/compact_fault.def build/fragment_engine_compact/final/fragment_engine.def"
+command = "make compact-floorplan-final"
+says = "FAIL  channel/template_channel_0_bank0"
+needs = ["build/fragment_engine_compact/final/fragment_engine.def", "build/fragment_engine_compact/floorplan/fragment_engine.def", "build/fragment_engine_compact/synth/fragment_engine.v"]
+release = true
+
+[[fault]]
+name = "compact_east_pins_swapped"
+build = "python3 tests/cases/compact/east_pins_swapped.py build/fragment_engine_compact/final/fragment_engine.def build/compact_fault.def && mv build/compact_fault.def build/fragment_engine_compact/final/fragment_engine.def"
+command = "make compact-check-east-order"
+says = "FAIL  east order: position"
+needs = ["build/fragment_engine_compact/final/fragment_engine.def"]
+release = true

@@ -182,9 +182,10 @@ if {$scan_swap_script ne ""} {
 }
 
 # COLLAR FENCES
-# Each template channel column holds the channel side of four collars (a facing pair in
-# each bank), each header channel that of one pair; the region at each channel's mouth
-# holds their request side. A channel's least width and a region's depth follow from the
+# Each template channel holds the channel side of its facing pair in a fence beside that
+# pair, one for each bank, so that a collar's gated read-data clock stays short; each
+# header channel holds that of its pair. The region at the mouth of a template channel
+# column holds the request side of both banks' pairs, that of a header channel its pair's. A channel's least width and a region's depth follow from the
 # cells' area at the settings' densities, measured after the scan swap.
 set row [dbu $row_height]
 set halo [dbu $macro_halo]
@@ -257,7 +258,8 @@ for {set c 0} {$c < 4} {incr c} {
   set west [[lindex $pair0 0] getBBox]
   set east [[lindex $pair0 1] getBBox]
   set top [[lindex $pair1 0] getBBox]
-  set mouths [channel_fence template_channel_$c [concat $pair0 $pair1] [$west xMax] [$west yMin] [$east xMin] [$top yMax]]
+  set mouths [channel_fence template_channel_${c}_bank0 $pair0 [$west xMax] [$west yMin] [$east xMin] [$west yMax]]
+  lappend mouths {*}[channel_fence template_channel_${c}_bank1 $pair1 [$west xMax] [$top yMin] [$east xMin] [$top yMax]]
   mouth_fence template_mouth_$c $mouths [$west xMin] [$east xMax] [$west yMin] south
 }
 for {set c 0} {$c < 2} {incr c} {

@@ -190,3 +190,33 @@ if {[info commands region_detailed_placement] eq ""} {
     region_detailed_placement {*}$args
   }
 }
+
+# FENCES AWAY AHEAD OF THE TREE
+# The fences guide placement only. The tree builder places no buffer inside a fence whose
+# group it is not in, so with the fences in place the read-data registers of bank 1 got
+# their clock over 80 um of unbuffered wire from below the template band (skew 114 ps at
+# the tree). The fences are taken away before the tree is built: the collar cells stay
+# where placement put them, and later legalizations move cells only locally.
+proc region_dissolve {} {
+  set block [ord::get_db_block]
+  set count 0
+  foreach region [$block getRegions] {
+    foreach group [$region getGroups] {
+      foreach inst [$group getInsts] {
+        $group removeInst $inst
+      }
+      odb::dbGroup_destroy $group
+    }
+    odb::dbRegion_destroy $region
+    incr count
+  }
+  puts "regions: $count fences taken away ahead of the clock tree"
+}
+
+if {[info commands region_clock_tree_synthesis] eq ""} {
+  rename clock_tree_synthesis region_clock_tree_synthesis
+  proc clock_tree_synthesis {args} {
+    region_dissolve
+    region_clock_tree_synthesis {*}$args
+  }
+}

@@ -49,8 +49,8 @@ proc fence_registers {name pattern} {
   return $found
 }
 
-foreach {channel mouth} {template_channel_0 template_mouth_0 template_channel_1 template_mouth_1
-    template_channel_2 template_mouth_2 template_channel_3 template_mouth_3
+foreach {channel mouth} {template_channel_0_bank1 template_mouth_0 template_channel_1_bank1 template_mouth_1
+    template_channel_2_bank1 template_mouth_2 template_channel_3_bank1 template_mouth_3
     header_channel_0 header_mouth_0 header_channel_1 header_mouth_1} {
   set from [fence_registers $mouth SDFH*]
   set to [fence_registers $channel SDFL*]

@@ -7,7 +7,7 @@ import sys
 
 PLACEMENT = re.compile(r"^(\s*- (\S+) \S+ .*?\+ (?:PLACED|FIXED|COVER) \( )(-?\d+)( -?\d+ \).*)$")
 
-# The east macro of bank 0's first pair faces template_channel_0 with its pins on the
+# The east macro of bank 0's first pair faces template_channel_0_bank0 with its pins on the
 # west, so a move to the west narrows that channel.
 MACRO = "g_template[1].u_collar.u_macro"
 
