@@ -6,7 +6,7 @@ CONFIG := signoff/fragment_engine.toml
 SIGNOFF_OUT := build/signoff
 SIGNOFF_FLAGS ?=
 
-.PHONY: help ci function eco-function early equiv-global signoff signoff-command handoff clean
+.PHONY: help ci function eco-function early equiv-global signoff signoff-layouts signoff-command handoff clean
 
 help:
 	@echo "make ci        function checks of both revisions, flow through global placement, equivalence, early sign-off"
@@ -17,8 +17,10 @@ help:
 	@echo "make handoff   GDS, LEF, Liberty, netlist, SPEF, SDC and the pin, clock and chain tables"
 	@echo "make handoff-check   read the views back against the final layout"
 	@echo "make spares-gds release 1.3: the 1.25 GHz grade laid out again with spare cells, to GDS"
-	@echo "make signoff   every stage of releases 1.0, 1.1, 1.2 and 1.3 from the checkout, the sign-off"
-	@echo "               command on all four and the own checks on all four layouts"
+	@echo "make metal-gds release 1.4: revision 1.4 in metal alone on release 1.3's final layout"
+	@echo "make compact-gds release 1.5: the compact derivative, revision 1.4 in a 3:2 outline of at most 43,000 um2"
+	@echo "make signoff   every stage of releases 1.0 to 1.5 from the checkout, the sign-off command on all"
+	@echo "               six layouts and the own checks on all six"
 
 include tools/synth.mk
 include tools/pnr.mk
@@ -51,7 +53,7 @@ early: place-ci
 # Each step runs even when an earlier one failed; the closing line counts them.
 CI_STEPS := tools-present model function place-ci equiv-global early eco-function eco-bridge-test eco-cases \
   grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed spares-place metal-function \
-  metal-ci-map
+  metal-ci-map compact-ci
 
 equiv-global:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
@@ -71,18 +73,28 @@ ci:
 
 # HAND-OFF VIEWS
 # The views, and the tables of the integration notes built from them into the build folder
-handoff: gds views handoff-tables eco-handoff grade-handoff metal-handoff
+handoff: gds views handoff-tables eco-handoff grade-handoff metal-handoff compact-handoff
 
 # SIGN-OFF
-# Release 1.0 and revision 1.1 are judged side by side, each run with its own threads and
-# log, then the 1.25 GHz grade and release 1.3, and then release 1.4 alone, so that no
-# more than two runs share the machine's memory. The project's own checks follow on all
-# five layouts even when a run fails, and the target fails if anything did.
+# The compact derivative's layout, which shares no stage with the others, is built beside
+# theirs, each at the flow's pinned thread count. Release 1.0 and revision 1.1 are then
+# judged side by side, each run with its own threads and log, then the 1.25 GHz grade and
+# release 1.3, then release 1.4 and release 1.5, so that no more than two runs share the
+# machine's memory. The project's own checks follow on all six layouts even when a run
+# fails, and the target fails if anything did.
 SIGNOFF_JOBS ?= 4
 SIGNOFF_LOGS := build/signoff-logs
 
-signoff-command: gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-handoff-tables spares-gds \
-  spares-handoff-tables metal-gds metal-handoff-tables
+signoff-layouts:
+	@mkdir -p $(SIGNOFF_LOGS)
+	@status=0; \
+	$(MAKE) --no-print-directory compact-gds compact-handoff-tables > $(SIGNOFF_LOGS)/compact-layout.log 2>&1 & compact=$$!; \
+	$(MAKE) --no-print-directory gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-handoff-tables spares-gds \
+	  spares-handoff-tables metal-gds metal-handoff-tables || status=1; \
+	wait $$compact || { status=1; tail -n 20 $(SIGNOFF_LOGS)/compact-layout.log; }; \
+	exit $$status
+
+signoff-command: signoff-layouts
 	@mkdir -p $(SIGNOFF_LOGS)
 	@status=0; \
 	$(SIGNOFF) run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/release.log 2>&1 & release=$$!; \
@@ -91,8 +103,10 @@ signoff-command: gds handoff-tables eco-gds eco-handoff-tables grade-gds grade-h
 	$(SIGNOFF) run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/grade.log 2>&1 & grade=$$!; \
 	$(SIGNOFF) run $(SPARES_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/spares.log 2>&1 & spares=$$!; \
 	wait $$grade || status=1; wait $$spares || status=1; \
-	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/metal.log 2>&1 || status=1; \
-	for log in release revision grade spares metal; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
+	$(SIGNOFF) run $(METAL_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/metal.log 2>&1 & metal=$$!; \
+	$(SIGNOFF) run $(COMPACT_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) > $(SIGNOFF_LOGS)/compact.log 2>&1 & compact=$$!; \
+	wait $$metal || status=1; wait $$compact || status=1; \
+	for log in release revision grade spares metal compact; do echo "== $$log"; grep -E "^(PASS|FAIL|N/A|OPEN|SIGNOFF)|^ +(fail|note)" $(SIGNOFF_LOGS)/$$log.log; done; \
 	exit $$status
 
 signoff:
@@ -106,7 +120,9 @@ signoff:
 	echo "== bad inputs, release 1.3"; $(MAKE) spares-cases || status=1; \
 	echo "== own checks, release 1.4"; $(MAKE) metal-signoff-own || status=1; \
 	echo "== bad inputs, release 1.4"; $(MAKE) metal-cases || status=1; \
+	echo "== own checks, release 1.5"; $(MAKE) compact-signoff-own || status=1; \
+	echo "== bad inputs, release 1.5"; $(MAKE) compact-cases compact-period-cases || status=1; \
 	exit $$status
 
 clean:
-	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(METAL_BUILD) $(SIGNOFF_OUT)
+	rm -rf build/$(PNR_DESIGN) $(ECO_BUILD) $(GRADE_BUILD) $(SPARES_BUILD) $(METAL_BUILD) $(COMPACT_BUILD) $(SIGNOFF_OUT)

@@ -74,12 +74,26 @@ compact-function: compact-src
 
 # LAYOUT
 # The release's targets of the same name, on this build
-COMPACT_TARGETS := floorplan place place-ci cts route route-eco final gds views layout-report final-picture equiv-layout \
+COMPACT_TARGETS := floorplan cts route route-eco final gds views layout-report final-picture equiv-layout \
   check-reset check-clock-tree check-clock-slew check-bist scan-sim equiv-synth
 .PHONY: $(addprefix compact-,$(COMPACT_TARGETS))
 
 $(addprefix compact-,$(COMPACT_TARGETS)): compact-src
 	@$(COMPACT_MAKE) $(patsubst compact-%,%,$@)
+
+# PLACEMENT
+# The release's reports and picture, and the derivative's own floorplan check
+.PHONY: compact-place compact-ci
+compact-place: compact-src
+	@$(COMPACT_MAKE) place-report layout-picture
+	@$(MAKE) --no-print-directory compact-floorplan-check
+
+# CONTINUOUS INTEGRATION
+# Synthesis, floorplan and the first placement, timed in every mode, with the floorplan
+# check on that placement
+compact-ci: compact-src
+	@$(COMPACT_MAKE) $(foreach mode,$(PNR_MODES),$(COMPACT_BUILD)/global/reports/timing_$(mode).txt)
+	$(call compact_floorplan_check,$(COMPACT_BUILD)/global/$(PNR_DESIGN).def,$(COMPACT_CHECK_DIR)/floorplan_global.log)
 
 # FLOORPLAN TRIAL
 # The placed layout timed at placement and routed globally by laypnr, as flow/compact/trial.tcl
@@ -98,6 +112,9 @@ compact-trial: compact-placed
 	@grep -A12 "GRT-0096" $(COMPACT_TRIAL)/trial.log | tail -n +2
 	@grep "GRT-9011" $(COMPACT_TRIAL)/trial.log || true
 	@cat $(COMPACT_TRIAL)/figures.txt
+	@$(PYTHON) scripts/congestion_map.py --guides $(COMPACT_TRIAL)/guides.txt --def $(COMPACT_BUILD)/place/$(PNR_DESIGN).def \
+	  --log $(COMPACT_TRIAL)/trial.log --congestion $(COMPACT_TRIAL)/congestion.rpt \
+	  --title "Floorplan trial of release 1.5, global route at placement" --out $(COMPACT_TRIAL)/congestion.png
 
 # SCAN CHAINS
 # The spare flops, listed by name in the committed spare table, are the only flops
