@@ -251,8 +251,8 @@ Release 1.5 (revision 1.4's function laid out again in a 3:2 outline of at most 
    * - C2
      - The template channels cannot hold their collars. A template collar holds 241 registers (96 rising-edge request, 74 falling-edge, 65 read data, 6 check), about 225 um2 a facing pair with their gates, and a channel of at most 8 um would be 93 to 101% full. Release 1.0's 9 um channels were already about 79% full. Bank 1's collars can spill only into bank 0's channel, which is full too.
      - serious
-     - Only the falling-edge input registers with their select gates and the read-data registers with their clock gate stay in a channel. The rising-edge request registers and the comparator go into a region at the channel's mouth under bank 0. Channel widths and region depths are derived from the cell area they hold (density 0.70 in a channel, 0.60 in a region), and the half-cycle path from a request register to bank 1's falling-edge registers (444 ps, up to about 90 um) is judged at placement.
-     - ``make compact-trial`` (each fence's fill, overflow, congestion map and the half-cycle paths timed at placement). The channel and fill lines of the floorplan check on the placed and final layouts (``make compact-floorplan-check``, ``make compact-floorplan-final``). ``make compact-cases``, whose case ``channel_narrowed`` the floorplan check fails.
+     - Only the falling-edge input registers with their select gates and the read-data registers with their clock gate stay in a channel, in a fence beside their own facing pair, one for each bank. The rising-edge request registers and the comparator go into a region at the channel's mouth under bank 0. Channel widths and region depths are derived from the cell area they hold (density 0.70 in a channel, 0.60 in a region), and the half-cycle path from a request register to bank 1's falling-edge registers (444 ps, up to about 100 um) is judged at placement. The fences guide placement only and are taken away ahead of the clock tree.
+     - ``make compact-trial`` (each fence's fill, overflow, congestion map and the half-cycle paths timed at placement). The channel and fill lines of the floorplan check on the placed and final layouts (``make compact-floorplan-check``, ``make compact-floorplan-final``), which read the fences from the floorplan stage's layout. The own clock tree check on the final layout. ``make compact-cases``, whose case ``channel_narrowed`` the floorplan check fails on ``template_channel_0_bank0``.
    * - C3
      - The header channels overflow, and the named fallback does not fit. A header collar holds 811 registers, about 750 um2 a pair with its XOR and select gates, against about 600 um2 in a channel of at most about 16 um. Release 1.0's 18 um channels were already about 101% full. Stacking the header pairs in the south-west corner (94.1 um tall) would leave about 68 um of west edge, where the state macros and the pacer pins take about 77 um.
      - serious
@@ -263,6 +263,8 @@ Release 1.5 (revision 1.4's function laid out again in a 3:2 outline of at most 
      - serious
      - The derivative's constraints set the grade's limit of 32 on the whole design, and its sign-off configuration names it under ``[timing]`` (``max_fanout = 32``).
      - Sign-off's electrical check of ``signoff/fragment_engine_compact.toml``, which judges fanout on every net, clock nets included
+
+C2's fix changed after the review, because the own clock tree check failed on the first two full layouts. The first had one fence for each template channel through both banks, so a collar's read-data registers spread over the whole channel. The second had one fence for each bank, but kept the fences through the clock tree stage, and the tree builder put no buffer in bank 1's channels. The fix now has one fence for each bank and takes the fences away ahead of the clock tree, and the final layout passes the clock tree check (*Fragment engine specification*, section *Fences and the clock tree*).
 
 The review also raised three minor items.
 

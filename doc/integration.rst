@@ -219,7 +219,7 @@ These change from release 1.4:
 Figures
 """""""
 
-The die size and area follow from the derivative's outline. The other figures of the hand-off come from the sign-off run of the release.
+The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R38. Clock insertion and skew are at the slow corner. The other figures of the hand-off come from the sign-off run of the release.
 
 .. list-table::
    :header-rows: 1
@@ -237,6 +237,21 @@ The die size and area follow from the derivative's outline. The other figures of
    * - Core
      - 180.4 by 270.5 um
      - 164.970 by 249.480 um
+   * - Cells, final layout
+     - 60,104
+     - 60,010
+   * - Utilization, final
+     - 57.54%
+     - 67.85%
+   * - SLVT share
+     - 4.58%
+     - 6.48%
+   * - Clock insertion, skew
+     - 294.7 ps, 34.3 ps
+     - 298.0 ps, 45.8 ps
+   * - Scan chains
+     - 947 to 951 flops, 14 lockup latches
+     - 947 to 948 flops, 12 lockup latches
 
 Current per copy and supply pins: see the run record of the release run.
 

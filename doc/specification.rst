@@ -514,14 +514,17 @@ The requirements' starting utilization of 53% belongs to release 1.0's outline, 
 - The start (synthesized cells and macros over the core) is 63%.
 - Every layout of the derivative, the final one included, is at most 72% full.
 
-We expect about 68% once scan, the clock tree, repair and the spares are in, which leaves about four points below the limit for the repairs after routing.
+With scan, the spares, the clock tree and the repairs in, the final layout is 67.85% full, about four points below the limit.
 
 ============================ =========== =====================================================================================
 Layout                       Utilization Counted from
 ============================ =========== =====================================================================================
 Floorplan of release 1.5     62.92%      7,873.8 um2 of synthesized cells and 18,022.0 um2 of macros over 41,156.7 um2 of core
-Placed layout of release 1.5 67.12%      55,900 cells in 9,444.3 um2, 157.8 um2 of taps and the macros
+Placed layout of release 1.5 67.12%      55,932 cells in 9,443.4 um2, 157.8 um2 of taps and the macros
+Final layout of release 1.5  67.85%      60,010 cells in 9,743.9 um2, 157.8 um2 of taps and the macros
 ============================ =========== =====================================================================================
+
+The cell counts are logic cells, without fill and taps.
 
 The settings give the utilization check the derivative's start of 63%, the words that name it and the 72% limit. ``make compact-check-utilization`` prints the placed and final figures against them, and ``make compact-floorplan-final`` prints the outline rule, the die and core, and the start measured from the synthesized netlist. The die area itself is sign-off's goal (``die_area_um2`` at most 43,000 in the locked limits).
 
@@ -539,7 +542,9 @@ Rising-edge request registers of the reader, the bridge and the BIST controller 
 Check registers (``expected_*``, ``check_valid``, ``fail_q``) and the comparator          6         Region
 ========================================================================================= ========= =========
 
-The floorplan sorts each collar's registers by name. ``macro_*``, ``read_data_q``, ``read_issued`` and the clock gate ``u_read_gate`` go to the channel, and every other register of the collar to the region. Gates are taken as logic cones. The select gates are the cells up to 3 levels ahead of the falling-edge registers' D pins, and the comparator is the cells up to 8 levels ahead of the D pin of ``fail_q``. A cell joins a cone only when every load of its output is already taken and it drives no port, so a gate that also feeds other logic is placed freely. Each channel and each region is an exclusive fence with its cells as a group. A cell that a later stage adds inside a fence (a tree or repair buffer, a spare) joins that fence's group ahead of every legalization (``flow/compact/regions.tcl``).
+The floorplan sorts each collar's registers by name. ``macro_*``, ``read_data_q``, ``read_issued`` and the clock gate ``u_read_gate`` go to the channel, and every other register of the collar to the region. Gates are taken as logic cones. The select gates are the cells up to 3 levels ahead of the falling-edge registers' D pins, and the comparator is the cells up to 8 levels ahead of the D pin of ``fail_q``. A cell joins a cone only when every load of its output is already taken and it drives no port, so a gate that also feeds other logic is placed freely.
+
+Each region and each channel section is an exclusive fence with its cells as a group. A template channel has one fence for each bank, beside that bank's facing pair (``template_channel_<c>_bank0`` and ``template_channel_<c>_bank1``, 42.000 um tall each), and a header channel has one fence over its pair. The region at the mouth of a template channel holds the request side of both banks' pairs.
 
 Channel widths and regions
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -550,58 +555,83 @@ A channel is as wide as the macros of its band leave, shared among the band's ch
 
    least width = A / (0.70 x h) + 2 x 1.0 um
 
-Here A is the cell area in the channel's fence, h the channel's height (84.48 um through both template rows, 46.80 um in the header band), 0.70 the channel density and 1.0 um the halo on each macro edge. The floorplan stops if a channel is narrower than its least width. A region spans its facing pair and stands at least one halo from the band's edge, on the row grid. Its depth is A / (0.60 x span) at a region density of 0.60, at least 2.7 um (ten rows), in whole rows.
+Here A is the cell area in the channel's fence, h the fence's height (42.00 um beside one template bank, 46.80 um in the header band), 0.70 the channel density and 1.0 um the halo on each macro edge. The floorplan stops if a channel is narrower than its least width. A region spans its facing pair and stands at least one halo from the band's edge, on the row grid. Its depth is A / (0.60 x span) at a region density of 0.60, at least 2.7 um (ten rows), in whole rows.
 
-The figures below come from the floorplan of release 1.5 (``build/fragment_engine_compact/floorplan/regions.txt``), with the fill of the placed layout from the floorplan check. A channel's fill at the floorplan is over its rows between the halos. The placed fill is over the rows inside the fence and counts the cells that placement added to it.
+The figures below come from the floorplan of release 1.5 (``build/fragment_engine_compact/floorplan/regions.txt``), with the fill of the final layout from the floorplan check on it. A channel's fill at the floorplan is over its rows between the halos. The final fill is the area of the logic cells that stand in the fence's box over the rows inside it, so it also counts the tree and repair buffers and the spares there.
 
-====================== ===== ========== ============== ================ =============== ============
-Fence                  Cells Area (um2) Size (um)      Least width (um) Fill, floorplan Fill, placed
-====================== ===== ========== ============== ================ =============== ============
-``template_channel_0`` 1,172 246.6      7.776 wide     6.171            50.5%           55.6%
-``template_channel_1`` 1,173 246.7      7.776 wide     6.172            50.6%           56.1%
-``template_channel_2`` 1,174 246.8      7.776 wide     6.174            50.6%           55.4%
-``template_channel_3`` 1,173 246.7      7.776 wide     6.172            50.6%           56.0%
-``header_channel_0``   2,111 452.8      15.984 wide    15.823           69.2%           77.1%
-``header_channel_1``   2,120 453.0      15.984 wide    15.827           69.2%           77.6%
-``template_mouth_0``   594   169.6      41.216 x 7.020 \-               58.6%           59.1%
-``template_mouth_1``   595   169.8      41.216 x 7.020 \-               58.7%           59.2%
-``template_mouth_2``   596   169.8      41.216 x 7.020 \-               58.7%           59.3%
-``template_mouth_3``   600   170.0      41.216 x 7.020 \-               58.8%           59.3%
-``header_mouth_0``     983   251.1      82.484 x 5.130 \-               59.3%           59.8%
-``header_mouth_1``     958   248.1      82.484 x 5.130 \-               58.6%           59.4%
-====================== ===== ========== ============== ================ =============== ============
+============================ ===== ========== =============== ================ =============== ===========
+Fence                        Cells Area (um2) Size (um)       Least width (um) Fill, floorplan Fill, final
+============================ ===== ========== =============== ================ =============== ===========
+``template_channel_0_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           59.8%
+``template_channel_0_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           57.9%
+``template_channel_1_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.8%
+``template_channel_1_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           60.7%
+``template_channel_2_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           62.5%
+``template_channel_2_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           59.6%
+``template_channel_3_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           61.8%
+``template_channel_3_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           57.8%
+``header_channel_0``         2,111 452.8      15.984 x 46.800 15.823           69.2%           80.3%
+``header_channel_1``         2,120 453.0      15.984 x 46.800 15.827           69.2%           79.4%
+``template_mouth_0``         594   169.6      41.216 x 7.020  \-               58.6%           62.8%
+``template_mouth_1``         595   169.8      41.216 x 7.020  \-               58.7%           63.0%
+``template_mouth_2``         596   169.8      41.216 x 7.020  \-               58.7%           64.2%
+``template_mouth_3``         600   170.0      41.216 x 7.020  \-               58.8%           63.3%
+``header_mouth_0``           983   251.1      82.484 x 5.130  \-               59.3%           61.6%
+``header_mouth_1``           958   248.1      82.484 x 5.130  \-               58.6%           65.7%
+============================ ===== ========== =============== ================ =============== ===========
 
-The template channels have 1.6 um more than they need. The header channels have only 0.16 um more and are the fullest fences, at 77% after placement. The floorplan check (``scripts/check_compact_floorplan.tcl``) derives each channel's least width again from the cells that the floorplan put into its fence, and fails on a narrower channel or on a fence more than 85% full.
+The template channels have about 1.6 um more than they need. The header channels have only 0.16 um more and are the fullest fences, at 80.3% and 79.4% in the final layout against 76.8% and 77.9% on the placed layout. The difference is the cells that the clock tree and the repairs add or enlarge in their boxes.
+
+The fences are gone after placement, so the floorplan check (``scripts/check_compact_floorplan.tcl``) reads their boxes and groups from the floorplan stage's layout (``CHECK_FLOORPLAN_DEF``). It derives each channel's least width again from the collar cells that the floorplan put into the fence, at their floorplan sizes, and takes a fence's fill as above. It fails on a channel narrower than its least width or on a fence more than 85% full.
+
+Fences and the clock tree
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The fences guide placement only. Up to placement, a cell that a stage adds inside a fence (a repair buffer, a spare) joins that fence's group ahead of legalization. The clock tree stage takes every fence away before it builds the tree (``flow/compact/regions.tcl``). The collar cells stay where placement put them, and the later legalizations move cells only locally.
+
+The first two full layouts showed why.
+
+- With one fence for each template channel through both banks, a collar's 64 read-data registers spread over the 84 um of the channel. The own clock tree check failed at the slow corner with an insertion of 361.5 ps at ``g_template[9].u_collar.read_data_q[59]``, a skew of 83.4 ps and 157 sinks over 350 ps, all of them read-data registers behind the read gates of template collars. One fence for each bank keeps a collar's gated read-data clock short.
+- With the fences kept through the clock tree stage, no tree buffer stood in bank 1's channels, because the tree builder places no buffer inside a fence whose group it is not in. Bank 1's read-data registers got their clock over about 80 um of unbuffered wire from below the template band. The tree had 113.6 ps of skew, and the final insertion reached 481.5 ps.
 
 Half-cycle request path
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A request register in a region launches on the rising edge, and the falling-edge input register beside the macro captures half a core period later, 444 ps. Through the select gates, the way to bank 1's registers at the top of a template channel is up to about 90 um. We judge these paths at placement, at the slow corner with placement parasitics, in the floorplan trial (``make compact-trial``). It reports the worst path from each region to the falling-edge registers of its channel. On the placed layout of release 1.5:
+A request register in a region launches on the rising edge, and the falling-edge input register beside the macro captures half a core period later, 444 ps. Through the select gates, the way to bank 1's registers at the top of a template channel is up to about 100 um. We judge these paths at placement, at the slow corner with placement parasitics, in the floorplan trial (``make compact-trial``). It reports the worst path from each region to the falling-edge registers of its channel. The figures below are those of trial 8, on the placement of the final layout (``build/fragment_engine_compact/trial/figures.txt``).
 
 ==================== ================== ===================== ========= ========
 Region               Collar             End of the worst path Slack     Distance
 ==================== ================== ===================== ========= ========
-``template_mouth_0`` ``g_template[8]``  ``macro_address[1]``  +117.6 ps 73.1 um
-``template_mouth_1`` ``g_template[10]`` ``macro_address[6]``  +112.6 ps 74.0 um
-``template_mouth_2`` ``g_template[12]`` ``macro_address[7]``  +132.8 ps 65.9 um
-``template_mouth_3`` ``g_template[14]`` ``macro_address[7]``  +120.4 ps 81.7 um
-``header_mouth_0``   ``g_header[0]``    ``macro_address[4]``  +173.0 ps 9.0 um
-``header_mouth_1``   ``g_header[2]``    ``macro_address[1]``  +174.8 ps 36.6 um
+``template_mouth_0`` ``g_template[8]``  ``macro_address[2]``  +123.2 ps 99.8 um
+``template_mouth_1`` ``g_template[11]`` ``macro_address[5]``  +125.4 ps 84.8 um
+``template_mouth_2`` ``g_template[12]`` ``macro_address[0]``  +132.6 ps 68.4 um
+``template_mouth_3`` ``g_template[14]`` ``macro_address[5]``  +134.3 ps 90.2 um
+``header_mouth_0``   ``g_header[1]``    ``macro_address[2]``  +181.8 ps 17.9 um
+``header_mouth_1``   ``g_header[3]``    ``macro_address[2]``  +159.3 ps 8.9 um
 ==================== ================== ===================== ========= ========
 
-Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +11.9 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics.
+Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +43.8 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics.
 
 Routing room
 ~~~~~~~~~~~~
 
-The 512-bit read data leaves the template channels south through the regions towards the rotator, and the collars' request buses come north from the template reader, so both cross the south edge of the template regions. On the first trial, which had no room there, the global route overflowed along the south edge of the two centre template regions. A soft placement blockage 4.05 um (15 rows) deep therefore runs across the whole core directly south of the template regions (y 154.98 to 159.03 um). It keeps logic out of that band, so the crossing wires keep their tracks.
+The 512-bit read data leaves the template channels south through the regions towards the rotator, and the collars' request buses come north from the template reader, so both cross the south edge of the template regions. The first trial had no room there, and its global route overflowed along that edge, with the tightest place at (80.9, 156.2) um on the south edge of the two centre template regions. A soft placement blockage 4.05 um (15 rows) deep therefore runs across the whole core directly south of the template regions (y 154.98 to 159.03 um). It keeps logic out of that band, so the crossing wires keep their tracks. A second band north of the header regions was tried as well and left out (``header_room_depth`` 0), since it raised the overflow.
 
-A second band, 2.7 um deep north of the header regions, was tried as well and left out (``header_room_depth`` 0), because it raised the trial's total overflow from 33 to 53. With the template band alone the trial's global route has a total overflow of 33. Its tightest place lies in the middle band at (73.0, 65.0) um, at 114% of what detailed routing can fill, and 2.8% of the die is above 100%.
+===== ================================================================= ===============
+Trial Routing room                                                      Overflow, total
+===== ================================================================= ===============
+1     None                                                              61
+4, 5  4.05 and 6.48 um south of the template regions                    33 and 39
+6, 7  4.05 um south, and 2.7 and 4.05 um north of the header regions    53 and 59
+8     4.05 um south, with one channel fence for each bank               115
+===== ================================================================= ===============
+
+Trial 8 is the placement of the final layout. Its overflow of 115 (M2 3, M3 27, M4 5, M5 27, M6 21, M7 32) lies at the walls of ``header_channel_0`` (x 46 to 49 um) and over header macro 3 near the east edge (x 159 um), and the template regions are clean. The routing stage's own global route, after the clock tree and repair, ended with an overflow of 23. Detailed routing was started with that overflow left, as it was for releases 1.0 to 1.3, whose routing stages ended global route with an overflow of 34, 16 and 20. The detailed router finished in one call and left no marker.
 
 Pins
 ~~~~
 
-The pins keep their edges and release 1.0's data flow, and the release's pin script places them on the derivative's edges. The east pins keep release 1.0's order from north to south, so the MAC's connection list is unchanged, while their places follow the shorter edge. The script spreads them evenly over the middle band, between the top of the header band and the bottom of bank 0, so the pitch follows from that span. ``core_clk`` and ``core_rst_n`` stay between the two halves of the data bus, at the middle of the edge. The figures of release 1.5 are those of the placed layout.
+The pins keep their edges and release 1.0's data flow, and the release's pin script places them on the derivative's edges. The east pins keep release 1.0's order from north to south, so the MAC's connection list is unchanged, while their places follow the shorter edge. The script spreads them evenly over the middle band, between the top of the header band and the bottom of bank 0, so the pitch follows from that span. ``core_clk`` and ``core_rst_n`` stay between the two halves of the data bus, at the middle of the edge. The figures of release 1.5 are those of the final layout.
 
 =============================== ============= ====================================
 East edge                       Release 1.0   Release 1.5
@@ -639,7 +669,7 @@ Reach fill   22       ``core_clk``
 All          56       19 of them in collar channels, each with an ``SDFLx1``
 ============ ======== ========================================================================================================================
 
-The cluster count follows from the reach, not from a share of the cells. On the placed layout of release 1.5 the 56 clusters hold 784 cells, 112 of them flops, which is 1.40% of the 55,900 placed cells. The clock tree and the repairs add cells after placement, so the share in the final layout is lower.
+The cluster count follows from the reach, not from a share of the cells. The 56 clusters hold 784 cells, 112 of them flops, and 8 of the flops hang on ``ahb_clk`` in the four clusters above. The spares are 1.40% of the 55,932 cells of the placed layout and 1.31% of the final layout's 60,010, since the clock tree and the repairs add cells after placement.
 
 The fabric clock's tree has 12 leaf buffers for its 121 sinks, and the leaf buffers at the depth where most of them hang are all driven from one net (``clknet_2_0__f_ahb_clk``, depth 3). Each cluster's two flops get a leaf buffer of their own on that net, as in release 1.3, so the four ``ahb_clk`` clusters put four new buffers on it, and it then drives 16 loads. Release 1.3's tree stage allows three such buffers on a net, and the derivative's settings, read after it, allow four (``spares_per_net``). No other spare setting changes.
 
@@ -674,11 +704,27 @@ Checks
 
 Every own check of release 1.3 runs on the derivative with its own figures (``make compact-signoff-own``). These are equivalence, reset, clock tree and clock slew, utilization with the derivative's rule, BIST, the scan chains and the scan simulation, the floorplan, the east pin order, the spares and the worst paths. The floorplan check adds the 3:2 outline, the channels' derived widths and every fence's fill, and the east order is compared with release 1.0's table. ``make compact-cases`` runs the derivative's own checks on damaged copies of the final layout, and each of them must fail:
 
-===================== =========== ===========================================================================================
+===================== =========== ==================================================================================================
 Case                  Check       Damage
-===================== =========== ===========================================================================================
+===================== =========== ==================================================================================================
 ``outline_stretched`` Floorplan   The die 10 um taller, off 3:2
-``channel_narrowed``  Floorplan   A macro of bank 0 moved 1.5 um into ``template_channel_0``, narrower than its derived width
+``channel_narrowed``  Floorplan   A macro of bank 0 moved 2.0 um into ``template_channel_0_bank0``, narrower than its derived width
 ``east_pins_swapped`` East order  ``mac_data[200]`` and ``mac_data[201]`` swapped
 ``utilization_over``  Utilization 30% of the logic cells placed twice, over the 72% limit
-===================== =========== ===========================================================================================
+===================== =========== ==================================================================================================
+
+The floorplan check fails ``channel_narrowed`` with ``FAIL  channel/template_channel_0_bank0``.
+
+The clock tree, clock slew, utilization, BIST, scan chain and east order checks give these figures on the final layout of release 1.5, beside its utilization above. The clock figures are taken with extracted parasitics.
+
+============================== ================================================================= ==========================
+Figure                         Final layout of release 1.5                                       Limit
+============================== ================================================================= ==========================
+SLVT share                     6.48% of the cells                                                28%
+Clock insertion and skew, slow 298.0 ps and 45.8 ps                                              350 ps and 80 ps
+Clock insertion and skew       225.6 and 35.6 ps typical, 184.5 and 30.4 ps fast                 \-
+Clock-path slew, slow          57.6 ps                                                           60 ps
+BIST                           5,130 cycles, a stuck bit flagged alone in each of the 22 macros  \-
+Scan chains                    16 chains of 947 to 948 flops, 12 lockup latches                  Within 5% of each other
+East pins                      524 pins in release 1.0's order                                   Release 1.0's order
+============================== ================================================================= ==========================

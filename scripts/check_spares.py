@@ -507,8 +507,9 @@ def manhattan(box, x, y):
 
 
 class Check:
-    def __init__(self, layout, library, mix, chains, used=()):
+    def __init__(self, layout, library, mix, chains, used=(), ahb_clusters=1):
         self.layout = layout
+        self.ahb_clusters = ahb_clusters
         self.used = set(used)               # spares that a metal-only fix wires up
         self.library = library
         self.mix = mix
@@ -573,7 +574,10 @@ class Check:
         kinds = Counter()
         for cluster in sorted(self.clusters.values(), key=lambda item: item.index):
             outline = cluster.outline(True)
-            cluster.channel = any(low <= outline[1] and outline[3] <= high for _, low, high in bands)
+            # A collar-channel cluster is one whose lowest row starts within a macro band, as
+            # placement decides; its top row may reach past the band's top where the macros end
+            # a little below the core's edge.
+            cluster.channel = any(low <= outline[1] < high for _, low, high in bands)
             found = Counter()
             for cell in cluster.cells:
                 base = self.base(cell.master)
@@ -729,14 +733,16 @@ class Check:
             y = sum(point[1] for point in points) / len(points)
             ranked = sorted((manhattan(cluster.outline(True), x, y), cluster.index)
                             for cluster in self.clusters.values())
-            nearest = self.clusters[ranked[0][1]]
-            even = ""
-            if len(ranked) > 1 and ranked[1][0] == ranked[0][0]:
-                even = " (as near as %s)" % self.clusters[ranked[1][1]].name
-            ahb[prefix] = nearest
-            self.figures.append("ahb_clk cluster for %s*: %s, %.2f um from the mean place of %d cells%s"
-                                % (prefix, nearest.name, ranked[0][0] / self.layout.dbu, len(points), even))
-        on_ahb = {cluster.index for cluster in ahb.values()}
+            count = self.ahb_clusters
+            for distance, index in ranked[:count]:
+                nearest = self.clusters[index]
+                even = ""
+                if len(ranked) > count and ranked[count][0] == ranked[count - 1][0]:
+                    even = " (as near as %s)" % self.clusters[ranked[count][1]].name
+                ahb.setdefault(prefix, []).append(nearest)
+                self.figures.append("ahb_clk cluster for %s*: %s, %.2f um from the mean place of %d cells%s"
+                                    % (prefix, nearest.name, distance / self.layout.dbu, len(points), even))
+        on_ahb = {cluster.index for clusters in ahb.values() for cluster in clusters}
         problems = []
         flops = 0
         roots = Counter()
@@ -935,6 +941,8 @@ def main():
     parser.add_argument("--spec", default="doc/specification.rst", help="specification with the cluster mix table")
     parser.add_argument("--lef", action="append", required=True, help="technology, cell and macro LEF")
     parser.add_argument("--used", help="spares_used.txt of a metal-only fix, whose spares are excepted by name")
+    parser.add_argument("--ahb-clusters", type=int, default=1,
+                        help="clusters on ahb_clk beside each of the AHB slave and the bridge, the nearest ones")
     arguments = parser.parse_args()
 
     print("spare check of %s" % arguments.def_file)
@@ -959,7 +967,7 @@ def main():
                 raise InputError("cannot read the used spares: %s" % error)
             if not used:
                 raise InputError("%s lists no used spare" % arguments.used)
-        check = Check(layout, library, mix, chains, used)
+        check = Check(layout, library, mix, chains, used, arguments.ahb_clusters)
         for rule in (check.mix_rule, check.tie_rule, check.output_rule, check.clock_rule, check.reach_rule,
                      check.free_rule, check.access_rule):
             rule()

@@ -17,7 +17,7 @@ def main():
     parser.add_argument("source")
     parser.add_argument("target")
     parser.add_argument("--macro", default=MACRO)
-    parser.add_argument("--west", type=float, default=1.5, help="um moved to the west")
+    parser.add_argument("--west", type=float, default=2.0, help="um moved to the west")
     arguments = parser.parse_args()
 
     with open(arguments.source) as handle:
