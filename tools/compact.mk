@@ -127,10 +127,12 @@ compact-scan-check: compact-src
 	  SCAN_CHECK_FLAGS="--spare-flops $(COMPACT_TABLE_DOC)"
 
 # SPARE CELLS
-# Release 1.3's spare check on this layout: mix, reach and pin access
+# Release 1.3's spare check on this layout: mix, reach, pin access and clocks, with two
+# ahb_clk clusters beside each of the AHB slave and the bridge
 .PHONY: compact-spares-check
 compact-spares-check:
-	@$(MAKE) --no-print-directory spares-check SPARES_BUILD=$(COMPACT_BUILD) SPARES_TABLE=$(COMPACT_TABLE_DOC)
+	@$(MAKE) --no-print-directory spares-check SPARES_BUILD=$(COMPACT_BUILD) SPARES_TABLE=$(COMPACT_TABLE_DOC) \
+	  SPARES_AHB_CLUSTERS=2
 
 # HAND-OFF VIEWS AND TABLES
 # The east pin order, clock arrival, scan chains and spare cells have committed tables of

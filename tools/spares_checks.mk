@@ -17,10 +17,13 @@ SPARES_LEF := $(SPARES_LEF_DIR)/asap7_tech_1x_201209.lef \
 
 # Spares that a metal-only fix wires up, excepted by name
 SPARES_USED ?=
+# ahb_clk clusters beside each of the AHB slave and the bridge (the check's default is one)
+SPARES_AHB_CLUSTERS ?=
 
 # Arguments: DEF, chain description, log.
 spares_check = $(PYTHON) scripts/check_spares.py $(1) --chains $(2) --spec doc/specification.rst \
-  $(addprefix --lef ,$(SPARES_LEF)) $(if $(SPARES_USED),--used $(SPARES_USED)) > $(3) 2>&1
+  $(addprefix --lef ,$(SPARES_LEF)) $(if $(SPARES_USED),--used $(SPARES_USED)) \
+  $(if $(SPARES_AHB_CLUSTERS),--ahb-clusters $(SPARES_AHB_CLUSTERS)) > $(3) 2>&1
 
 .PHONY: spares-check spares-cases
 
