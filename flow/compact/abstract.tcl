@@ -32,15 +32,22 @@ read_spef $build_dir/final/${design}_$view_corner.spef
 # CONSTRAINTS
 # The views are written from the functional constraints without the ports' driving
 # cell, whose delay would otherwise count in every arc of the model.
+# The derivative's file sources the released one, which holds the driving cell, so the
+# sourced file is copied in its place.
 set constraints $views/${design}_func_views.sdc
-set source_text [open [lindex $sdc_files 0]]
-set copy [open $constraints w]
-while {[gets $source_text line] >= 0} {
-  if {![regexp {^\s*set_driving_cell\s} $line]} {
-    puts $copy $line
+proc copy_constraints {file copy} {
+  set source_text [open $file]
+  while {[gets $source_text line] >= 0} {
+    if {[regexp {^\s*source\s+(constraints/\S+)\s*$} $line -> inner]} {
+      copy_constraints $inner $copy
+    } elseif {![regexp {^\s*set_driving_cell\s} $line]} {
+      puts $copy $line
+    }
   }
+  close $source_text
 }
-close $source_text
+set copy [open $constraints w]
+copy_constraints [lindex $sdc_files 0] $copy
 close $copy
 set ::SIGNOFF_MODE func
 set ::env(SIGNOFF_MODE) func
