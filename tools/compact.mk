@@ -157,7 +157,7 @@ compact-handoff-docs: compact-handoff-tables
 	cp $(COMPACT_BUILD)/handoff/spare_cells.rst $(COMPACT_TABLE_DOC)
 
 compact-handoff-check: compact-handoff
-	@$(COMPACT_MAKE) handoff-check \
+	@$(COMPACT_MAKE) handoff-check HANDOFF_PIN_TABLE=doc/east_pin_order_compact.rst HANDOFF_SOURCE_SDC=$(COMPACT_SDC) \
 	  HANDOFF_CHECKS="handoff-check-lef handoff-check-liberty handoff-check-sdc compact-handoff-check-tables"
 
 compact-handoff-check-tables:

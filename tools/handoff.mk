@@ -16,6 +16,10 @@ HANDOFF_CORNERS ?= slow typical fast
 HANDOFF_MODES ?= $(PNR_MODES)
 HANDOFF_THREADS ?= 1
 HANDOFF_DOC ?= doc
+# The east pin table that the abstract's pins are held to, release 1.0's unless a layout has its own
+HANDOFF_PIN_TABLE ?= $(HANDOFF_DOC)/east_pin_order.rst
+# The source constraints that the written ones are compared with
+HANDOFF_SOURCE_SDC ?= $(PNR_SDC)
 HANDOFF_TABLES := east_pin_order clock_arrival scan_chains
 HANDOFF_ARRIVAL_TITLE ?=
 HANDOFF_CHAINS_TITLE ?=
@@ -46,7 +50,7 @@ handoff-docs: handoff-tables
 # Against the final layout and the committed east-edge pin order
 handoff-check-lef:
 	@mkdir -p $(HANDOFF_OUT)
-	@HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_PIN_ORDER=$(HANDOFF_DOC)/east_pin_order.rst \
+	@HANDOFF_LEF=$(HANDOFF_LEF) HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_PIN_ORDER=$(HANDOFF_PIN_TABLE) \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/check_handoff_lef.tcl > $(HANDOFF_OUT)/lef.log 2>&1; status=$$?; \
 	  grep -E '^FAIL  [a-z]+/' $(HANDOFF_OUT)/lef.log; \
 	  grep -q -E '^(PASS|FAIL) ' $(HANDOFF_OUT)/lef.log || echo "FAIL  lef: no verdict, see $(HANDOFF_OUT)/lef.log"; \
@@ -94,7 +98,7 @@ handoff-check-sdc:
 	@pids=""; \
 	for mode in $(HANDOFF_MODES); do \
 	  folder=$(HANDOFF_OUT)/sdc; \
-	  { $(call handoff_sdc,$(PNR_SDC),$$mode,$$folder/source_$$mode.txt,none,$$folder/source_$$mode.log); \
+	  { $(call handoff_sdc,$(HANDOFF_SOURCE_SDC),$$mode,$$folder/source_$$mode.txt,none,$$folder/source_$$mode.log); \
 	    $(call handoff_sdc,$(HANDOFF_FINAL)/$(PNR_DESIGN)_$$mode.sdc,$$mode,$$folder/written_$$mode.txt,$$folder/source_$$mode.txt,$$folder/written_$$mode.log); } & \
 	  pids="$$pids $$!"; \
 	done; \
@@ -142,14 +146,14 @@ handoff-case-lef-pin-moved:
 	@$(PYTHON) tests/cases/handoff/lef_move_pin.py 'mac_data[7]' 0.144 $(HANDOFF_LEF) $(HANDOFF_CASE_DIR)/$@/abstract.lef \
 	  > $(HANDOFF_CASE_DIR)/$@/log 2>&1 && \
 	  HANDOFF_LEF=$(HANDOFF_CASE_DIR)/$@/abstract.lef HANDOFF_DEF=$(HANDOFF_DEF) \
-	  HANDOFF_PIN_ORDER=$(HANDOFF_DOC)/east_pin_order.rst \
+	  HANDOFF_PIN_ORDER=$(HANDOFF_PIN_TABLE) \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/check_handoff_lef.tcl >> $(HANDOFF_CASE_DIR)/$@/log 2>&1; \
 	  echo "exit $$?" >> $(HANDOFF_CASE_DIR)/$@/log
 
 handoff-case-lef-missing:
 	@rm -rf $(HANDOFF_CASE_DIR)/$@ && mkdir -p $(HANDOFF_CASE_DIR)/$@
 	@HANDOFF_LEF=$(HANDOFF_CASE_DIR)/$@/missing.lef HANDOFF_DEF=$(HANDOFF_DEF) \
-	  HANDOFF_PIN_ORDER=$(HANDOFF_DOC)/east_pin_order.rst \
+	  HANDOFF_PIN_ORDER=$(HANDOFF_PIN_TABLE) \
 	  $(OPENROAD) -no_init -threads 1 -exit scripts/check_handoff_lef.tcl > $(HANDOFF_CASE_DIR)/$@/log 2>&1; \
 	  echo "exit $$?" >> $(HANDOFF_CASE_DIR)/$@/log
 
