@@ -183,10 +183,16 @@ proc region_adopt {} {
   puts "regions: $adopted new cells joined the fence they stand in"
 }
 
+# From the clock tree stage on, which times the layout with the repair settings, the
+# fences are taken away at the first legalization instead (see below).
 if {[info commands region_detailed_placement] eq ""} {
   rename detailed_placement region_detailed_placement
   proc detailed_placement {args} {
-    region_adopt
+    if {[info commands open_timed_stage] ne ""} {
+      region_dissolve
+    } else {
+      region_adopt
+    }
     region_detailed_placement {*}$args
   }
 }
@@ -195,8 +201,12 @@ if {[info commands region_detailed_placement] eq ""} {
 # The fences guide placement only. The tree builder places no buffer inside a fence whose
 # group it is not in, so with the fences in place the read-data registers of bank 1 got
 # their clock over 80 um of unbuffered wire from below the template band (skew 114 ps at
-# the tree). The fences are taken away before the tree is built: the collar cells stay
-# where placement put them, and later legalizations move cells only locally.
+# the tree). The port buffers, legalized just before the tree, could not stand in the
+# template channels beside the north pins either, which left the AHB inputs 18 fF of wire
+# over the template band and their timing views up to 8 ps optimistic. The fences are
+# therefore taken away at the tree stage's first legalization, and at the latest before
+# the tree is built: the collar cells stay where placement put them, and later
+# legalizations move cells only locally.
 proc region_dissolve {} {
   set block [ord::get_db_block]
   set count 0
@@ -210,7 +220,9 @@ proc region_dissolve {} {
     odb::dbRegion_destroy $region
     incr count
   }
-  puts "regions: $count fences taken away ahead of the clock tree"
+  if {$count > 0} {
+    puts "regions: $count fences taken away"
+  }
 }
 
 if {[info commands region_clock_tree_synthesis] eq ""} {
