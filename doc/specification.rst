@@ -587,12 +587,13 @@ The fences are gone after placement, so the floorplan check (``scripts/check_com
 Fences and the clock tree
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The fences guide placement only. Up to placement, a cell that a stage adds inside a fence (a repair buffer, a spare) joins that fence's group ahead of legalization. The clock tree stage takes every fence away before it builds the tree (``flow/compact/regions.tcl``). The collar cells stay where placement put them, and the later legalizations move cells only locally.
+The fences guide placement only. Up to placement, a cell that a stage adds inside a fence (a repair buffer, a spare) joins that fence's group ahead of legalization. The clock tree stage takes every fence away at its first legalization, the one that places the port buffers, and so before it builds the tree (``flow/compact/regions.tcl``). The collar cells stay where placement put them, and the later legalizations move cells only locally.
 
-The first two full layouts showed why.
+The first three full layouts showed why.
 
 - With one fence for each template channel through both banks, a collar's 64 read-data registers spread over the 84 um of the channel. The own clock tree check failed at the slow corner with an insertion of 361.5 ps at ``g_template[9].u_collar.read_data_q[59]``, a skew of 83.4 ps and 157 sinks over 350 ps, all of them read-data registers behind the read gates of template collars. One fence for each bank keeps a collar's gated read-data clock short.
 - With the fences kept through the clock tree stage, no tree buffer stood in bank 1's channels, because the tree builder places no buffer inside a fence whose group it is not in. Bank 1's read-data registers got their clock over about 80 um of unbuffered wire from below the template band. The tree had 113.6 ps of skew, and the final insertion reached 481.5 ps.
+- With the fences taken away only inside the tree builder's call, the port buffers, legalized just before it, could not stand in the template channels beside the north pins. The AHB inputs then drove 18 fF of wire over the template band, and the hand-off read-back found their Liberty views up to 7.8 ps optimistic on hold against the 5 ps allowed. Taken away at the first legalization, the fences leave the port buffers beside their pins, and the views agree with flat timing within 0.34 ps.
 
 Half-cycle request path
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -139,3 +139,4 @@ set spare_default_clock core_clk
 set spares_per_net 4
 
 source flow/compact/regions.tcl
+source flow/compact/tree.tcl
