@@ -24,7 +24,7 @@ COMPACT_NETLIST := $(COMPACT_BUILD)/synth/$(PNR_DESIGN).v
 COMPACT_VARS := PNR_BUILD=$(COMPACT_BUILD) \
   PNR_NETLIST=$(COMPACT_NETLIST) \
   PNR_CONFIG=$(COMPACT_SETTINGS) \
-  PNR_SETTINGS="flow/config.tcl flow/setup.tcl $(COMPACT_SETTINGS) $(COMPACT_FLOW)/regions.tcl" \
+  PNR_SETTINGS="flow/config.tcl flow/setup.tcl $(COMPACT_SETTINGS) $(COMPACT_FLOW)/regions.tcl $(COMPACT_FLOW)/tree.tcl" \
   PNR_SDC="$(COMPACT_SDC) constraints/fragment_engine.sdc" \
   PNR_FLOORPLAN_SCRIPT=$(COMPACT_FLOW)/floorplan.tcl \
   PNR_PLACE_SCRIPT=$(SPARES_FLOW)/place.tcl \
