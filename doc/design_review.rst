@@ -264,7 +264,7 @@ Release 1.5 (revision 1.4's function laid out again in a 3:2 outline of at most 
      - The derivative's constraints set the grade's limit of 32 on the whole design, and its sign-off configuration names it under ``[timing]`` (``max_fanout = 32``).
      - Sign-off's electrical check of ``signoff/fragment_engine_compact.toml``, which judges fanout on every net, clock nets included
 
-C2's fix changed after the review, because the own clock tree check failed on the first two full layouts. The first had one fence for each template channel through both banks, so a collar's read-data registers spread over the whole channel. The second had one fence for each bank, but kept the fences through the clock tree stage, and the tree builder put no buffer in bank 1's channels. The third took them away inside the tree builder's call, after the port buffers had been legalized away from the north pins. The fix now has one fence for each bank and takes the fences away at the tree stage's first legalization, and the final layout passes the clock tree check and the read-back of its views (*Fragment engine specification*, section *Fences and the clock tree*).
+C2's fix changed after the review, because the own clock tree check failed on the first two full layouts. The first had one fence for each template channel through both banks, so a collar's read-data registers spread over the whole channel. The second had one fence for each bank, but kept the fences through the clock tree stage, and the tree builder put no buffer in bank 1's channels. The third took them away inside the tree builder's call, after the port buffers had been legalized away from the north pins. The fix now has one fence for each bank and takes the fences away at the tree stage's first legalization, and the final layout passes the clock tree check and the read-back of its views (*Fragment engine specification*, section *Fences and the clock tree*). The own clock slew check then caught the fourth layout at 60.8 ps on a tree net that had gained two spare leaf buffers, and the tree script ``flow/compact/tree.tcl`` fixed it by making each such net's driver one size larger (54.5 ps at most on the final layout).
 
 The review also raised three minor items.
 

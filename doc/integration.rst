@@ -219,7 +219,7 @@ These change from release 1.4:
 Figures
 """""""
 
-The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R38. Clock insertion and skew are at the slow corner. The other figures of the hand-off come from the sign-off run of the release.
+The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R38 and those of release 1.5 from run R46. Clock insertion and skew are at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -239,21 +239,72 @@ The die size and area follow from the derivative's outline. Cells, utilization, 
      - 164.970 by 249.480 um
    * - Cells, final layout
      - 60,104
-     - 60,010
+     - 60,992
    * - Utilization, final
      - 57.54%
-     - 67.85%
+     - 68.23%
    * - SLVT share
      - 4.58%
-     - 6.48%
+     - 0.80%
    * - Clock insertion, skew
      - 294.7 ps, 34.3 ps
-     - 298.0 ps, 45.8 ps
+     - 282.7 ps, 54.2 ps
    * - Scan chains
      - 947 to 951 flops, 14 lockup latches
      - 947 to 948 flops, 12 lockup latches
 
-Current per copy and supply pins: see the run record of the release run.
+The sign-off run R45 on the final layout gives the timing, power and IR figures. Power, IR drop and the paths through the macros rest on the macros' typical-only views, so they are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 36 24
+
+   * - Figure
+     - Release 1.5
+     - Limit
+   * - Setup slack, slow corner
+     - +79.7 ps (bist), +83.2 ps (func)
+     - 0 ps
+   * - Setup slack in shift, slow corner
+     - +748.4 ps
+     - 0 ps
+   * - Hold slack, fast corner
+     - +7.3 ps
+     - 0 ps
+   * - Clock port skew, slow corner
+     - 12.4 ps
+     - 44.4 ps
+   * - Clock-pin slew, typical corner
+     - 36.1 ps
+     - 60 ps
+   * - Power, workload, typical corner (estimate)
+     - 165.2 mW, of it 141.4 mW in the macros
+     - \-
+   * - Leakage, typical corner (estimate)
+     - 2.92 mW
+     - \-
+   * - Static IR drop (estimate)
+     - 1.38% on ``VSS``, 1.16% on ``VDD``, worst at ``g_state[1]``
+     - 2% per rail
+
+Supply current and pins
+"""""""""""""""""""""""
+
+A copy draws about 236 mA at the typical corner's 0.70 V (165.2 mW over 0.70 V), and eight copies about 1.32 W. This is an estimate, because it rests on the macros' typical-only power. BIST runs all 22 macros at once, and the 3 mW that sign-off counts for each macro already assumes that.
+
+The supply pins are the 16 M9 straps, eight for ``VDD`` and eight for ``VSS``, each 1.6 um wide and running from y 2.151 to 251.649 um. Their centres in the final layout, drawn as R0, are these. A copy placed MX keeps the same x places.
+
+======= ======================================================================
+Net     Strap centres, x (um)
+======= ======================================================================
+``VDD`` 4.160, 26.540, 48.920, 71.300, 93.680, 116.060, 138.440, 160.820
+``VSS`` 6.760, 29.140, 51.520, 73.900, 96.280, 118.660, 141.040, 163.420
+======= ======================================================================
+
+Read-back
+"""""""""
+
+``make compact-handoff-check`` read the views of the final layout back in run R46 and passed 4 of 4. The LEF abstract matches the layout, the Liberty views at the three corners are at most 0.27 ps optimistic against flat timing, the written constraints of the three modes match their source, and the four tables equal the committed ones.
 
 Placing the copies
 ------------------

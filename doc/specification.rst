@@ -514,14 +514,14 @@ The requirements' starting utilization of 53% belongs to release 1.0's outline, 
 - The start (synthesized cells and macros over the core) is 63%.
 - Every layout of the derivative, the final one included, is at most 72% full.
 
-With scan, the spares, the clock tree and the repairs in, the final layout is 67.85% full, about four points below the limit.
+With scan, the spares, the clock tree and the repairs in, the final layout is 68.23% full, about four points below the limit.
 
 ============================ =========== =====================================================================================
 Layout                       Utilization Counted from
 ============================ =========== =====================================================================================
 Floorplan of release 1.5     62.92%      7,873.8 um2 of synthesized cells and 18,022.0 um2 of macros over 41,156.7 um2 of core
 Placed layout of release 1.5 67.12%      55,932 cells in 9,443.4 um2, 157.8 um2 of taps and the macros
-Final layout of release 1.5  67.85%      60,010 cells in 9,743.9 um2, 157.8 um2 of taps and the macros
+Final layout of release 1.5  68.23%      60,992 cells in 9,899.5 um2, 157.8 um2 of taps and the macros
 ============================ =========== =====================================================================================
 
 The cell counts are logic cells, without fill and taps.
@@ -562,25 +562,25 @@ The figures below come from the floorplan of release 1.5 (``build/fragment_engin
 ============================ ===== ========== =============== ================ =============== ===========
 Fence                        Cells Area (um2) Size (um)       Least width (um) Fill, floorplan Fill, final
 ============================ ===== ========== =============== ================ =============== ===========
-``template_channel_0_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           59.8%
-``template_channel_0_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           57.9%
-``template_channel_1_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.8%
-``template_channel_1_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           60.7%
-``template_channel_2_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           62.5%
-``template_channel_2_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           59.6%
-``template_channel_3_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           61.8%
-``template_channel_3_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           57.8%
-``header_channel_0``         2,111 452.8      15.984 x 46.800 15.823           69.2%           80.3%
-``header_channel_1``         2,120 453.0      15.984 x 46.800 15.827           69.2%           79.4%
-``template_mouth_0``         594   169.6      41.216 x 7.020  \-               58.6%           62.8%
-``template_mouth_1``         595   169.8      41.216 x 7.020  \-               58.7%           63.0%
-``template_mouth_2``         596   169.8      41.216 x 7.020  \-               58.7%           64.2%
-``template_mouth_3``         600   170.0      41.216 x 7.020  \-               58.8%           63.3%
+``template_channel_0_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           57.4%
+``template_channel_0_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.7%
+``template_channel_1_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           58.8%
+``template_channel_1_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           63.5%
+``template_channel_2_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           60.4%
+``template_channel_2_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           59.7%
+``template_channel_3_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           58.7%
+``template_channel_3_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.2%
+``header_channel_0``         2,111 452.8      15.984 x 46.800 15.823           69.2%           80.2%
+``header_channel_1``         2,120 453.0      15.984 x 46.800 15.827           69.2%           81.4%
+``template_mouth_0``         594   169.6      41.216 x 7.020  \-               58.6%           62.1%
+``template_mouth_1``         595   169.8      41.216 x 7.020  \-               58.7%           62.7%
+``template_mouth_2``         596   169.8      41.216 x 7.020  \-               58.7%           62.5%
+``template_mouth_3``         600   170.0      41.216 x 7.020  \-               58.8%           64.2%
 ``header_mouth_0``           983   251.1      82.484 x 5.130  \-               59.3%           61.6%
-``header_mouth_1``           958   248.1      82.484 x 5.130  \-               58.6%           65.7%
+``header_mouth_1``           958   248.1      82.484 x 5.130  \-               58.6%           61.8%
 ============================ ===== ========== =============== ================ =============== ===========
 
-The template channels have about 1.6 um more than they need. The header channels have only 0.16 um more and are the fullest fences, at 80.3% and 79.4% in the final layout against 76.8% and 77.9% on the placed layout. The difference is the cells that the clock tree and the repairs add or enlarge in their boxes.
+The template channels have about 1.6 um more than they need. The header channels have only 0.16 um more and are the fullest fences, at 80.2% and 81.4% in the final layout against 76.8% and 77.9% on the placed layout. The difference is the cells that the clock tree and the repairs add or enlarge in their boxes.
 
 The fences are gone after placement, so the floorplan check (``scripts/check_compact_floorplan.tcl``) reads their boxes and groups from the floorplan stage's layout (``CHECK_FLOORPLAN_DEF``). It derives each channel's least width again from the collar cells that the floorplan put into the fence, at their floorplan sizes, and takes a fence's fill as above. It fails on a channel narrower than its least width or on a fence more than 85% full.
 
@@ -593,7 +593,9 @@ The first three full layouts showed why.
 
 - With one fence for each template channel through both banks, a collar's 64 read-data registers spread over the 84 um of the channel. The own clock tree check failed at the slow corner with an insertion of 361.5 ps at ``g_template[9].u_collar.read_data_q[59]``, a skew of 83.4 ps and 157 sinks over 350 ps, all of them read-data registers behind the read gates of template collars. One fence for each bank keeps a collar's gated read-data clock short.
 - With the fences kept through the clock tree stage, no tree buffer stood in bank 1's channels, because the tree builder places no buffer inside a fence whose group it is not in. Bank 1's read-data registers got their clock over about 80 um of unbuffered wire from below the template band. The tree had 113.6 ps of skew, and the final insertion reached 481.5 ps.
-- With the fences taken away only inside the tree builder's call, the port buffers, legalized just before it, could not stand in the template channels beside the north pins. The AHB inputs then drove 18 fF of wire over the template band, and the hand-off read-back found their Liberty views up to 7.8 ps optimistic on hold against the 5 ps allowed. Taken away at the first legalization, the fences leave the port buffers beside their pins, and the views agree with flat timing within 0.34 ps.
+- With the fences taken away only inside the tree builder's call, the port buffers, legalized just before it, could not stand in the template channels beside the north pins. The AHB inputs then drove 18 fF of wire over the template band, and the hand-off read-back found their Liberty views up to 7.8 ps optimistic on hold against the 5 ps allowed. Taken away at the first legalization, the fences leave the port buffers beside their pins, and the views agree with flat timing within 0.34 ps on the fourth layout and within 0.27 ps on the final one.
+
+The fourth layout then failed the own clock slew check on a tree net that had gained two spare leaf buffers. The fifth and final layout mends this in the tree stage, as *Drivers of the spare leaf buffers* describes.
 
 Half-cycle request path
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -611,7 +613,7 @@ Region               Collar             End of the worst path Slack     Distance
 ``header_mouth_1``   ``g_header[3]``    ``macro_address[2]``  +159.3 ps 8.9 um
 ==================== ================== ===================== ========= ========
 
-Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +43.8 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics.
+Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +43.8 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics. In run R45 the worst of them, from ``g_template[9].u_collar.config_valid_q`` to ``macro_address[2]`` of bank 1, has +83.2 ps at the slow corner, and it is the worst setup path of the functional mode.
 
 Routing room
 ~~~~~~~~~~~~
@@ -627,7 +629,7 @@ Trial Routing room                                                      Overflow
 8     4.05 um south, with one channel fence for each bank               115
 ===== ================================================================= ===============
 
-Trial 8 is the placement of the final layout. Its overflow of 115 (M2 3, M3 27, M4 5, M5 27, M6 21, M7 32) lies at the walls of ``header_channel_0`` (x 46 to 49 um) and over header macro 3 near the east edge (x 159 um), and the template regions are clean. The routing stage's own global route, after the clock tree and repair, ended with an overflow of 23. Detailed routing was started with that overflow left, as it was for releases 1.0 to 1.3, whose routing stages ended global route with an overflow of 34, 16 and 20. The detailed router finished in one call and left no marker.
+Trial 8 is the placement of the final layout. Its overflow of 115 (M2 3, M3 27, M4 5, M5 27, M6 21, M7 32) lies at the walls of ``header_channel_0`` (x 46 to 49 um) and over header macro 3 near the east edge (x 159 um), and the template regions are clean. On the final layout the routing stage's own global route, after the clock tree and repair, ended with an overflow of 123. Detailed routing was started with that overflow left, as it was for releases 1.0 to 1.3, whose routing stages ended global route with an overflow of 34, 16 and 20. The detailed router finished in one call and left no marker.
 
 Pins
 ~~~~
@@ -652,7 +654,7 @@ The same power in 85% of the area raises the current in each strap, so the deriv
 
 The M9 straps are the block's supply pins. They keep release 1.0's width (1.6 um), spacing (1.0 um) and offset (2.0 um). Release 1.0's 21.6 um pitch gives eight pairs over this core's width (164.970 / 21.6 = 7.6, rounded), and the settings spread those eight pairs across the core at 22.38 um, the largest multiple of 0.02 um that fits. Release 1.0 has nine pairs.
 
-Sign-off counts every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once, so the grid is sized for BIST even though sign-off's power activity is the functional workload's. The review estimated the static drop at about 1.4% on the grade's grid, and at most about 1.6% scaled for the power density (estimates). Sign-off's IR check gives the figure of the final layout.
+Sign-off counts every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once, so the grid is sized for BIST even though sign-off's power activity is the functional workload's. The review estimated the static drop at about 1.4% on the grade's grid, and at most about 1.6% scaled for the power density (estimates). Sign-off's IR check on the final layout (run R45) gives 1.38% on ``VSS`` and 1.16% on ``VDD``, worst at the west state macro ``g_state[1]``. These are estimates too, since they rest on the macros' typical-only power.
 
 Spare cells
 ~~~~~~~~~~~
@@ -670,9 +672,16 @@ Reach fill   22       ``core_clk``
 All          56       19 of them in collar channels, each with an ``SDFLx1``
 ============ ======== ========================================================================================================================
 
-The cluster count follows from the reach, not from a share of the cells. The 56 clusters hold 784 cells, 112 of them flops, and 8 of the flops hang on ``ahb_clk`` in the four clusters above. The spares are 1.40% of the 55,932 cells of the placed layout and 1.31% of the final layout's 60,010, since the clock tree and the repairs add cells after placement.
+The cluster count follows from the reach, not from a share of the cells. The 56 clusters hold 784 cells, 112 of them flops, and 8 of the flops hang on ``ahb_clk`` in the four clusters above. The spares are 1.40% of the 55,932 cells of the placed layout and 1.29% of the final layout's 60,992, since the clock tree and the repairs add cells after placement.
 
 The fabric clock's tree has 12 leaf buffers for its 121 sinks, and the leaf buffers at the depth where most of them hang are all driven from one net (``clknet_2_0__f_ahb_clk``, depth 3). Each cluster's two flops get a leaf buffer of their own on that net, as in release 1.3, so the four ``ahb_clk`` clusters put four new buffers on it, and it then drives 16 loads. Release 1.3's tree stage allows three such buffers on a net, and the derivative's settings, read after it, allow four (``spares_per_net``). No other spare setting changes.
+
+Drivers of the spare leaf buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3's tree stage hangs each cluster's leaf buffer on a net of the finished tree, a load that the tree builder did not size the net's driver for. On the fourth layout this broke the clock slew limit at the slow corner. The net ``clknet_5_0``, a ``BUFx6f`` driving 13 leaf buffers and two spare leaf buffers, reached 60.8 ps at ``clkbuf_spare_c35/A``, and 19 pins were over the 60 ps limit.
+
+Once the tree stands, the derivative's tree script (``flow/compact/tree.tcl``) therefore makes the driver of every tree net that gained a spare leaf buffer one size larger, along ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. A driver of any other master keeps its size and is named in the stage's log. On the final layout the drivers of 26 nets are enlarged, and the clock slew is at most 54.5 ps at the slow corner, 46.1 ps at the typical and 43.1 ps at the fast corner.
 
 Constraints
 ~~~~~~~~~~~
@@ -703,7 +712,7 @@ Synthesis, every layout stage and sign-off read these constraints. Synthesis and
 Checks
 ~~~~~~
 
-Every own check of release 1.3 runs on the derivative with its own figures (``make compact-signoff-own``). These are equivalence, reset, clock tree and clock slew, utilization with the derivative's rule, BIST, the scan chains and the scan simulation, the floorplan, the east pin order, the spares and the worst paths. The floorplan check adds the 3:2 outline, the channels' derived widths and every fence's fill, and the east order is compared with release 1.0's table. ``make compact-cases`` runs the derivative's own checks on damaged copies of the final layout, and each of them must fail:
+Every own check of release 1.3 runs on the derivative with its own figures (``make compact-signoff-own``). These are equivalence, reset, clock tree and clock slew, utilization with the derivative's rule, BIST, the scan chains and the scan simulation, the floorplan, the four hand-off tables, the east pin order, the spares and the worst paths. The floorplan check adds the 3:2 outline, the channels' derived widths and every fence's fill, and the east order is compared with release 1.0's table. ``make compact-cases`` runs the derivative's own checks on damaged copies of the final layout, and each of them must fail:
 
 ===================== =========== ==================================================================================================
 Case                  Check       Damage
@@ -716,16 +725,18 @@ Case                  Check       Damage
 
 The floorplan check fails ``channel_narrowed`` with ``FAIL  channel/template_channel_0_bank0``.
 
-The clock tree, clock slew, utilization, BIST, scan chain and east order checks give these figures on the final layout of release 1.5, beside its utilization above. The clock figures are taken with extracted parasitics.
+On the final layout of release 1.5 all 13 own checks pass (run R46). The clock tree, clock slew, utilization, BIST, scan chain, east order and spare checks give these figures, beside the utilization above. The clock figures are taken with extracted parasitics.
 
 ============================== ================================================================= ==========================
 Figure                         Final layout of release 1.5                                       Limit
 ============================== ================================================================= ==========================
-SLVT share                     6.48% of the cells                                                28%
-Clock insertion and skew, slow 298.0 ps and 45.8 ps                                              350 ps and 80 ps
-Clock insertion and skew       225.6 and 35.6 ps typical, 184.5 and 30.4 ps fast                 \-
-Clock-path slew, slow          57.6 ps                                                           60 ps
+SLVT share                     0.80% of the cells                                                28%
+Clock insertion and skew, slow 282.7 ps and 54.2 ps                                              350 ps and 80 ps
+Clock insertion and skew       211.5 and 37.3 ps typical, 173.1 and 30.0 ps fast                 \-
+Clock-path slew, slow          54.5 ps                                                           60 ps
+Clock-path slew                46.1 ps typical, 43.1 ps fast                                     \-
 BIST                           5,130 cycles, a stuck bit flagged alone in each of the 22 macros  \-
 Scan chains                    16 chains of 947 to 948 flops, 12 lockup latches                  Within 5% of each other
 East pins                      524 pins in release 1.0's order                                   Release 1.0's order
+Spares                         56 clusters, 784 cells, every site within 24.192 um of a cluster  25.0 um
 ============================== ================================================================= ==========================

@@ -398,6 +398,60 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,755, 9,757, 9,632, 9,833 and 9,833
+   * - R43
+     - ``4cce58f`` to ``b65316d``
+     - release 1.5, floorplan trials 1 to 8 (placement and global route) and layouts 1 to 5 to GDS; final layout 5
+     - +71.1 (layout 5, the flow's own report)
+     - 0
+     - +29.3 / +8.8
+     - trial 8: 115; routing stage of layout 5: 123
+     - 0 markers
+     - 9,899.5
+   * - R44
+     - ``4818f83``
+     - sign-off of release 1.5's layout 3: SIGNOFF PASS, 29 passed (layout since replaced)
+     - +73.6
+     - 0
+     - +8.8 (fast)
+     - 23
+     - 0
+     - 9,743.9
+   * - R45
+     - ``b65316d``
+     - sign-off of release 1.5's final layout (``--record``): SIGNOFF PASS, 29 passed; 165.2 mW, IR 1.38% (estimates)
+     - +79.7
+     - 0
+     - +27.7 / +7.3
+     - 123
+     - 0
+     - 9,899.5
+   * - R46
+     - ``b65316d``
+     - release 1.5's own checks 13 of 13, bad inputs 7 of 7 and 11 of 11, hand-off read-back 4 of 4, worst paths (register +83.2, port +107.7, hold +7.3 fast)
+     - +83.2
+     - 0
+     - +7.3 (fast)
+     - \-
+     - \-
+     - 9,899.5
+   * - R47
+     - ``e59674e``
+     - ``make gds eco-gds grade-gds spares-gds metal-gds`` after release 1.5's first layout: no layout stage reran, five final DEFs unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R48
+     - ``27387af``
+     - release run of release 1.5: @R48ROW@
+     - +79.7
+     - 0
+     - +27.7 / +7.3
+     - none
+     - 0
+     - 9,899.5
 
 Records
 -------
@@ -414,3 +468,4 @@ Records
 - `R24 to R28 and R30: the 1.25 GHz grade <r24_grade_1g25.rst>`_
 - `R31 to R36: release 1.3, spare cells in the grade <r31_release_1_3.rst>`_
 - `R37 to R42: release 1.4, revision 1.4 as a metal-only fix on release 1.3 <r37_release_1_4.rst>`_
+- `R43 to R48: release 1.5, the compact derivative <r43_release_1_5.rst>`_

@@ -109,7 +109,7 @@ On the final layout at ``b65316d``:
 
 The fences' fill in the final layout is 57.4% to 63.5% in the template channels, 62.1% to 64.2% in the template regions, 80.2% and 81.4% in the header channels and 61.6% and 61.8% in the header regions (limit 85%).
 
-@R46@
+Bad inputs, each seen to fail: ``make compact-cases`` 7 of 7 (the three checks pass on the final layout; a die 10 um taller fails ``outline/aspect``, a bank 0 macro moved 2.0 um into its channel fails ``channel/template_channel_0_bank0``, two swapped east pins fail ``east order: position``, 30% of the logic cells placed twice fail ``utilization: over the limit``), and ``make compact-period-cases`` 11 of 11 (a copy of the constraints at 800 ps stopped synthesis and the floorplan, power, pins, global, place, cts, route, eco, final and view stages with "core_clk has a period of 800 ps ..., not the derivative's 888 ps"). Hand-off read-back (``make compact-handoff-check``) 4 of 4: the LEF against the final layout and the derivative's east table, the Liberty views of three corners against flat timing (at most 0.27 ps optimistic), the written constraints of three modes against the source, and the four tables.
 
 Worst paths (``make compact-paths``, fresh extraction of the final DEF, mode func): register to register +83.2 ps at the slow corner, on the half-cycle path from ``g_template[9].u_collar.config_valid_q`` to ``macro_address[2]`` of bank 1; port to register +107.7 ps (``pacer_valid`` to ``u_request_input.pacer_ready``); hold +7.3 ps at the fast corner, on a scan path between two falling-edge flops of ``g_template[13]``'s write data. The report counts 2,241 drivers without parasitics, the kinds of release 1.3 (full-adder carry outputs on one-pin nets, open spare outputs, the unused ``ahb_htrans[0]`` port buffer), not listed one by one here.
 

@@ -1,10 +1,32 @@
 # Fragment engine
 
-The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base. Release 1.4 is that first fix, revision 1.4: the BIST result in `STATUS`, made in metal alone on release 1.3's final layout.
+The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base. Release 1.4 is that first fix, revision 1.4: the BIST result in `STATUS`, made in metal alone on release 1.3's final layout. Release 1.5 is the compact derivative: revision 1.4 laid out afresh at 1.125 GHz in a 3:2 outline of 42,966 um2, 15.4% below release 1.0's die, with spare cells, for a derivative chip whose eight ports must fit into less area.
 
 ![Final layout of revision 1.1: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine_1_1.png)
 
 ## Targets and results
+
+### Release 1.5: the compact derivative
+
+Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's section *The compact derivative (release 1.5)* and the record [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst)). Its figures come from R43, the floorplan trials and the five layouts that decided the floorplan and flow; R45, the whole sign-off of the final layout (layout 5, final DEF `2e141abf...a3ed4ba7`) with `signoff/fragment_engine_compact.toml` at commit `b65316d` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R46, the own checks, bad inputs, hand-off read-back and worst paths on the same layout; R47, the released layouts rebuilt unchanged; and R48, the release run at `27387af`, the release commit. R44 was the sign-off of layout 3, since replaced. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates. Not run yet: one `make signoff` of all six layouts from a clean checkout of the release commit (see Status).
+
+![Final layout of release 1.5: template store in the north band with a fence for each bank in its channels, header store in the south band, state macros on the west edge](runs/fragment_engine_compact.png)
+
+| Target | Limit | Result (release 1.5) | Result (release 1.1, the same clock) |
+|---|---|---|---|
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R45, 29 passed); release run R48: @R48@; clean `make signoff` not run yet | PASS (R19, R22) |
+| Function | revision 1.4's bench and gate-level runs pass; the final netlist equals the synthesis | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R45); `make equiv-synth` passes (R46) | revision 1.1's |
+| Outline | 3:2, long edges east and west; die at most 43,000 um2; the derivative's own start and final utilization | die 169.290 x 253.800 um, 42,966 um2 (15.4% below 50,776 um2), height over width 1.4992; start 62.92% (own rule 63%), final 68.23% (own limit 72%) | die 184.7 x 274.9 um (50,776 um2), 53% at the start, 57.4% final |
+| Core clock | 0.888 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack | setup +79.7 ps (bist; +83.2 ps in func on the half-cycle request path), hold +7.3 ps (fast, a scan path); shift setup +748.4 ps | setup +66.3 ps, hold +8.6 ps |
+| Port budgets, fanout | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns; at most 32 loads on every net | met (R45 slack, 54 of 54); fanout judged on every net, clock nets included (electrical, 28 of 28) | met; fanout not limited |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps, every corner; own east-edge arrival table | 282.7 ps, 54.2 ps, 54.5 ps (slow, own checks); clock-pin slew 36.1 ps (typical, sign-off); east mean 236.0 / 178.0 / 144.9 ps (slow / typical / fast), the derivative's own table | 296.7 ps, 28.4 ps, 52.2 ps |
+| IR, SLVT | at most 2% per rail (aim 1.8%); SLVT at most 28% | 1.38% `VSS`, 1.16% `VDD` (estimates); 0.80% | 1.92%; 0% |
+| Scan, BIST | 16 chains within 5%; BIST under 40,000 cycles; a stuck bit flags its collar and `STATUS` bit 2 | 16 chains of 947 to 948 flops (0.1%), shift simulation passes; 5,130 cycles, 22 of 22 flagged; the bench's stuck run reads bit 2 for each macro | 947 to 948; 5,130 cycles |
+| Spares | about 1.4% of placed cells, every site within 25 um, pin access as release 1.3, at least eight on `ahb_clk`, none in the chains | 56 clusters, 784 cells (1.40% of 55,932 placed, 1.29% of 60,992 final); reach 24.2 um at most; 112 flops, 8 on `ahb_clk`, none in the chains; spare check passes | none |
+| Latency, throughput | constant, at most 20 cycles; one beat a cycle | 15 cycles; 100% | 15 cycles; 100% |
+| Released layouts | releases 1.0 to 1.4 rebuild to their final DEF checksums | `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage, all five final DEFs unchanged (R47) | |
+
+The derivative recovers 7,810 um2 of die against release 1.0 (15.4%). The bands keep their places, so the area comes out of the collar channels (7.776 um against 9 um, 15.984 um against 18 um) and the middle band. The collars are split: their falling-edge input and read-data registers stay in a fence in the channel, one for each bank, and their request registers and comparators go into a region at the channel's mouth. The fences guide placement only and are taken away at the clock tree stage's first legalization, since the tree builder placed no buffer inside a fence and the port buffers could not stand beside the north pins. Once the tree stands, the drivers of the tree nets that carry the spare flops' leaf buffers are one size larger, which keeps the clock slew under 60 ps.
 
 ### Release 1.4: revision 1.4, a metal-only fix on release 1.3
 
@@ -134,7 +156,20 @@ Release 1.3 lays the grade out once more with spare cells for metal-only fixes (
 
 Revision 1.4 changes two things that software sees (see the interface note, Revision history): `STATUS` bit 1 reads BIST done and bit 2 BIST fail, each through a two-stage synchronizer into the fabric domain, and `ID` reads 0x4645_0104. The RTL and bench change is `eco/revision_1_4.patch`, applied on top of revision 1.1's patch; synthesis keeps the grade's script and constraints. `scripts/metal_map.py` writes the fix in terms of release 1.3's nets and free spare cells, and stops before any layout stage if a net whose pins change reaches V5 or above. The layout stages in `flow/grade_1g25_metal/` rewire the spares on release 1.3's final DEF, route the 122 wired nets on M2 to M5 in a scratch session with every other net held, splice them back and run release 1.3's final stage: no cell is added, removed, moved or resized, and fill and fillers stay. Revision 1.4 has its own sign-off constraints (`constraints/grade_1g25_metal/`), which bound its two crossings by the spare flops' names, and its own configuration `signoff/fragment_engine_1g25_metal.toml`. The hand-off adds the mask list, the spare table with the used spares marked ([doc/spare_cells_1g25_metal.rst](doc/spare_cells_1g25_metal.rst)), the scan chain and clock arrival tables of release 1.4, and the pictures [runs/fragment_engine_1_4_fix_die.png](runs/fragment_engine_1_4_fix_die.png) and [runs/fragment_engine_1_4_fix_area.png](runs/fragment_engine_1_4_fix_area.png) (`make metal-picture`).
 
+### Release 1.5: the compact derivative
+
+Release 1.5 takes the released RTL and bench with revision 1.1's and revision 1.4's patches, applied in order to a copy by `scripts/eco_sources.py`, and lays them out afresh in a build folder of its own (`build/fragment_engine_compact`). The released constraints, settings, stage scripts and synthesis script are untouched, and releases 1.0 to 1.4 rebuild unchanged. The derivative has:
+
+- its own constraints (`constraints/compact/`), which read the released file and add the fanout limit of 32 and one-core-period bounds with hold false paths on revision 1.4's two crossings, named by their synthesized registers; synthesis and every layout stage stop when the core period they read is not 0.888 ns;
+- settings (`flow/compact/config.tcl`) with the outline derived from the die goal (3:2, 169.290 x 253.800 um), channel widths and mouth regions derived from the collar cells they hold, a 4.05 um soft blockage south of the template regions for the wires that cross there, the grade's M8 straps at 10.8 um and eight M9 supply pairs at 22.38 um, and release 1.3's spares with four clusters, eight spare flops, on `ahb_clk`;
+- its own floorplan, trial and view scripts (`flow/compact/`); placement, clock tree, routing, repair and the final stage are release 1.3's scripts, the collar fences (`flow/compact/regions.tcl`) are taken away at the clock tree stage's first legalization, and the drivers of the tree nets with spare leaf buffers are one size larger (`flow/compact/tree.tcl`);
+- a floorplan trial (`make compact-trial`: channel and region fill, the half-cycle request paths timed at placement, global route overflow and a congestion map, [runs/fragment_engine_compact_trial_congestion.png](runs/fragment_engine_compact_trial_congestion.png));
+- own checks of its own: the floorplan check with the 3:2 outline, the channels' derived widths and every fence's fill (`scripts/check_compact_floorplan.tcl`), the utilization check with the derivative's own rule, and the east pin order against release 1.0's (`scripts/check_east_order.py`), each with a bad input (`make compact-cases`), and the period stop on a bad input for synthesis and all ten layout stages (`make compact-period-cases`);
+- its own sign-off configuration `signoff/fragment_engine_compact.toml`, which includes the locked limits, names the fanout limit and the new crossings, rebuilds its east pin order, clock arrival, scan chain and spare tables, and plants three release faults (an outline off 3:2, a channel narrower than its derived width, two east pins swapped).
+
 ## Status
+
+Release 1.5, the compact derivative, figures from commit `b65316d` (final layout) and the release run R48 at `27387af`, the release commit. The whole sign-off run R45 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 13 of 13 (R46), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit) and 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.27 ps of flat timing, SDC in three modes, tables). After its first layout was built, `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage and all five released final DEFs kept their checksums (R47). The release run R48: @R48@. Open for release 1.5: one `make signoff` of all six layouts from a clean checkout of the release commit with an empty build folder and `HOME`, which has to be started first in a session and takes about four and a half hours; it has not been run yet, so release 1.5 stays open until it passes.
 
 Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. One `make signoff` from a clean checkout of the release commit (R42, 232 minutes, empty build folder and `HOME`) rebuilt all five layouts with final DEFs equal to main's, passed the sign-off command on all five, every own check on all five layouts (9, 10, 11, 12 and 14) and every bad input, and exited 0.
 
@@ -144,10 +179,11 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed, but for the clean `make signoff` of six layouts: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
+- Release 1.5: the clean `make signoff` of all six layouts from a clean checkout of the release commit was not run (it takes about four and a half hours and must start first in a session). The routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI with release 1.5's step took 35 minutes with a sign-off run, the own checks and the read-back of release 1.5 beside it (18 of 18 passed at `e59674e`); it was not timed alone. R44, the sign-off of layout 3, passed but that layout was replaced.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
@@ -194,7 +230,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), and release 1.3's final layout with revision 1.4's mapping and its bad input. It took 25 minutes on a clean clone of `1ead379` with a release run and a `make signoff` beside it (17 of 17 steps passed). Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, and release 1.5's synthesis, floorplan and first placement with its floorplan check. It took 25 minutes on a clean clone of `1ead379` with a release run and a `make signoff` beside it (17 of 17 steps passed). Other targets:
 
 | Target | What it does |
 |---|---|
@@ -212,10 +248,15 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make metal-gds` | release 1.4: revision 1.4's synthesis, the spare mapping, the rewiring, the scratch route, the splice and the final stage on release 1.3's final layout, and GDS |
 | `make metal-signoff-own`, `make metal-cases` | release 1.4's own checks (14, the mask list and the spare check with the used spares excepted among them), and the bad inputs of its mapping, reset check and mask list |
 | `make metal-changed`, `make metal-picture`, `make metal-handoff-check` | the registers that revision 1.4 changes or adds; the fix drawn over the layout, copied to `runs/`; its views read back |
+| `make compact-gds` | release 1.5: revision 1.4's sources synthesized against the derivative's constraints, laid out in its 3:2 outline with spares, final database and GDS |
+| `make compact-trial` | release 1.5's floorplan trial: fence fill, half-cycle request paths at placement, global route overflow and congestion map |
+| `make compact-signoff-own`, `make compact-cases`, `make compact-period-cases` | release 1.5's own checks (13, the floorplan, east-order, utilization and spare checks among them); its checks failing on their bad inputs; its synthesis and every layout stage stopped by a copy of its constraints at 800 ps |
+| `make compact-handoff-check` | release 1.5's views read back against its final layout |
 | `make paths PATHS_BUILD=... PATHS_CONFIG=...` | the worst setup paths at the slow corner and hold path at the fast corner of a final layout |
-| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1, the grade and release 1.4 (`make spares-handoff` for release 1.3) |
+| `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1, the grade, release 1.4 and release 1.5 (`make spares-handoff` for release 1.3) |
 | `make handoff-check` | reads the views of release 1.0, revision 1.1, the grade and release 1.4 back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
-| `make signoff` | all stages of the five, the sign-off command on release 1.0 and revision 1.1 side by side, then on the grade and release 1.3 side by side, then on release 1.4, the project's own checks on all five layouts and the bad inputs of the grade, release 1.3 and release 1.4 |
+| `make signoff` | all stages of the six (release 1.5's layout beside the others), the sign-off command on release 1.0 and revision 1.1 side by side, then on the grade and release 1.3, then on release 1.4 and release 1.5, the project's own checks on all six layouts and the bad inputs of the grade and releases 1.3 to 1.5 |
+| `signoff run signoff/fragment_engine_compact.toml --release` | release 1.5's release run, with its faults |
 | `signoff run signoff/fragment_engine_1g25_metal.toml --release` | release 1.4's release run, with its faults |
 | `signoff run signoff/fragment_engine_1g25_spares.toml --release` | release 1.3's release run, with its faults |
 | `signoff run signoff/fragment_engine_1g25.toml --release` | the grade's release run, with its faults |
