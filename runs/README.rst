@@ -445,7 +445,7 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - \-
    * - R48
      - ``27387af``
-     - release run of release 1.5: @R48ROW@
+     - release run of release 1.5: SIGNOFF PASS, 31 passed, faults 3 of 3, record 28 of 28
      - +79.7
      - 0
      - +27.7 / +7.3

@@ -121,7 +121,15 @@ After release 1.5's first layout, ``make gds eco-gds grade-gds spares-gds metal-
 R48: release run
 ----------------
 
-@R48@
+``signoff run signoff/fragment_engine_compact.toml --release`` at ``27387af``, the release commit, on the final layout, 36 minutes at ``-j 8``:
+
+.. code-block:: text
+
+   PASS  faults       3 of 3 items passed, 92 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The faults are the derivative's own checks failing on planted copies: a die 10 um taller (``FAIL  outline/aspect``), a bank 0 macro moved 2.0 um into its channel (``FAIL  channel/template_channel_0_bank0``) and two east pins swapped (``FAIL  east order: position``). Later commits change only documents, tools notes and run records.
 
 CI
 --

@@ -14,7 +14,7 @@ Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks a
 
 | Target | Limit | Result (release 1.5) | Result (release 1.1, the same clock) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R45, 29 passed); release run R48: @R48@; clean `make signoff` not run yet | PASS (R19, R22) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R45, 29 passed); release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28; clean `make signoff` not run yet | PASS (R19, R22) |
 | Function | revision 1.4's bench and gate-level runs pass; the final netlist equals the synthesis | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R45); `make equiv-synth` passes (R46) | revision 1.1's |
 | Outline | 3:2, long edges east and west; die at most 43,000 um2; the derivative's own start and final utilization | die 169.290 x 253.800 um, 42,966 um2 (15.4% below 50,776 um2), height over width 1.4992; start 62.92% (own rule 63%), final 68.23% (own limit 72%) | die 184.7 x 274.9 um (50,776 um2), 53% at the start, 57.4% final |
 | Core clock | 0.888 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack | setup +79.7 ps (bist; +83.2 ps in func on the half-cycle request path), hold +7.3 ps (fast, a scan path); shift setup +748.4 ps | setup +66.3 ps, hold +8.6 ps |
@@ -169,7 +169,7 @@ Release 1.5 takes the released RTL and bench with revision 1.1's and revision 1.
 
 ## Status
 
-Release 1.5, the compact derivative, figures from commit `b65316d` (final layout) and the release run R48 at `27387af`, the release commit. The whole sign-off run R45 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 13 of 13 (R46), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit) and 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.27 ps of flat timing, SDC in three modes, tables). After its first layout was built, `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage and all five released final DEFs kept their checksums (R47). The release run R48: @R48@. Open for release 1.5: one `make signoff` of all six layouts from a clean checkout of the release commit with an empty build folder and `HOME`, which has to be started first in a session and takes about four and a half hours; it has not been run yet, so release 1.5 stays open until it passes.
+Release 1.5, the compact derivative, figures from commit `b65316d` (final layout) and the release run R48 at `27387af`, the release commit. The whole sign-off run R45 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 13 of 13 (R46), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit) and 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.27 ps of flat timing, SDC in three modes, tables). After its first layout was built, `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage and all five released final DEFs kept their checksums (R47). The release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28. Open for release 1.5: one `make signoff` of all six layouts from a clean checkout of the release commit with an empty build folder and `HOME`, which has to be started first in a session and takes about four and a half hours; it has not been run yet, so release 1.5 stays open until it passes.
 
 Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. One `make signoff` from a clean checkout of the release commit (R42, 232 minutes, empty build folder and `HOME`) rebuilt all five layouts with final DEFs equal to main's, passed the sign-off command on all five, every own check on all five layouts (9, 10, 11, 12 and 14) and every bad input, and exited 0.
 
