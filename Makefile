@@ -53,7 +53,9 @@ early: place-ci
 # Each step runs even when an earlier one failed; the closing line counts them.
 CI_STEPS := tools-present model function place-ci equiv-global early eco-function eco-bridge-test eco-cases \
   grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed spares-place metal-function \
-  metal-ci-map compact-ci
+  metal-ci-map
+# Steps that share no build folder with the others run beside them from the start
+CI_BESIDE := compact-ci
 
 equiv-global:
 	$(MAKE) equiv-layout LAYOUT_NETLIST=$(PNR_BUILD)/global/$(PNR_DESIGN).v
@@ -63,10 +65,18 @@ metal-ci-map: spares-final
 	$(MAKE) metal-map-cases
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p build/ci; passed=0; failed=0; pids=""; \
+	for step in $(CI_BESIDE); do \
+	  echo "ci: $$step, beside the others (build/ci/$$step.log)"; \
+	  $(MAKE) --no-print-directory $$step > build/ci/$$step.log 2>&1 & pids="$$pids $$step:$$!"; \
+	done; \
 	for step in $(CI_STEPS); do \
 	  echo "ci: $$step"; \
 	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	done; \
+	for entry in $$pids; do \
+	  step=$${entry%%:*}; echo "ci: $$step"; tail -n 5 build/ci/$$step.log; \
+	  if wait $${entry#*:}; then passed=$$((passed + 1)); else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0

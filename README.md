@@ -263,7 +263,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the five layouts and their sign-off folders took 21 GB in R42). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R42 the five layouts rebuilt from an empty build folder in 41 minutes, the memory in use read 10 to 25 GB of the 47 GB when looked at with a release run and CI beside it (the peak was not measured), and the whole target took 232 minutes.
+Make `build/` a link to a folder with room (the five layouts and their sign-off folders took 21 GB in R42; release 1.5 adds about 5 GB, 2.6 GB for its build folder and 2.0 GB for its sign-off folder). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R42 the five layouts rebuilt from an empty build folder in 41 minutes, the memory in use read 10 to 25 GB of the 47 GB when looked at with a release run and CI beside it (the peak was not measured), and the whole target took 232 minutes.
 
 ## Documents
 
