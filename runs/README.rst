@@ -452,6 +452,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,899.5
+   * - R49
+     - ``41cfeb6``
+     - ``make ci`` on a clean clone, 18 steps with release 1.5's beside the others: 18 passed in 28 minutes (30.4 minutes at ``7c240d0`` with the step in line)
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -468,4 +477,4 @@ Records
 - `R24 to R28 and R30: the 1.25 GHz grade <r24_grade_1g25.rst>`_
 - `R31 to R36: release 1.3, spare cells in the grade <r31_release_1_3.rst>`_
 - `R37 to R42: release 1.4, revision 1.4 as a metal-only fix on release 1.3 <r37_release_1_4.rst>`_
-- `R43 to R48: release 1.5, the compact derivative <r43_release_1_5.rst>`_
+- `R43 to R49: release 1.5, the compact derivative <r43_release_1_5.rst>`_

@@ -129,9 +129,13 @@ R48: release run
    PASS  record       28 of 28 items passed, 0 s
    SIGNOFF PASS fragment_engine_compact: 31 passed; not applicable: frozen, antenna, levels
 
-The faults are the derivative's own checks failing on planted copies: a die 10 um taller (``FAIL  outline/aspect``), a bank 0 macro moved 2.0 um into its channel (``FAIL  channel/template_channel_0_bank0``) and two east pins swapped (``FAIL  east order: position``). Later commits change only documents, tools notes and run records.
+The faults are the derivative's own checks failing on planted copies: a die 10 um taller (``FAIL  outline/aspect``), a bank 0 macro moved 2.0 um into its channel (``FAIL  channel/template_channel_0_bank0``) and two east pins swapped (``FAIL  east order: position``). Later commits change only documents, tools notes, run records and the CI target (R49).
 
-CI
---
+R49: CI
+-------
 
-``make ci`` (18 steps, ``compact-ci`` among them) on a clean clone of ``e59674e`` with the shared folder beside it and an empty ``HOME``: 18 passed in 35 minutes, with a sign-off run, the own checks and the hand-off read-back of release 1.5 beside it.
+``make ci`` on clean clones with the shared folder beside them and an empty ``HOME``:
+
+- ``e59674e``: 18 of 18 passed in 35 minutes, with a sign-off run, the own checks and the hand-off read-back of release 1.5 beside it;
+- ``7c240d0``: 18 of 18 passed in 30 minutes 21 seconds alone; release 1.5's step (``make compact-ci``) took 141 s of it on its own;
+- ``41cfeb6``: with ``compact-ci`` run beside the other steps from the start, 18 of 18 passed in 28 minutes 17 seconds alone.

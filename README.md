@@ -8,7 +8,7 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.5: the compact derivative
 
-Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's section *The compact derivative (release 1.5)* and the record [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst)). Its figures come from R43, the floorplan trials and the five layouts that decided the floorplan and flow; R45, the whole sign-off of the final layout (layout 5, final DEF `2e141abf...a3ed4ba7`) with `signoff/fragment_engine_compact.toml` at commit `b65316d` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R46, the own checks, bad inputs, hand-off read-back and worst paths on the same layout; R47, the released layouts rebuilt unchanged; and R48, the release run at `27387af`, the release commit. R44 was the sign-off of layout 3, since replaced. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates. Not run yet: one `make signoff` of all six layouts from a clean checkout of the release commit (see Status).
+Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's section *The compact derivative (release 1.5)* and the record [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst)). Its figures come from R43, the floorplan trials and the five layouts that decided the floorplan and flow; R45, the whole sign-off of the final layout (layout 5, final DEF `2e141abf...a3ed4ba7`) with `signoff/fragment_engine_compact.toml` at commit `b65316d` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R46, the own checks, bad inputs, hand-off read-back and worst paths on the same layout; R47, the released layouts rebuilt unchanged; and R48, the release run at `27387af`, the release commit; R49, CI. R44 was the sign-off of layout 3, since replaced. Later commits change only documents, run records, tools notes and the CI target, which now runs release 1.5's step beside the others. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates. Not run yet: one `make signoff` of all six layouts from a clean checkout of the release commit (see Status).
 
 ![Final layout of release 1.5: template store in the north band with a fence for each bank in its channels, header store in the south band, state macros on the west edge](runs/fragment_engine_compact.png)
 
@@ -183,7 +183,7 @@ Closed, but for the clean `make signoff` of six layouts: release 1.5, the compac
 
 What was not run or stays an estimate:
 
-- Release 1.5: the clean `make signoff` of all six layouts from a clean checkout of the release commit was not run (it takes about four and a half hours and must start first in a session). The routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI with release 1.5's step took 35 minutes with a sign-off run, the own checks and the read-back of release 1.5 beside it (18 of 18 passed at `e59674e`); it was not timed alone. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Release 1.5: the clean `make signoff` of all six layouts from a clean checkout of the release commit was not run (it takes about four and a half hours and must start first in a session). The routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI takes 28 minutes alone (R49), near its 30-minute aim; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
@@ -230,7 +230,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, and release 1.5's synthesis, floorplan and first placement with its floorplan check. It took 25 minutes on a clean clone of `1ead379` with a release run and a `make signoff` beside it (17 of 17 steps passed). Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 28 minutes alone on a clean clone of `41cfeb6` with the shared folder beside it and an empty `HOME` (18 of 18 steps passed, R49); with release 1.5's step in line it had taken 30.4 minutes, of which that step took 2.4. Other targets:
 
 | Target | What it does |
 |---|---|
