@@ -269,7 +269,7 @@ C2's fix changed after the review, because the own clock tree check failed on th
 The review also raised three minor items.
 
 - The plan's core of 165 by 250 um gives a die of 43,061 um2, over the goal. The outline is now derived from the die goal in the derivative's settings, which stop if the derived die exceeds it. The die is 169.290 by 253.800 um (42,965.8 um2).
-- A sixth layout makes a clean ``make signoff`` longer (about 4.3 to 4.5 hours, estimated from the 232 minutes that five layouts took in R42), and two sign-off runs at once took 10 to 25 GB of the machine's 47 GB. ``make signoff`` builds the derivative's layout beside the others, each at the flow's pinned thread count, and runs at most two sign-off runs at once. The clean run is started first in a session. CI gains one short step for the derivative (``make compact-ci``: synthesis, floorplan and first placement timed in every mode, with the floorplan check).
+- A sixth layout makes a clean ``make signoff`` longer (about 4.3 to 4.5 hours, estimated from the 232 minutes that five layouts took in R42), and two sign-off runs at once took 10 to 25 GB of the machine's 47 GB. ``make signoff`` builds the derivative's layout beside the others, each at the flow's pinned thread count, and runs at most two sign-off runs at once. The clean run is started first in a session; from a clean checkout of the release commit it took 257 minutes for six layouts (run R50). CI gains one short step for the derivative (``make compact-ci``: synthesis, floorplan and first placement timed in every mode, with the floorplan check).
 - Sign-off's power activity is the functional workload's, not BIST's. The grid is still sized for BIST, because the locked limits count every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once. The specification states this in its section on the derivative's power grid.
 
 Watch items

@@ -461,6 +461,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - \-
      - \-
      - \-
+   * - R50
+     - ``27387af``
+     - ``make signoff`` from a clean checkout, all six: SIGNOFF PASS for releases 1.0, 1.1, 1.2, 1.3, 1.4 and 1.5; own checks 9, 10, 11, 12, 14 and 13, all bad inputs caught; exit 0 after 257 minutes
+     - +66.3 / +66.3 / +71.4 / +60.6 / +60.2 / +79.7
+     - 0
+     - +8.6 / +8.6 / +8.2 / +5.1 / +4.4 / +7.3 (fast)
+     - none
+     - 0
+     - 9,755, 9,757, 9,632, 9,833, 9,833 and 9,899.5
 
 Records
 -------
@@ -477,4 +486,4 @@ Records
 - `R24 to R28 and R30: the 1.25 GHz grade <r24_grade_1g25.rst>`_
 - `R31 to R36: release 1.3, spare cells in the grade <r31_release_1_3.rst>`_
 - `R37 to R42: release 1.4, revision 1.4 as a metal-only fix on release 1.3 <r37_release_1_4.rst>`_
-- `R43 to R49: release 1.5, the compact derivative <r43_release_1_5.rst>`_
+- `R43 to R50: release 1.5, the compact derivative <r43_release_1_5.rst>`_

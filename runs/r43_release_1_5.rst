@@ -139,3 +139,30 @@ R49: CI
 - ``e59674e``: 18 of 18 passed in 35 minutes, with a sign-off run, the own checks and the hand-off read-back of release 1.5 beside it;
 - ``7c240d0``: 18 of 18 passed in 30 minutes 21 seconds alone; release 1.5's step (``make compact-ci``) took 141 s of it on its own;
 - ``41cfeb6``: with ``compact-ci`` run beside the other steps from the start, 18 of 18 passed in 28 minutes 17 seconds alone.
+
+R50: make signoff from a clean checkout
+---------------------------------------
+
+One ``make signoff`` on a clean clone of the release commit ``27387af``, with the shared folder beside it, an empty build folder and an empty ``HOME``, started first in its session at 07:50 with nothing beside it. It rebuilt the six layouts in 34 minutes with final DEFs equal to main's (``2ab629e4...``, ``639bb991...``, ``7377a3c6...``, ``eec7da80...``, ``b1b0dfed...`` and release 1.5's ``2e141abf...a3ed4ba7``), then ran the sign-off command on release 1.0 and revision 1.1 side by side, on the grade and release 1.3 side by side, and on release 1.4 and release 1.5 side by side, at 4 threads each (about 55 minutes a pair), followed by the own checks and bad inputs (68 minutes):
+
+.. code-block:: text
+
+   SIGNOFF PASS fragment_engine: 30 passed; not applicable: frozen, antenna, levels, faults
+   SIGNOFF PASS fragment_engine_eco: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25_spares: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_1g25_metal: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS fragment_engine_compact: 30 passed; not applicable: frozen, antenna, levels, faults
+   own checks: 9 passed, 0 failed
+   own checks: 10 passed, 0 failed
+   own checks: 11 passed, 0 failed
+   own checks: 12 passed, 0 failed
+   spare cases: 11 passed, 0 failed
+   own checks: 14 passed, 0 failed
+   metal map cases: 2 passed, 0 failed
+   metal reset cases: 2 passed, 0 failed
+   own checks: 13 passed, 0 failed
+   compact cases: 7 passed, 0 failed
+   make signoff exit 0 after 15401 s
+
+Release 1.5's sign-off run passed the record check (28 of 28) against the committed figures, with setup +79.7 ps (bist, slow corner; func +83.2 ps) and hold +7.3 ps at the fast corner, as in R45. Its worst-path report gave register +83.2 ps, port +107.7 ps and hold +7.3 ps, as in R46. The grade's bad inputs stopped synthesis and all eleven layout stages and views; release 1.4's mask list caught the moved cell, the moved macro and the M6 rectangle and passed the M2 rectangle; release 1.5's period cases stopped synthesis and all ten layout stages and the views on a core period of 800 ps. The sign-off figures of releases 1.0 to 1.4 equal R42's (setup +66.3, +66.3, +71.4, +60.6 and +60.2 ps; hold at the fast corner +8.6, +8.6, +8.2, +5.1 and +4.4 ps). The build folder took 25 GB.

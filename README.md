@@ -8,13 +8,13 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.5: the compact derivative
 
-Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's section *The compact derivative (release 1.5)* and the record [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst)). Its figures come from R43, the floorplan trials and the five layouts that decided the floorplan and flow; R45, the whole sign-off of the final layout (layout 5, final DEF `2e141abf...a3ed4ba7`) with `signoff/fragment_engine_compact.toml` at commit `b65316d` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R46, the own checks, bad inputs, hand-off read-back and worst paths on the same layout; R47, the released layouts rebuilt unchanged; and R48, the release run at `27387af`, the release commit; R49, CI. R44 was the sign-off of layout 3, since replaced. Later commits change only documents, run records, tools notes and the CI target, which now runs release 1.5's step beside the others. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates. Not run yet: one `make signoff` of all six layouts from a clean checkout of the release commit (see Status).
+Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's section *The compact derivative (release 1.5)* and the record [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst)). Its figures come from R43, the floorplan trials and the five layouts that decided the floorplan and flow; R45, the whole sign-off of the final layout (layout 5, final DEF `2e141abf...a3ed4ba7`) with `signoff/fragment_engine_compact.toml` at commit `b65316d` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R46, the own checks, bad inputs, hand-off read-back and worst paths on the same layout; R47, the released layouts rebuilt unchanged; R48, the release run at `27387af`, the release commit; R49, CI; and R50, one `make signoff` of all six layouts from a clean checkout of `27387af` with an empty build folder and `HOME`, started first in its session, which rebuilt every layout with final DEFs equal to main's, passed the sign-off command on all six and every own check and bad input, and exited 0 after 257 minutes. R44 was the sign-off of layout 3, since replaced. Later commits change only documents, run records, tools notes and the CI target, which now runs release 1.5's step beside the others. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Final layout of release 1.5: template store in the north band with a fence for each bank in its channels, header store in the south band, state macros on the west edge](runs/fragment_engine_compact.png)
 
 | Target | Limit | Result (release 1.5) | Result (release 1.1, the same clock) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R45, 29 passed); release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28; clean `make signoff` not run yet | PASS (R19, R22) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R45, 29 passed); release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28; clean `make signoff` R50 exit 0 | PASS (R19, R22) |
 | Function | revision 1.4's bench and gate-level runs pass; the final netlist equals the synthesis | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R45); `make equiv-synth` passes (R46) | revision 1.1's |
 | Outline | 3:2, long edges east and west; die at most 43,000 um2; the derivative's own start and final utilization | die 169.290 x 253.800 um, 42,966 um2 (15.4% below 50,776 um2), height over width 1.4992; start 62.92% (own rule 63%), final 68.23% (own limit 72%) | die 184.7 x 274.9 um (50,776 um2), 53% at the start, 57.4% final |
 | Core clock | 0.888 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack | setup +79.7 ps (bist; +83.2 ps in func on the half-cycle request path), hold +7.3 ps (fast, a scan path); shift setup +748.4 ps | setup +66.3 ps, hold +8.6 ps |
@@ -169,7 +169,7 @@ Release 1.5 takes the released RTL and bench with revision 1.1's and revision 1.
 
 ## Status
 
-Release 1.5, the compact derivative, figures from commit `b65316d` (final layout) and the release run R48 at `27387af`, the release commit. The whole sign-off run R45 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 13 of 13 (R46), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit) and 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.27 ps of flat timing, SDC in three modes, tables). After its first layout was built, `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage and all five released final DEFs kept their checksums (R47). The release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28. Open for release 1.5: one `make signoff` of all six layouts from a clean checkout of the release commit with an empty build folder and `HOME`, which has to be started first in a session and takes about four and a half hours; it has not been run yet, so release 1.5 stays open until it passes.
+Release 1.5, the compact derivative, figures from commit `b65316d` (final layout) and the release run R48 at `27387af`, the release commit. The whole sign-off run R45 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 13 of 13 (R46), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit) and 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.27 ps of flat timing, SDC in three modes, tables). After its first layout was built, `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage and all five released final DEFs kept their checksums (R47). The release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28. One `make signoff` from a clean checkout of the release commit `27387af` (R50, 257 minutes, empty build folder and `HOME`, started first in its session) rebuilt all six layouts with final DEFs equal to main's (release 1.5's `2e141abf...a3ed4ba7`), passed the sign-off command on all six (release 1.5: 30 passed, record 28 of 28 among them; setup +79.7 ps, hold +7.3 ps at the fast corner, as in R45), every own check on all six layouts (9, 10, 11, 12, 14 and 13) and every bad input (release 1.5's 7 of 7 and 11 of 11), and exited 0.
 
 Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. One `make signoff` from a clean checkout of the release commit (R42, 232 minutes, empty build folder and `HOME`) rebuilt all five layouts with final DEFs equal to main's, passed the sign-off command on all five, every own check on all five layouts (9, 10, 11, 12 and 14) and every bad input, and exited 0.
 
@@ -179,11 +179,11 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed, but for the clean `make signoff` of six layouts: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
-- Release 1.5: the clean `make signoff` of all six layouts from a clean checkout of the release commit was not run (it takes about four and a half hours and must start first in a session). The routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI takes 28 minutes alone (R49), near its 30-minute aim; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Release 1.5: the routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI takes 28 minutes alone (R49), near its 30-minute aim; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
@@ -263,7 +263,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `signoff run signoff/fragment_engine_eco.toml --release` | revision 1.1's release run, with its faults |
 | `signoff run signoff/fragment_engine.toml --release` | release 1.0's release run |
 
-Make `build/` a link to a folder with room (the five layouts and their sign-off folders took 21 GB in R42; release 1.5 adds about 5 GB, 2.6 GB for its build folder and 2.0 GB for its sign-off folder). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R42 the five layouts rebuilt from an empty build folder in 41 minutes, the memory in use read 10 to 25 GB of the 47 GB when looked at with a release run and CI beside it (the peak was not measured), and the whole target took 232 minutes.
+Make `build/` a link to a folder with room (the six layouts and their sign-off folders took 25 GB in R50). Every stage reruns only when the content of its inputs changes. `make signoff` runs no more than two sign-off runs at a time, at 4 threads each; in R50 the six layouts rebuilt from an empty build folder in 34 minutes, the three pairs of sign-off runs took about 55 minutes each, the own checks and bad inputs 68 minutes, and the whole target 257 minutes (in R42, five layouts, 232 minutes; the memory in use then read 10 to 25 GB of the 47 GB when looked at with a release run and CI beside it, and the peak was not measured).
 
 ## Documents
 
