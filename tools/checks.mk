@@ -39,7 +39,7 @@ BIST_TESTS ?= mbist stuck
 # Arguments: log, status.
 check_verdict = grep -E '^(PASS|FAIL) ' $(1) | tail -n 1; test $(2) -eq 0 && grep -q '^PASS ' $(1)
 
-.PHONY: check-reset check-clock-tree check-clock-slew check-utilization check-bist check-cases signoff-own \
+.PHONY: check-reset check-clock-tree check-clock-slew port-reference check-utilization check-bist check-cases signoff-own \
   east-pin-order clock-arrival-table scan-chain-table
 
 # FOUR-STATE RESET
@@ -106,6 +106,20 @@ check-clock-tree: $(CHECK_FINAL_DEF) $(CHECK_SPEF)
 
 check-clock-slew: $(CHECK_FINAL_DEF) $(CHECK_SPEF)
 	$(call clock_corners,clock_slew,scripts/check_clock_slew.tcl,clock slew)
+
+# PORT BUDGET REFERENCE
+# The register that the core_clk port budgets count from, in the functional mode, with its
+# arrival against the east-edge mean of the clock arrival table
+port-reference: CHECK_MODES := func
+port-reference: $(CHECK_FINAL_DEF) $(CHECK_SPEF)
+	@mkdir -p $(CHECK_DIR)
+	@rm -f $(CHECK_DIR)/port_reference*.txt; status=0; \
+	for corner in $(CHECK_CORNERS); do \
+	  $(call clock_check,scripts/port_reference.tcl,$(CHECK_FINAL_DEF),$(CHECK_SPEF),$$corner,$(CHECK_DIR)/port_reference_$$corner.log,$(CHECK_DIR)/port_reference_$$corner.txt,) \
+	    || { status=1; tail -n 3 $(CHECK_DIR)/port_reference_$$corner.log; }; \
+	  cat $(CHECK_DIR)/port_reference_$$corner.txt >> $(CHECK_DIR)/port_reference.txt || status=1; \
+	done; \
+	cat $(CHECK_DIR)/port_reference.txt; exit $$status
 
 # UTILIZATION AND VT MIX
 # The placed design always, the final layout once it exists

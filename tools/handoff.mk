@@ -204,3 +204,16 @@ handoff-cases:
 	  fi; \
 	done < tests/cases/handoff/expect.txt; \
 	echo "handoff cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# PORT BUDGET REFERENCE OF EVERY LAYOUT
+# Release 1.0, revision 1.1, the grade and releases 1.3 to 1.5, each on its own settings
+.PHONY: port-references
+port-references:
+	@status=0; \
+	echo "== release 1.0"; $(MAKE) --no-print-directory port-reference || status=1; \
+	echo "== revision 1.1"; $(MAKE) --no-print-directory port-reference CHECK_BUILD=$(ECO_BUILD) || status=1; \
+	echo "== 1.25 GHz grade"; $(GRADE_MAKE) port-reference || status=1; \
+	echo "== release 1.3"; $(SPARES_MAKE) port-reference || status=1; \
+	echo "== release 1.4"; $(METAL_AS_RELEASE) port-reference || status=1; \
+	echo "== release 1.5"; $(COMPACT_MAKE) port-reference || status=1; \
+	exit $$status
