@@ -20,7 +20,7 @@ Port                  Dir   Width Meaning
 ``mac_data``          out   512   Beat data, byte ``i`` on bits ``8i+7`` to ``8i``
 ``mac_start``         out   2     Bit ``h`` set: a frame starts at byte ``32h``
 ``mac_end``           out   1     A frame ends in this beat
-``mac_end_byte``      out   6     Index of the last byte of that frame (its last FCS byte)
+``mac_end_byte``      out   6     Index of the last byte of that frame (its last FCS byte), zero when ``mac_end`` is low
 ``ahb_clk``           in    1     Fabric clock, 500 MHz, asynchronous to ``core_clk``
 ``ahb_rst_n``         in    1     Fabric reset, active low, asynchronous at the pin
 ``ahb_hsel``          in    1     AHB-Lite slave select
@@ -58,14 +58,14 @@ Each reset pin may fall and rise at any time. It is synchronized into its own do
 
 - The request register, stream state pipeline, descriptor queue, frame datapath, BIST controller and the frame counter are cleared.
 - ``pacer_ready`` and ``mac_valid`` go low while the core is in reset, and every other ``mac_`` output is zero. A frame that is leaving at the time is cut off without an end. The MAC discards a frame that has no end.
-- The template, header and state memories keep their contents. The state of a stream is the one written back by its requests that were accepted at least six cycles before the reset took effect. Requests accepted later may or may not have written their state back. Software rewrites the state of such streams before it restarts them.
-- The fabric side sees the core in reset through a synchronizer. An AHB access that needs the core ends with an ERROR response, and so does one that is already waiting for the core. Such a write either has taken full effect or none. ``STATUS.core_reset`` reads 1.
+- The template, header and state memories keep their contents. The state of a stream is the one written back by its requests that were accepted at least six cycles before the reset took effect. Requests accepted later may or may not have written their state back. The frames of requests taken before the reset that had not ended are lost, although their requests have moved their streams' state on. Software rewrites the state of every stream that had such a request before it restarts it.
+- The fabric side sees the core in reset through a synchronizer. An AHB access that needs the core gets ERROR when the core domain was in reset one to two ``ahb_clk`` cycles before the edge that ends its address phase, or goes into reset while the access waits (see `Where requests meet`_ for an access that the core has finished). Such a write either has taken full effect or none. ``STATUS.core_reset`` reads 1.
 - ``pacer_ready`` rises within 8 ``core_clk`` cycles after the reset pin rises, unless the engine is in BIST mode.
 
 **Fabric reset alone** (``ahb_rst_n`` low):
 
 - The AHB slave and the fabric half of the bridge are cleared. While the fabric is in reset the slave takes no transfer, ``ahb_hreadyout`` is high and ``ahb_hresp`` is low. A transfer whose address phase is sampled at the third ``ahb_clk`` edge after the pin rises, or later, is taken.
-- Requests and frames carry on. An access that had reached the core before the reset completes there. The first access after the reset waits (``ahb_hreadyout`` low) until the core has finished any earlier access, so a write that was cut off by the reset either has taken full effect or none, provided the master kept its write data on the bus until the reset took effect.
+- Requests and frames carry on. An access whose request was raised before the reset took effect (at the second ``ahb_clk`` edge after its address phase, later while the access before it is still finishing) completes there. The first access after the reset that needs the core waits (``ahb_hreadyout`` low) until the core has finished any earlier access, so a write that was cut off by the reset either has taken full effect or none, provided the master kept its write data on the bus until the reset took effect.
 
 Both resets together clear both domains. The memories keep their contents through every reset.
 
@@ -93,7 +93,7 @@ header_length   101:96  Bytes of header sent: ``ip_offset + 20``
 ip_offset       108:104 Byte position of the IPv4 header in the stored header
 =============== ======= ===========================================================
 
-Bits 79:73, 103:102, 111:109 and 127:112 are stored and read back but have no function. The engine's frames are defined for states in which ``fragment_size`` is a non-zero multiple of 8, ``ip_offset`` is 14, 18 or 22, ``header_length`` is ``ip_offset + 20`` and ``remaining`` is at most ``payload_length``. For other states the frames' contents and lengths are not defined, but the engine keeps working and a later valid state gives correct frames again. Software starts a datagram with ``next_offset`` 0 and ``remaining`` equal to ``payload_length``.
+Bits 79:73, 103:102, 111:109 and 127:112 are stored and read back but have no function. The engine's frames are defined for states in which ``fragment_size`` is a non-zero multiple of 8, ``ip_offset`` is 14, 18 or 22, ``header_length`` is ``ip_offset + 20`` and ``remaining`` is at most ``payload_length``. For other states the frames' contents and lengths are not defined, but the engine keeps working and a later valid state gives correct frames again. The state is updated by the rules of `Requests and fragments`_ for every state, each field modulo 65,536. Software starts a datagram with ``next_offset`` 0 and ``remaining`` equal to ``payload_length``.
 
 Requests and fragments
 ----------------------
@@ -104,7 +104,7 @@ For a request on a stream whose state holds the fields above:
 
 - ``length = min(fragment_size, remaining)`` payload bytes are sent, from template byte ``64 * start_line + next_offset``.
 - The fragment is the last one of its datagram when ``remaining <= fragment_size``.
-- The frame's IPv4 header carries total length ``20 + length``, the stream's ``identification``, fragment offset ``next_offset / 8`` and the more-fragments flag set unless this is the last fragment.
+- The frame's IPv4 header carries the total length, the stream's ``identification``, the fragment offset and the more-fragments flag, set unless this is the last fragment, as the patch table under `Frames`_ gives them.
 - For a fragment that is not the last, the state becomes ``next_offset + length`` and ``remaining - length``.
 - After the last fragment the state becomes ``next_offset = 0``, ``remaining = payload_length`` and ``identification + 1`` (modulo 65,536), so the next request starts the payload again as a new datagram.
 - Every other field is left as it was.
@@ -121,10 +121,10 @@ A frame is made of:
    ============== =============== ======================================
    Bytes          Field           Value
    ============== =============== ======================================
-   2, 3           total length    ``20 + length``
+   2, 3           total length    ``20 + length``, modulo 65,536
    4, 5           identification  the state's ``identification``
    6 bit 5        more fragments  1 unless the fragment is the last
-   6 bits 4:0, 7  fragment offset ``next_offset / 8``
+   6 bits 4:0, 7  fragment offset ``next_offset / 8``, rounded down
    10, 11         header checksum recomputed over the 20 patched bytes
    ============== =============== ======================================
 
@@ -149,22 +149,22 @@ Frames lie end to end in the beat stream. Every valid beat holds at least one by
 
 **Latency.** A frame whose request is taken at edge ``a`` and which is not held back by an earlier frame or by a configuration access is launched at edge ``a + 15``: its first beat is on the outputs from that edge to the next. A testbench that samples at rising edges sees the request at edge ``a`` and the first beat at edge ``a + 16``. The latency constant is 15 cycles.
 
-**Rate.** The engine sends one beat a cycle while frames are waiting. With the pacer always valid the output has no idle beat between the first and the last frame, whatever the frame lengths.
+**Rate.** The engine sends one beat a cycle while frames are waiting. With the pacer always valid the output has no idle beat between the first and the last frame, whatever the frame lengths, apart from the gap of each configuration access to the template or header store, up to 8 beats, so that accesses without pause during traffic can take the port below line rate.
 
 AHB slave
 ---------
 
 The slave follows AHB-Lite. A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY response. Sizes of 8, 16 and 32 bits are supported, and each transfer must be aligned to its size. Bursts are taken as single transfers.
 
-The slave extends the data phase with ``ahb_hreadyout`` low until the access is done. Accesses to the fabric registers take no wait state. Accesses that need the core cross the bridge and take about 10 ``ahb_clk`` cycles, more when they wait for a frame boundary or a request slot. Only one access is in progress at a time. A write completes in the core before its response, so a later access or request sees it.
+The slave extends the data phase with ``ahb_hreadyout`` low until the access is done. Accesses to the fabric registers take no wait state. Accesses that need the core cross the bridge and take about 10 ``ahb_clk`` cycles, more when they wait for a frame boundary or a request slot. Only one access is in progress at a time. A write completes in the core before its response, so a later access or request sees it. The one exception is a race with a core reset (see `Where requests meet`_).
 
-An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given for the following, starting in the first cycle of the data phase where no core access is involved:
+An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given for the following:
 
 - an address outside the map below;
 - a size over 32 bits, or a transfer that is not aligned to its size;
 - an access that needs the core while the core is in reset or in BIST mode (``test_mbist_mode`` high).
 
-A write that gets ERROR changes nothing. A read returns the whole aligned 32-bit word, and the master takes the lanes of its size. ``ahb_hrdata`` is zero outside the last cycle of a read's data phase. Outside this slave's data phases ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
+For the first two the ERROR starts in the first cycle of the data phase. For the third, the ERROR follows two wait states, or comes while the access waits. A write that gets ERROR changes nothing, unless a core reset cut it while it waited, in which case it has taken full effect or none. A read returns the whole aligned 32-bit word, and the master takes the lanes of its size. ``ahb_hrdata`` is zero outside the last cycle of a read that ends with OKAY. Outside this slave's data phases ``ahb_hreadyout`` is high and ``ahb_hresp`` low.
 
 **Address map**
 
@@ -194,9 +194,9 @@ FRAME_COUNT   31:0   0     read, clear  Frames whose last beat has been sent, mo
 
 Writes to ID and STATUS are ignored with an OKAY response. A write of any size to FRAME_COUNT (a byte, halfword or word at 0xF008 to 0xF00B) clears all 32 bits, whatever the write data. The write crosses into the core like a read, and its OKAY comes after the clear has taken effect, so a read that follows it sees the cleared count plus the frames that ended since. A write that gets ERROR (unaligned, core in reset, BIST mode) clears nothing.
 
-The count steps its upper half one cycle after the lower half wraps, through a flag that is high while the lower half is 0xFFFF. A clear clears the flag too: after a clear at 0x0000_FFFF, one frame end reads 1.
+The upper half steps at the frame end that wraps the lower half, through a flag that is high while the lower half is 0xFFFF. A clear clears the flag too: after a clear at 0x0000_FFFF, one frame end reads 1.
 
-**BIST result.** In revision 1.4 ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes both bits at the ``ahb_clk`` edge that ends its address phase and returns them in its data phase. At that edge bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
+**BIST result.** In revision 1.4 ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes ``STATUS`` at the ``ahb_clk`` edge that ends its address phase and returns it in its data phase. At that edge bit 0 shows whether the core domain was in reset two to three ``ahb_clk`` cycles earlier, bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
 
 Outside BIST mode both bits read 0. BIST mode changes only while the core is in reset, and a core reset clears both bits with the same delay. A fabric reset leaves them as they are.
 
@@ -211,9 +211,9 @@ AHB write to stream state while the stream is requested     The write is placed 
 AHB read of stream state while the stream is requested      Returns the state as the requests placed before it left it, with the same freedom.
 AHB write to a template line or header that frames read     Each frame carries either every old byte or every new byte of the word written. A frame whose first beat was sent before the write's address phase carries the old bytes. A frame whose request was taken after the write's response carries the new bytes. For frames in between the choice is free.
 AHB read of the template or header store during traffic      Returns the stored bytes. Frames are not changed.
-Template or header access and the frame stream              The access waits for a frame boundary. The engine then holds back the next frame's start by up to 8 beats. A frame that has started is never interrupted.
+Template or header access and the frame stream              The access waits for a frame boundary. The engine then holds back the next frame's start by up to 8 beats. A frame that has started is never interrupted. The gap holds back only frames whose requests were taken before the access's response.
 Two AHB accesses                                            Served one at a time in bus order.
-Core reset during an AHB access that needs the core         ERROR response. A write has taken full effect or none.
+Core reset during an AHB access that needs the core         ERROR response, unless the core had finished the access before the reset took effect. Such an OKAY ends within three ``core_clk`` and four ``ahb_clk`` cycles after the pin falls, and a write has then taken full effect. In one race a write to the template or header store is lost and its response can still be OKAY, when the core signals its end at the very edge at which the reset takes effect. A write that gets ERROR has taken full effect or none.
 Fabric reset during an AHB access                           The access ends without response. A write has taken full effect or none. The next access waits for it.
 FRAME_COUNT read during traffic                             Counts the frames that ended before some cycle between the address phase and the response.
 FRAME_COUNT write during traffic                            The count is cleared in some cycle between the address phase and the response. A read after the response counts the frames that ended after that cycle.

@@ -23,7 +23,7 @@ Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks a
 | IR, SLVT | at most 2% per rail (aim 1.8%); SLVT at most 28% | 1.38% `VSS`, 1.16% `VDD` (estimates); 0.80% | 1.92%; 0% |
 | Scan, BIST | 16 chains within 5%; BIST under 40,000 cycles; a stuck bit flags its collar and `STATUS` bit 2 | 16 chains of 947 to 948 flops (0.1%), shift simulation passes; 5,130 cycles, 22 of 22 flagged; the bench's stuck run reads bit 2 for each macro | 947 to 948; 5,130 cycles |
 | Spares | about 1.4% of placed cells, every site within 25 um, pin access as release 1.3, at least eight on `ahb_clk`, none in the chains | 56 clusters, 784 cells (1.40% of 55,932 placed, 1.29% of 60,992 final); reach 24.2 um at most; 112 flops, 8 on `ahb_clk`, none in the chains; spare check passes | none |
-| Latency, throughput | constant, at most 20 cycles; one beat a cycle | 15 cycles; 100% | 15 cycles; 100% |
+| Latency, throughput | constant, at most 20 cycles; one beat a cycle | 15 cycles and 100%, both without template or header accesses (each can hold frames back by up to 8 beats) | 15 cycles and 100%, as release 1.5 |
 | Released layouts | releases 1.0 to 1.4 rebuild to their final DEF checksums | `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage, all five final DEFs unchanged (R47) | |
 
 The derivative recovers 7,810 um2 of die against release 1.0 (15.4%). The bands keep their places, so the area comes out of the collar channels (7.776 um against 9 um, 15.984 um against 18 um) and the middle band. The collars are split: their falling-edge input and read-data registers stay in a fence in the channel, one for each bank, and their request registers and comparators go into a region at the channel's mouth. The fences guide placement only and are taken away at the clock tree stage's first legalization, since the tree builder placed no buffer inside a fence and the port buffers could not stand beside the north pins. Once the tree stands, the drivers of the tree nets that carry the spare flops' leaf buffers are one size larger, which keeps the clock slew under 60 ps.
@@ -81,7 +81,7 @@ Release 1.2 is commit `78d9208`. Its figures come from runs in [runs/](runs/r24_
 | AHB clock; scan shift | 2.0 ns; 10 ns | met; setup +685.4 ps | met; setup +736.2 ps |
 | Port budgets | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns | met | met |
 | Fanout | at most 32 loads a net, clock nets too (the grade's constraints) | met | not limited |
-| Latency; beat rate | constant, at most 20 cycles; at least 99.9% | 15 cycles, constant; 100.0% | 15 cycles; 100.0% |
+| Latency; beat rate | constant, at most 20 cycles; at least 99.9% | 15 cycles, constant; 100.0% (both without template or header accesses) | 15 cycles; 100.0% |
 | BIST of all 22 macros at the core clock | under 40,000 cycles; a stuck bit flags its collar | 5,130 cycles at 1.25 GHz; each of 22 stuck bits flagged alone | 5,130 cycles; 22 of 22 |
 | Clock insertion, skew, every corner and mode | at most 350 ps, 80 ps | 301.6 ps, 27.2 ps at most | 296.7 ps, 28.4 ps |
 | Clock-path slew | 60 ps (constraints, every corner); 60 ps at clock pins, typical (sign-off) | 53.2 ps at the slow corner; 36.7 ps at clock pins | 52.2 ps; 41.3 ps |
@@ -105,8 +105,8 @@ Release 1.1 is commit `0b9cf94`. Its figures come from runs in [runs/](runs/READ
 | AHB clock | 2.0 ns | met |
 | Scan shift | 10 ns | met: setup +736.2 ps |
 | Port budgets | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns | met |
-| Latency, request to first beat | constant, at most 20 cycles | 15 cycles, constant |
-| Beat rate with the pacer always valid | at least 99.9% | 100.0% |
+| Latency, request to first beat | constant, at most 20 cycles | 15 cycles, constant, without template or header accesses |
+| Beat rate with the pacer always valid | at least 99.9% | 100.0% without template or header accesses |
 | BIST of all 22 macros at the core clock | under 40,000 cycles; a stuck bit flags its collar | 5,130 cycles; each of 22 stuck bits flagged alone |
 | Clock insertion delay, every corner and mode | at most 350 ps | 296.7 ps at most (slow corner) |
 | Clock skew | at most 80 ps | 28.4 ps at most |
@@ -184,6 +184,7 @@ Closed: release 1.5, the compact derivative, with its sources, constraints, synt
 What was not run or stays an estimate:
 
 - Release 1.5: the routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI takes 28 minutes alone (R49), near its 30-minute aim; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Every release: a write to the template or header store can be lost and still end with OKAY when a core reset takes effect at the very core edge at which the bridge signals the write's end. That edge raises the acknowledge, and the reset clears the collar's request register at the next edge, one cycle before the macro would be written. The acknowledge then lasts one core cycle, and the fabric answers OKAY if its acknowledge synchronizer sees it before its core-reset synchronizer sees the reset, which skew between the two wires or metastability allows. State writes are done by the time they are acknowledged. This was found by reading the RTL and has not been simulated. The interface note names the race, and the RTL is unchanged.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
