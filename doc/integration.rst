@@ -351,12 +351,49 @@ Balance with the MAC
 
 The MAC takes the 512-bit output synchronously, with no FIFO, so the chip's tree must clock the MAC's input registers at the same time as the block's east-edge output registers. The table *Core clock arrival at the east edge*, which ``make handoff`` generates from the clock tree check of the final layout, gives their mean arrival from the ``core_clk`` pin at each corner: 256.1 ps at the slow, 192.0 ps at the typical and 155.5 ps at the fast corner (run R11). The chip's clock must therefore reach the MAC's registers later than the block's ``core_clk`` pin by that arrival, at each corner. Sign-off's port skew check puts every port register within 13 ps of the block's mean clock arrival at the slow corner, against its limit of 44 ps.
 
-The port budgets below follow from this. Counted from the mean arrival at the block's registers, each ``mac_`` output is valid 355 ps before the next rising edge and holds for 0 ps after it. The chip's wiring from a ``mac_`` pin to the MAC's register, the MAC's setup time and any lateness of the MAC's clock against that mean must together fit in 355 ps at the slow corner. The MAC's hold time and any earliness of its clock must be covered by the shortest of those wires at the fast corner.
+The port budgets below follow from this. The constraints count them from the clock arrival at one register, the one nearest the mean arrival over all the block's registers (macros and clock gates left out), which the timer picks at each corner. Each ``mac_`` output is valid 355 ps before the next rising edge at that reference register and holds for 0 ps after it. The timer takes the reference's late arrival for the 355 ps and its early arrival for the 0 ps.
+
+Let the MAC's registers be clocked ``d`` ps after the reference. The chip's wiring from a ``mac_`` pin to the MAC's register and the MAC's setup time must then fit in ``355 + d`` ps at the slow corner, and the shortest of those wires must cover the MAC's hold time plus ``d`` at the fast corner. A late MAC clock therefore adds to the setup window and must be covered by wire for hold, and an early one takes from the setup window and costs nothing for hold. The reference lies later than the east-edge mean, so a MAC clocked at the east-edge mean, as above, is early by the figures below. They come from ``make port-references`` on the final layouts (run R51) and are midway between early and late, as in the arrival tables.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 26 26 26
+
+   * - Layout
+     - Reference arrival, slow / typical / fast
+     - After the east mean of its own table
+     - Late at slow, early at fast
+   * - Release 1.0
+     - 258.5 / 193.8 / 156.9 ps
+     - 2.5 / 1.7 / 1.4 ps
+     - 278.5 ps, 145.8 ps
+   * - Revision 1.1
+     - 258.6 / 193.8 / 157.0 ps
+     - 2.5 / 1.8 / 1.5 ps
+     - 278.9 ps, 144.9 ps
+   * - 1.25 GHz grade
+     - 262.3 / 194.2 / 155.4 ps
+     - 3.3 / 2.0 / 1.5 ps
+     - 282.1 ps, 143.7 ps
+   * - Release 1.3
+     - 261.1 / 195.9 / 158.6 ps
+     - 4.8 / 3.3 / 2.6 ps
+     - 281.9 ps, 146.6 ps
+   * - Release 1.4
+     - 261.2 / 196.0 / 158.7 ps
+     - 4.9 / 3.3 / 2.6 ps
+     - 282.0 ps, 146.6 ps
+   * - Release 1.5
+     - 241.5 / 181.5 / 147.5 ps
+     - 5.5 / 3.5 / 2.6 ps
+     - 261.7 ps, 136.5 ps
+
+The grade and releases 1.3 and 1.4 keep release 1.0's arrival for the MAC's tree, from whose east means (256.1, 192.0 and 155.5 ps) their reference lies between 0.1 ps earlier (the grade at the fast corner) and 6.2 ps later (the grade at the slow corner).
 
 Port budgets
 ------------
 
-Every budget counts from the mean clock arrival at the block's registers of the named clock. Each input is driven in the block's timing by a ``BUFx2_ASAP7_75t_L`` and each output is loaded with 3 fF.
+Every budget counts from the clock arrival at the register nearest the mean arrival over the block's registers of the named clock, as *Balance with the MAC* describes. Each input is driven in the block's timing by a ``BUFx2_ASAP7_75t_L`` and each output is loaded with 3 fF.
 
 =============== ============ ============ ============== ===============
 Ports           Edge         Modes        Input delay    Output delay

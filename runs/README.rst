@@ -470,6 +470,15 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - none
      - 0
      - 9,755, 9,757, 9,632, 9,833, 9,833 and 9,899.5
+   * - R51
+     - ``9142bad``
+     - ``make port-references`` on the six final layouts, rebuilt with DEFs equal to R50's: the register that the core-clock port budgets count from lies 1.4 to 5.5 ps after the east-edge mean
+     - not timed
+     - not timed
+     - not timed
+     - not routed
+     - not run
+     - \-
 
 Records
 -------
@@ -487,3 +496,4 @@ Records
 - `R31 to R36: release 1.3, spare cells in the grade <r31_release_1_3.rst>`_
 - `R37 to R42: release 1.4, revision 1.4 as a metal-only fix on release 1.3 <r37_release_1_4.rst>`_
 - `R43 to R50: release 1.5, the compact derivative <r43_release_1_5.rst>`_
+- `R51: where the port budgets count from <r51_port_reference.rst>`_

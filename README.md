@@ -179,7 +179,7 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Open and listed below: a template or header write can be lost with an OKAY response in a race with a core reset, found by reading the RTL; the RTL is unchanged. Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
@@ -254,6 +254,7 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make compact-signoff-own`, `make compact-cases`, `make compact-period-cases` | release 1.5's own checks (13, the floorplan, east-order, utilization and spare checks among them); its checks failing on their bad inputs; its synthesis and every layout stage stopped by a copy of its constraints at 800 ps |
 | `make compact-handoff-check` | release 1.5's views read back against its final layout |
 | `make paths PATHS_BUILD=... PATHS_CONFIG=...` | the worst setup paths at the slow corner and hold path at the fast corner of a final layout |
+| `make port-references` | the register that the core-clock port budgets count from on each of the six final layouts, its arrival at each corner and the east-edge mean beside it (the integration notes, *Balance with the MAC*) |
 | `make handoff` | GDS, LEF, Liberty per corner, netlist, SPEF, SDC, and the pin order, clock arrival and scan chain tables, of release 1.0, revision 1.1, the grade, release 1.4 and release 1.5 (`make spares-handoff` for release 1.3) |
 | `make handoff-check` | reads the views of release 1.0, revision 1.1, the grade and release 1.4 back against their final layouts (`make handoff-cases` shows each check failing on a bad input) |
 | `make signoff` | all stages of the six (release 1.5's layout beside the others), the sign-off command on release 1.0 and revision 1.1 side by side, then on the grade and release 1.3, then on release 1.4 and release 1.5, the project's own checks on all six layouts and the bad inputs of the grade and releases 1.3 to 1.5 |
