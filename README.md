@@ -183,7 +183,7 @@ Closed: the interface note's corrections of four false statements (recovery afte
 
 What was not run or stays an estimate:
 
-- Release 1.5: the routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI takes 28 minutes alone (R49), near its 30-minute aim; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Release 1.5: the routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI took 28 minutes alone in R49 and 20 minutes at `5502195`, within its 30-minute aim but near it; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
 - Every release: a write to the template or header store can be lost and still end with OKAY when a core reset takes effect at the very core edge at which the bridge signals the write's end. That edge raises the acknowledge, and the reset clears the collar's request register at the next edge, one cycle before the macro would be written. The acknowledge then lasts one core cycle, and the fabric answers OKAY if its acknowledge synchronizer sees it before its core-reset synchronizer sees the reset, which skew between the two wires or metastability allows. State writes are done by the time they are acknowledged. This was found by reading the RTL and has not been simulated. The interface note names the race, and the RTL is unchanged.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
@@ -231,7 +231,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 28 minutes alone on a clean clone of `41cfeb6` with the shared folder beside it and an empty `HOME` (18 of 18 steps passed, R49); with release 1.5's step in line it had taken 30.4 minutes, of which that step took 2.4. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 20 minutes alone on a clean clone of `5502195` with the shared folder beside it and an empty `HOME` (18 of 18 steps passed), and 28 minutes on one of `41cfeb6` (R49); with release 1.5's step in line it had taken 30.4 minutes, of which that step took 2.4. Other targets:
 
 | Target | What it does |
 |---|---|
