@@ -1,6 +1,6 @@
 # RELEASE 1.5: THE COMPACT DERIVATIVE
 # Included by the top Makefile after metal.mk, and run from the repository root. Revision
-# 1.4's sources (the released RTL with revision 1.1's and revision 1.4's patches), at the
+# 1.5's sources (the released RTL with revision 1.1's, 1.4's and 1.5's patches), at the
 # release's 0.888 ns core clock, laid out afresh in a 3:2 outline of at most 43,000 um2 with
 # spare cells. gatesyn synthesizes through tools/compact_synth.tcl, which runs the released
 # script and stops on another period, against the derivative's own constraints. laypnr runs
@@ -174,10 +174,10 @@ compact-paths:
 # Release 1.3's own checks on this layout with the derivative's figures: equivalence,
 # reset, tree, slew, utilization with its own rule, BIST, chains, the floorplan with its
 # outline, channels and fences, the east order against release 1.0's, the spares and the
-# worst paths
+# worst paths, and the write race on the RTL
 COMPACT_OWN := equiv-synth check-reset check-clock-tree check-clock-slew compact-check-utilization check-bist \
   compact-scan-check scan-sim compact-floorplan-final compact-handoff-tables compact-check-east-order \
-  compact-spares-check compact-paths
+  compact-spares-check compact-paths compact-write-race
 
 .PHONY: compact-signoff-own
 compact-signoff-own: compact-src

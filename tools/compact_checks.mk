@@ -93,3 +93,45 @@ compact-cases:
 	    failed=$$((failed + 1)); fi; \
 	done < $(COMPACT_CASES); \
 	echo "compact cases: $$passed passed, $$failed failed"; test $$failed -eq 0
+
+# WRITE AND CORE RESET RACE
+# tests/reset/write_race_tb.sv delays the core reset into the fabric's synchronizer and
+# sweeps the reset pin over template, header and state writes. Revision 1.5 must pass each
+# run below. Revision 1.4 (revision 1.1's and 1.4's patches alone) must lose a write after
+# OKAY in each bad run: with traffic at the rated clock, and idle at the 1.25 GHz grade's.
+COMPACT_RACE_DIR ?= $(COMPACT_BUILD)/race
+COMPACT_RACE_RUNS ?= skew_ps=0 skew_ps=600 skew_ps=850 skew_ps=600,traffic=1 skew_ps=850,traffic=1,ahb_phase_ps=1133 \
+  core_period_ps=800,skew_ps=600 core_period_ps=800,skew_ps=750,ahb_phase_ps=1591 core_period_ps=800,skew_ps=600,traffic=1
+COMPACT_RACE_BAD_RUNS ?= skew_ps=600,traffic=1 core_period_ps=800,skew_ps=600
+COMPACT_RACE_BEFORE := $(COMPACT_RACE_DIR)/revision_1_4
+
+# Arguments: design files, runs, folder, wanted (pass or lost).
+define compact_race
+	@mkdir -p $(3)
+	@failed=0; \
+	for run in $(2); do \
+	  log=$(3)/$$(echo $$run | tr ',=' '__').log; \
+	  $(POPPY) sim --threads $(CHECK_THREADS) --seed $(CHECK_SEED) --timescale 1ns/1ps --top write_race_tb \
+	    $(CHECK_RTL_CELL_MODELS) $(1) $(CHECK_MACRO_MODELS) tests/reset/write_race_tb.sv \
+	    $$(echo +$$run | sed 's/,/ +/g') > $$log 2>&1; status=$$?; \
+	  verdict=$$(grep -E '^RACE (PASS|FAIL)' $$log | tail -n 1); \
+	  lost=$$(grep -c 'OKAY .* after the fall, read' $$log); \
+	  if test $(4) = pass && test $$status -eq 0 && test "$$verdict" = "RACE PASS"; then \
+	    echo "PASS  race $$run: $$(grep -E ' lost, ' $$log | sed -E 's/^([a-z]+) .*: ([0-9]+) steps, ([0-9]+) OKAY, ([0-9]+) ERROR.*/\1 \3 OKAY \4 ERROR/' | paste -sd ',' | sed 's/,/, /g'), none lost"; \
+	  elif test $(4) = lost && test $$status -ne 0 && test "$${verdict#RACE FAIL}" != "$$verdict" && test $$lost -gt 0; then \
+	    echo "ok    race $$run on revision 1.4: $$lost writes lost after OKAY, $$verdict"; \
+	  else \
+	    echo "FAIL  race $$run: exit $$status, $${verdict:-no verdict}, $$lost lost after OKAY ($$log)"; failed=1; \
+	  fi; \
+	done; test $$failed -eq 0
+endef
+
+.PHONY: compact-write-race compact-race-case
+compact-write-race: compact-src
+	$(call compact_race,$(COMPACT_RTL),$(COMPACT_RACE_RUNS),$(COMPACT_RACE_DIR)/revision_1_5,pass)
+
+compact-race-case:
+	@mkdir -p $(COMPACT_RACE_DIR)
+	@$(PYTHON) scripts/eco_sources.py --patch $(ECO_PATCH) --patch eco/revision_1_4.patch --out $(COMPACT_RACE_BEFORE)/src \
+	  > $(COMPACT_RACE_DIR)/sources.log 2>&1 || { cat $(COMPACT_RACE_DIR)/sources.log; exit 1; }
+	$(call compact_race,$(patsubst $(COMPACT_SRC)/%,$(COMPACT_RACE_BEFORE)/src/%,$(COMPACT_RTL)),$(COMPACT_RACE_BAD_RUNS),$(COMPACT_RACE_BEFORE),lost)
