@@ -72,6 +72,11 @@ compact-synth: compact-src
 compact-function: compact-src
 	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/compact-function
 
+# The bench alone, for CI
+.PHONY: compact-bench
+compact-bench: compact-src
+	$(SIGNOFF) run $(COMPACT_CONFIG) --only lock,design,bench --out $(SIGNOFF_OUT)/compact-bench
+
 # LAYOUT
 # The release's targets of the same name, on this build
 COMPACT_TARGETS := floorplan cts route route-eco final gds views layout-report final-picture equiv-layout \
