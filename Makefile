@@ -18,7 +18,7 @@ help:
 	@echo "make handoff-check   read the views back against the final layout"
 	@echo "make spares-gds release 1.3: the 1.25 GHz grade laid out again with spare cells, to GDS"
 	@echo "make metal-gds release 1.4: revision 1.4 in metal alone on release 1.3's final layout"
-	@echo "make compact-gds release 1.5: the compact derivative, revision 1.4 in a 3:2 outline of at most 43,000 um2"
+	@echo "make compact-gds release 1.5: the compact derivative, revision 1.5 in a 3:2 outline of at most 43,000 um2"
 	@echo "make signoff   every stage of releases 1.0 to 1.5 from the checkout, the sign-off command on all"
 	@echo "               six layouts and the own checks on all six"
 
@@ -53,7 +53,7 @@ early: place-ci
 # Each step runs even when an earlier one failed; the closing line counts them.
 CI_STEPS := tools-present model function place-ci equiv-global early eco-function eco-bridge-test eco-cases \
   grade-function grade-place-ci grade-equiv-global grade-early grade-cases-placed spares-place metal-function \
-  metal-ci-map
+  metal-ci-map compact-bench compact-write-race compact-race-case
 # Steps that share no build folder with the others run beside them from the start
 CI_BESIDE := compact-ci
 
@@ -131,7 +131,7 @@ signoff:
 	echo "== own checks, release 1.4"; $(MAKE) metal-signoff-own || status=1; \
 	echo "== bad inputs, release 1.4"; $(MAKE) metal-cases || status=1; \
 	echo "== own checks, release 1.5"; $(MAKE) compact-signoff-own || status=1; \
-	echo "== bad inputs, release 1.5"; $(MAKE) compact-cases compact-period-cases || status=1; \
+	echo "== bad inputs, release 1.5"; $(MAKE) compact-cases compact-period-cases compact-race-case || status=1; \
 	exit $$status
 
 clean:
