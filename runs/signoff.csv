@@ -105,7 +105,7 @@ fragment_engine_1g25_spares,timed_endpoints,115099
 fragment_engine_1g25_spares,wire_length_um,691357
 fragment_engine_compact,bench_beat_rate_pct,100
 fragment_engine_compact,bench_frames,1061
-fragment_engine_compact,bench_held_frames,59
+fragment_engine_compact,bench_held_frames,55
 fragment_engine_compact,bench_latency_cycles,15
 fragment_engine_compact,bench_mbist_cycles,5130
 fragment_engine_compact,bench_same_stream_distance_1_pairs,457
@@ -116,19 +116,19 @@ fragment_engine_compact,bench_same_stream_distance_3_pairs,615
 fragment_engine_compact,bench_same_stream_distance_3_written,90
 fragment_engine_compact,bench_traffic_end_ns,20387.7
 fragment_engine_compact,bench_traffic_start_ns,17200.6
-fragment_engine_compact,cell_area_um2,9899.48
+fragment_engine_compact,cell_area_um2,9875.44
 fragment_engine_compact,core_area_um2,41156.7
 fragment_engine_compact,die_area_um2,42965.8
 fragment_engine_compact,excepted_endpoints,486
 fragment_engine_compact,exceptions,33
-fragment_engine_compact,hold_slack_ns,0.007318
+fragment_engine_compact,hold_slack_ns,0.006394
 fragment_engine_compact,max_delays_ns,0.888
 fragment_engine_compact,period_ns,0.888
-fragment_engine_compact,power_mw,165.17
-fragment_engine_compact,setup_slack_ns,0.079689
-fragment_engine_compact,synth_cells,50077
+fragment_engine_compact,power_mw,165.169
+fragment_engine_compact,setup_slack_ns,0.063697
+fragment_engine_compact,synth_cells,50024
 fragment_engine_compact,timed_endpoints,115128
-fragment_engine_compact,wire_length_um,783395
+fragment_engine_compact,wire_length_um,778650
 fragment_engine_eco,bench_beat_rate_pct,100
 fragment_engine_eco,bench_frames,1061
 fragment_engine_eco,bench_held_frames,59
