@@ -1,5 +1,5 @@
 include = "signoff/fragment_engine_compact.limits.toml"
-# Release 1.5: the compact derivative, revision 1.4's function laid out afresh at 0.888 ns
+# Release 1.5: the compact derivative, revision 1.5's function laid out afresh at 0.888 ns
 # in a 3:2 outline of at most 43,000 um2 with spare cells, by make compact-gds. Synthesis,
 # every layout stage and sign-off read the derivative's constraints.
 design = "build/fragment_engine_compact/src/design.json"
@@ -158,4 +158,12 @@ build = "python3 tests/cases/compact/east_pins_swapped.py build/fragment_engine_
 command = "make compact-check-east-order"
 says = "FAIL  east order: position"
 needs = ["build/fragment_engine_compact/final/fragment_engine.def"]
+release = true
+
+[[fault]]
+name = "compact_acknowledge_at_read"
+build = "python3 tests/cases/compact/acknowledge_at_read.py build/fragment_engine_compact/src/rtl/config_bridge.sv"
+command = "make compact-write-race"
+says = "FAIL  race skew_ps=600,traffic=1"
+needs = ["build/fragment_engine_compact/src/rtl/config_bridge.sv"]
 release = true
