@@ -152,7 +152,7 @@ The masks to make again are V1, M2, V2, M3, V3, M4, V4 and M5. The 35 new M1 sha
 Release 1.5
 ~~~~~~~~~~~
 
-Release 1.5 is the compact derivative, revision 1.4's function laid out afresh for a derivative chip in a smaller 3:2 outline, with spare cells (*Fragment engine specification*, section *The compact derivative (release 1.5)*). Its ports, registers, clocks, port budgets, resets and test procedures are release 1.4's, and software sees the same ``ID`` (0x4645_0104) and ``STATUS`` bits. Its views lie under ``build/fragment_engine_compact/`` with the same names as above. ``make compact-handoff`` builds them, and ``make compact-handoff-check`` reads them back with the checks of *Read-back checks* (LEF abstract, timing views, constraints) and compares its four tables with the committed ones.
+Release 1.5 is the compact derivative, revision 1.5's function laid out afresh for a derivative chip in a smaller 3:2 outline, with spare cells (*Fragment engine specification*, sections *Revision 1.5* and *The compact derivative (release 1.5)*). Its ports, registers, clocks, port budgets, resets and test procedures are release 1.4's. Software sees the same ``STATUS`` bits, ``ID`` reads 0x4645_0105, and a template or header access takes one ``core_clk`` cycle longer, so that a write that ends with OKAY has always reached the macro. Its views lie under ``build/fragment_engine_compact/`` with the same names as above. ``make compact-handoff`` builds them, and ``make compact-handoff-check`` reads them back with the checks of *Read-back checks* (LEF abstract, timing views, constraints) and compares its four tables with the committed ones.
 
 .. list-table::
    :header-rows: 1
@@ -213,13 +213,13 @@ These change from release 1.4:
 - **Supply pins.** The block is fed at eight ``VDD`` and eight ``VSS`` straps on M9, 1.6 um wide at a pitch of 22.38 um, against nine of each at 21.6 um before. The chip's grid must meet them at their new places. Below M9 the grid is the 1.25 GHz grade's, with M8 straps at 10.8 um.
 - **Clock arrival.** The derivative chip places its own MAC, so the mean arrival at the east-edge registers is published in the table *Core clock arrival at the east edge, release 1.5* and is not held to release 1.0's. The MAC's tree on that chip must be built to this table, as *Balance with the MAC* describes.
 - **Scan chains.** The 16 chains are stitched for the new placement, and the table *Scan chains, release 1.5* gives them. Revision 1.4's five registers are ordinary synthesized registers here, stitched like any other, so the patterns must be generated from this netlist (*BIST and scan access*, section *Release 1.5*).
-- **Spares.** The table *Spare cells, release 1.5* lists every spare cell with its instance, cell, place and clock. There are 56 clusters of 14 LVT cells (784 cells). Four of them, beside the AHB slave and the bridge, hang on ``ahb_clk`` and hold eight spare flops, so a later fix that needs new fabric-domain registers can again be made in metal alone, which release 1.4 cannot. A fix uses the spares as described for release 1.3.
+- **Spares.** The table *Spare cells, release 1.5* lists every spare cell with its instance, cell, place and clock. There are 55 clusters of 14 LVT cells (770 cells). Four of them, beside the AHB slave and the bridge, hang on ``ahb_clk`` and hold eight spare flops, so a later fix that needs new fabric-domain registers can again be made in metal alone, which release 1.4 cannot. A fix uses the spares as described for release 1.3.
 - **Constraints.** The written constraints come from the derivative's own. They add the fanout limit of 32 and bound revision 1.4's two crossings into ``ahb_clk`` by one core period, naming them by their synthesized registers. No port budget changes.
 
 Figures
 """""""
 
-The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R38 and those of release 1.5 from run R46. Clock insertion and skew are at the slow corner.
+The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R38 and those of release 1.5 from run R53. Clock insertion and skew are at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -239,21 +239,21 @@ The die size and area follow from the derivative's outline. Cells, utilization, 
      - 164.970 by 249.480 um
    * - Cells, final layout
      - 60,104
-     - 60,992
+     - 60,696
    * - Utilization, final
      - 57.54%
-     - 68.23%
+     - 68.17%
    * - SLVT share
      - 4.58%
-     - 0.80%
+     - 3.44%
    * - Clock insertion, skew
      - 294.7 ps, 34.3 ps
-     - 282.7 ps, 54.2 ps
+     - 295.5 ps, 67.1 ps
    * - Scan chains
      - 947 to 951 flops, 14 lockup latches
      - 947 to 948 flops, 12 lockup latches
 
-The sign-off run R45 on the final layout gives the timing, power and IR figures. Power, IR drop and the paths through the macros rest on the macros' typical-only views, so they are estimates.
+The sign-off run R52 on the final layout gives the timing, power and IR figures. Power, IR drop and the paths through the macros rest on the macros' typical-only views, so they are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -263,25 +263,25 @@ The sign-off run R45 on the final layout gives the timing, power and IR figures.
      - Release 1.5
      - Limit
    * - Setup slack, slow corner
-     - +79.7 ps (bist), +83.2 ps (func)
+     - +63.7 ps (bist), +66.3 ps (func)
      - 0 ps
    * - Setup slack in shift, slow corner
-     - +748.4 ps
+     - +735.3 ps
      - 0 ps
    * - Hold slack, fast corner
-     - +7.3 ps
+     - +6.4 ps
      - 0 ps
    * - Clock port skew, slow corner
-     - 12.4 ps
+     - 15.1 ps
      - 44.4 ps
    * - Clock-pin slew, typical corner
-     - 36.1 ps
+     - 38.4 ps
      - 60 ps
    * - Power, workload, typical corner (estimate)
      - 165.2 mW, of it 141.4 mW in the macros
      - \-
    * - Leakage, typical corner (estimate)
-     - 2.92 mW
+     - 2.93 mW
      - \-
    * - Static IR drop (estimate)
      - 1.38% on ``VSS``, 1.16% on ``VDD``, worst at ``g_state[1]``
@@ -304,7 +304,7 @@ Net     Strap centres, x (um)
 Read-back
 """""""""
 
-``make compact-handoff-check`` read the views of the final layout back in run R46 and passed 4 of 4. The LEF abstract matches the layout, the Liberty views at the three corners are at most 0.27 ps optimistic against flat timing, the written constraints of the three modes match their source, and the four tables equal the committed ones.
+``make compact-handoff-check`` read the views of the final layout back in run R53 and passed 4 of 4. The LEF abstract matches the layout, the Liberty views at the three corners are at most 0.26 ps optimistic against flat timing, the written constraints of the three modes match their source, and the four tables equal the committed ones.
 
 Placing the copies
 ------------------
@@ -353,7 +353,7 @@ The MAC takes the 512-bit output synchronously, with no FIFO, so the chip's tree
 
 The port budgets below follow from this. The constraints count them from the clock arrival at one register, the one nearest the mean arrival over all the block's registers (macros and clock gates left out), which the timer picks at each corner. Each ``mac_`` output is valid 355 ps before the next rising edge at that reference register and holds for 0 ps after it. The timer takes the reference's late arrival for the 355 ps and its early arrival for the 0 ps.
 
-Let the MAC's registers be clocked ``d`` ps after the reference. The chip's wiring from a ``mac_`` pin to the MAC's register and the MAC's setup time must then fit in ``355 + d`` ps at the slow corner, and the shortest of those wires must cover the MAC's hold time plus ``d`` at the fast corner. A late MAC clock therefore adds to the setup window and must be covered by wire for hold, and an early one takes from the setup window and costs nothing for hold. The reference lies later than the east-edge mean, so a MAC clocked at the east-edge mean, as above, is early by the figures below. They come from ``make port-references`` on the final layouts (run R51) and are midway between early and late, as in the arrival tables.
+Let the MAC's registers be clocked ``d`` ps after the reference. The chip's wiring from a ``mac_`` pin to the MAC's register and the MAC's setup time must then fit in ``355 + d`` ps at the slow corner, and the shortest of those wires must cover the MAC's hold time plus ``d`` at the fast corner. A late MAC clock therefore adds to the setup window and must be covered by wire for hold, and an early one takes from the setup window and costs nothing for hold. On releases 1.0 to 1.4 the reference lies later than the east-edge mean, so a MAC clocked at the east-edge mean, as above, is early by the figures below. On release 1.5 it lies earlier, so such a MAC is late by them. They come from ``make port-references`` on the final layouts (run R51, and run R53 for release 1.5) and are midway between early and late, as in the arrival tables.
 
 .. list-table::
    :header-rows: 1
@@ -384,9 +384,9 @@ Let the MAC's registers be clocked ``d`` ps after the reference. The chip's wiri
      - 4.9 / 3.3 / 2.6 ps
      - 282.0 ps, 146.6 ps
    * - Release 1.5
-     - 241.5 / 181.5 / 147.5 ps
-     - 5.5 / 3.5 / 2.6 ps
-     - 261.7 ps, 136.5 ps
+     - 249.1 / 186.5 / 150.9 ps
+     - -1.3 / -1.2 / -1.0 ps
+     - 269.0 ps, 139.4 ps
 
 The grade and releases 1.3 and 1.4 keep release 1.0's arrival for the MAC's tree, from whose east means (256.1, 192.0 and 155.5 ps) their reference lies between 0.1 ps earlier (the grade at the fast corner) and 6.2 ps later (the grade at the slow corner).
 

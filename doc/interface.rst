@@ -156,7 +156,7 @@ AHB slave
 
 The slave follows AHB-Lite. A transfer starts when ``ahb_hsel``, ``ahb_hready`` and ``ahb_htrans[1]`` are high (NONSEQ or SEQ). IDLE and BUSY transfers get a zero-wait OKAY response. Sizes of 8, 16 and 32 bits are supported, and each transfer must be aligned to its size. Bursts are taken as single transfers.
 
-The slave extends the data phase with ``ahb_hreadyout`` low until the access is done. Accesses to the fabric registers take no wait state. Accesses that need the core cross the bridge and take about 10 ``ahb_clk`` cycles, more when they wait for a frame boundary or a request slot. Only one access is in progress at a time. A write completes in the core before its response, so a later access or request sees it. The one exception is a race with a core reset (see `Where requests meet`_).
+The slave extends the data phase with ``ahb_hreadyout`` low until the access is done. Accesses to the fabric registers take no wait state. Accesses that need the core cross the bridge and take about 10 ``ahb_clk`` cycles, more when they wait for a frame boundary or a request slot. Only one access is in progress at a time. A write completes in the core before its response, so a later access or request sees it.
 
 An ERROR response (two cycles, the first with ``ahb_hreadyout`` low) is given for the following:
 
@@ -184,10 +184,10 @@ Address         Size            Domain       Contents
 ============= ====== ===== ============ ==========================================================
 Register      Bits   Reset Access       Meaning
 ============= ====== ===== ============ ==========================================================
-ID            31:0   —     read-only    0x4645_0104 in revision 1.4, 0x4645_0101 in revision 1.1 and releases 1.2 and 1.3, 0x4645_0100 in 1.0
+ID            31:0   —     read-only    0x4645_0105 in revision 1.5, 0x4645_0104 in revision 1.4, 0x4645_0101 in revision 1.1 and releases 1.2 and 1.3, 0x4645_0100 in 1.0
 STATUS        0      —     read-only    ``core_reset``: the core domain is in reset
-STATUS        1      —     read-only    ``bist_done``: the memory BIST has finished (revision 1.4, zero before)
-STATUS        2      —     read-only    ``bist_fail``: the memory BIST has found a fault (revision 1.4, zero before)
+STATUS        1      —     read-only    ``bist_done``: the memory BIST has finished (revision 1.4 on, zero before)
+STATUS        2      —     read-only    ``bist_fail``: the memory BIST has found a fault (revision 1.4 on, zero before)
 STATUS        31:3   0     read-only    Zero
 FRAME_COUNT   31:0   0     read, clear  Frames whose last beat has been sent, modulo 2^32; cleared by core reset and by a write
 ============= ====== ===== ============ ==========================================================
@@ -196,7 +196,7 @@ Writes to ID and STATUS are ignored with an OKAY response. A write of any size t
 
 The upper half steps at the frame end that wraps the lower half, through a flag that is high while the lower half is 0xFFFF. A clear clears the flag too: after a clear at 0x0000_FFFF, one frame end reads 1.
 
-**BIST result.** In revision 1.4 ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes ``STATUS`` at the ``ahb_clk`` edge that ends its address phase and returns it in its data phase. At that edge bit 0 shows whether the core domain was in reset at some instant from two ``ahb_clk`` cycles earlier to one ``core_clk`` cycle after that, bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
+**BIST result.** From revision 1.4 on, ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes ``STATUS`` at the ``ahb_clk`` edge that ends its address phase and returns it in its data phase. At that edge bit 0 shows whether the core domain was in reset at some instant from two ``ahb_clk`` cycles earlier to one ``core_clk`` cycle after that, bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
 
 Outside BIST mode both bits read 0. BIST mode changes only while the core is in reset, and a core reset clears both bits with the same delay. A fabric reset leaves them as they are.
 
@@ -213,7 +213,7 @@ AHB write to a template line or header that frames read     Each frame carries e
 AHB read of the template or header store during traffic      Returns the stored bytes. Frames are not changed.
 Template or header access and the frame stream              The access waits for a frame boundary. The engine then holds back the next frame's start by up to 8 beats. A frame that has started is never interrupted. The gap holds back only frames whose requests were taken before the access's response.
 Two AHB accesses                                            Served one at a time in bus order.
-Core reset during an AHB access that needs the core         ERROR response, unless the core had finished the access before the reset took effect. Such an OKAY ends within three ``core_clk`` and four ``ahb_clk`` cycles after the pin falls, and a write has then taken full effect. In one race a write to the template or header store is lost and its response can still be OKAY, when the core signals its end at the very edge at which the reset takes effect. A write that gets ERROR has taken full effect or none.
+Core reset during an AHB access that needs the core         ERROR response, unless the core had finished the access before the reset took effect. Such an OKAY ends within three ``core_clk`` and four ``ahb_clk`` cycles after the pin falls, and a write has then taken full effect. A write that gets ERROR has taken full effect or none.
 Fabric reset during an AHB access                           The access ends without response. A write has taken full effect or none. The next access waits for it.
 FRAME_COUNT read during traffic                             Counts the frames that ended before some cycle between the address phase and the response.
 FRAME_COUNT write during traffic                            The count is cleared in some cycle between the address phase and the response. A read after the response counts the frames that ended after that cycle.
@@ -254,4 +254,5 @@ Revision     Change
 1.2          Release 1.2 is revision 1.1 with ``core_clk`` at 1.25 GHz (the 1.25 GHz grade). No function or register changes, and ID reads 0x4645_0101.
 1.3          Release 1.3 is the 1.25 GHz grade laid out again with spare cells. No function or register changes, and ID reads 0x4645_0101.
 1.4          ID reads 0x4645_0104. STATUS bit 1 shows that the memory BIST has finished and bit 2 that it has found a fault. Made in metal alone on release 1.3. No port is added, renamed or removed.
+1.5          ID reads 0x4645_0105. A template or header access is acknowledged one ``core_clk`` cycle later, once a core reset can no longer stop its write. In revisions 1.0 to 1.4 a core reset that took effect right after that acknowledge could leave the word unwritten while the response was OKAY. Laid out afresh as release 1.5. No port or register is added, renamed or removed.
 ============ ===============================================================================================

@@ -431,10 +431,40 @@ Test
 - **Sign-off.** ``signoff/fragment_engine_1g25_metal.toml`` includes the grade's locked limits. Its frozen table holds ports, pins, pin order, outline, clock tree and base layers to release 1.3's final DEF, with V5 to M9 among the layers. Its goals allow no cell added, removed, moved or resized and at most 122 nets rerouted. It rebuilds the east pin order, the clock arrival, this layout's chains and the spare table with the used spares marked.
 - **Masks.** ``scripts/mask_list.py`` (``make metal-masks``) compares release 1.3's and 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved.
 
+Revision 1.5
+------------
+
+Revision 1.5 closes a race between a template or header write and a core reset. Release 1.5 carries it, and releases 1.0 to 1.4 keep revision 1.0's, 1.1's or 1.4's bridge as they are.
+
+The change
+~~~~~~~~~~
+
+A template or header access reads the macro word in its slot, merges the write into it and hands the merged word to the collar at the end of READ. The collar's request register (``config_valid_q``) takes it at the next edge, the falling-edge macro input registers half a cycle later, and the macro writes at the rising edge after that. Only the request register has a reset. Revision 1.4 raised the acknowledge at the edge that handed the word over, so a core reset taking effect at the next edge cleared the request register a cycle before the macro write, while the acknowledge had been high for one core cycle. The fabric sees the acknowledge and the core reset through two synchronizers whose wires are bounded to one core period each, with no bound on their skew. With the reset's wire the slower one, the fabric could answer OKAY for a word that never reached the macro.
+
+Revision 1.5 adds a COMMIT step between READ and DONE. The word still goes to the collar at the end of READ, and the acknowledge rises in COMMIT, at the edge at which the request register takes it. From that edge on nothing that a core reset clears stands between the word and the macro, so any acknowledge that the fabric can see reports a finished write. A reset that takes effect at or before that edge clears the acknowledge and the request register together, nothing is written, and the fabric answers ERROR.
+
+================================== ================ ================
+Core edge                          Revision 1.4     Revision 1.5
+================================== ================ ================
+Merged word handed to the collar   E (end of READ)  E (end of READ)
+Acknowledge rises                  E                E + 1 (COMMIT)
+Request register takes the word    E + 1            E + 1
+Macro writes                       E + 2            E + 2
+================================== ================ ================
+
+State accesses and the ``FRAME_COUNT`` clear are unchanged. The state unit raises ``access_done`` at the edge that presents the write to the state collar, whose falling-edge registers take it half a cycle later with no reset between, and the bridge acknowledges at the next edge. The clear takes effect in DECODE, ahead of the acknowledge. Reads of the template and header store pass COMMIT too, so every such access takes one ``core_clk`` cycle (0.888 ns) longer and stays at about 10 ``ahb_clk`` cycles. The slot and its cycles do not change, so frames are still held back by at most 8 beats and the request-to-first-beat latency stays at 15 cycles, as the bench's scoreboard checks in every run. ``ID`` reads 0x4645_0105. The change is one patch, ``eco/revision_1_5.patch``, applied after revision 1.1's and 1.4's.
+
+Test
+~~~~
+
+The sign-off bench may not reach inside the design, and without wire delays both synchronizers see the two changes at the same fabric edge, where the reset wins. It cannot show the race. The write race bench (``tests/reset/write_race_tb.sv``) replaces the first stage of the fabric's core-reset synchronizer with a register that samples the core reset ``skew_ps`` late, within the crossing's 888 ps bound, and checks that the delay holds at every fabric edge. For a template, a header and a state word it then sweeps the fall of ``core_rst_n`` in 50 ps steps from the end of the write's address phase to 4 ns past its slowest response, reads the word back once the core is out of reset, and requires the new word after OKAY and the whole old or new word after ERROR. Each sweep must see both responses, and a guard word in the same macro word must not change.
+
+With the pacer idle at the rated clocks, an access takes a fixed number of core cycles, and revision 1.4's one-cycle acknowledge always falls between two fabric edges, so no idle run at 0.888 ns can lose a write. Traffic on one stream makes the slot wait vary, and at the 1.25 GHz grade's 0.800 ns the phases differ. ``make compact-write-race`` runs the bench on revision 1.5 at skews of 0 to 850 ps, idle and with traffic, at 0.888 ns and 0.800 ns, and every run must pass. ``make compact-race-case`` runs it on revision 1.4's RTL with traffic at 0.888 ns and idle at 0.800 ns, both at 600 ps, and each run must lose a write after OKAY. It loses 4 and 8.
+
 The compact derivative (release 1.5)
 ------------------------------------
 
-A derivative of the tester chip must fit its eight ports into less area. Release 1.5 lays the block out a third time for it, as the sign-off level ``fragment_engine_compact``, in a 3:2 outline of at most 43,000 um2 of die, 15% below release 1.0's 50,776 um2. The function is revision 1.4's (``ID`` 0x4645_0104, ``STATUS`` bits 0 to 2) at release 1.0's clocks and port budgets, and the layout carries spare cells as release 1.3 does. ``make compact-gds`` builds it in ``build/fragment_engine_compact`` from a synthesis of its own. Releases 1.0 to 1.4 are not changed. The stage scripts that the derivative shares with them take their inputs from variables whose defaults keep the released stages as they are.
+A derivative of the tester chip must fit its eight ports into less area. Release 1.5 lays the block out a third time for it, as the sign-off level ``fragment_engine_compact``, in a 3:2 outline of at most 43,000 um2 of die, 15% below release 1.0's 50,776 um2. The function is revision 1.5's (``ID`` 0x4645_0105, ``STATUS`` bits 0 to 2, see *Revision 1.5*) at release 1.0's clocks and port budgets, and the layout carries spare cells as release 1.3 does. ``make compact-gds`` builds it in ``build/fragment_engine_compact`` from a synthesis of its own. Releases 1.0 to 1.4 are not changed. The stage scripts that the derivative shares with them take their inputs from variables whose defaults keep the released stages as they are.
 
 .. list-table::
    :header-rows: 1
@@ -448,7 +478,7 @@ A derivative of the tester chip must fit its eight ports into less area. Release
      - ``fragment_engine_compact``, with constraints, settings and a sign-off configuration of its own
    * - RTL and bench
      - Release 1.0's, and revision 1.1's with its patch
-     - The released RTL and bench with revision 1.1's and revision 1.4's patches, applied in that order to a copy
+     - The released RTL and bench with revision 1.1's, 1.4's and 1.5's patches, applied in that order to a copy
    * - Clocks and uncertainty
      - ``core_clk`` 0.888 ns, ``ahb_clk`` 2.0 ns, 10 ns in shift, 25 ps setup and 10 ps hold uncertainty, 5% OCV
      - Same
@@ -483,7 +513,7 @@ A derivative of the tester chip must fit its eight ports into less area. Release
      - 16 chains within 5% of each other, March C- in 5,130 cycles
      - Same, with the chains stitched for the new placement
 
-Synthesis with the released script against the derivative's constraints gives 50,099 cells, 15,164 of them registers (revision 1.4's five new registers among them), with 7,873.8 um2 of cells beside 18,022.0 um2 of macros.
+Synthesis with the released script against the derivative's constraints gives 50,046 cells, 15,164 of them registers (revision 1.4's five new registers among them), with 7,887.9 um2 of cells beside 18,022.0 um2 of macros.
 
 Outline
 ~~~~~~~
@@ -514,14 +544,14 @@ The requirements' starting utilization of 53% belongs to release 1.0's outline, 
 - The start (synthesized cells and macros over the core) is 63%.
 - Every layout of the derivative, the final one included, is at most 72% full.
 
-With scan, the spares, the clock tree and the repairs in, the final layout is 68.23% full, about four points below the limit.
+With scan, the spares, the clock tree and the repairs in, the final layout is 68.17% full, about four points below the limit.
 
 ============================ =========== =====================================================================================
 Layout                       Utilization Counted from
 ============================ =========== =====================================================================================
-Floorplan of release 1.5     62.92%      7,873.8 um2 of synthesized cells and 18,022.0 um2 of macros over 41,156.7 um2 of core
-Placed layout of release 1.5 67.12%      55,932 cells in 9,443.4 um2, 157.8 um2 of taps and the macros
-Final layout of release 1.5  68.23%      60,992 cells in 9,899.5 um2, 157.8 um2 of taps and the macros
+Floorplan of release 1.5     62.95%      7,887.9 um2 of synthesized cells and 18,022.0 um2 of macros over 41,156.7 um2 of core
+Placed layout of release 1.5 67.10%      55,632 cells in 9,436.1 um2, 157.8 um2 of taps and the macros
+Final layout of release 1.5  68.17%      60,696 cells in 9,875.4 um2, 157.8 um2 of taps and the macros
 ============================ =========== =====================================================================================
 
 The cell counts are logic cells, without fill and taps.
@@ -562,25 +592,25 @@ The figures below come from the floorplan of release 1.5 (``build/fragment_engin
 ============================ ===== ========== =============== ================ =============== ===========
 Fence                        Cells Area (um2) Size (um)       Least width (um) Fill, floorplan Fill, final
 ============================ ===== ========== =============== ================ =============== ===========
-``template_channel_0_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           57.4%
-``template_channel_0_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.7%
-``template_channel_1_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           58.8%
-``template_channel_1_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           63.5%
-``template_channel_2_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           60.4%
-``template_channel_2_bank1`` 587   123.4      7.776 x 42.000  6.198            50.9%           59.7%
-``template_channel_3_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           58.7%
+``template_channel_0_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.5%
+``template_channel_0_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           61.3%
+``template_channel_1_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           61.8%
+``template_channel_1_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           63.8%
+``template_channel_2_bank0`` 587   123.4      7.776 x 42.000  6.198            50.9%           62.0%
+``template_channel_2_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           61.2%
+``template_channel_3_bank0`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.4%
 ``template_channel_3_bank1`` 586   123.3      7.776 x 42.000  6.194            50.8%           60.2%
-``header_channel_0``         2,111 452.8      15.984 x 46.800 15.823           69.2%           80.2%
-``header_channel_1``         2,120 453.0      15.984 x 46.800 15.827           69.2%           81.4%
-``template_mouth_0``         594   169.6      41.216 x 7.020  \-               58.6%           62.1%
-``template_mouth_1``         595   169.8      41.216 x 7.020  \-               58.7%           62.7%
-``template_mouth_2``         596   169.8      41.216 x 7.020  \-               58.7%           62.5%
-``template_mouth_3``         600   170.0      41.216 x 7.020  \-               58.8%           64.2%
-``header_mouth_0``           983   251.1      82.484 x 5.130  \-               59.3%           61.6%
-``header_mouth_1``           958   248.1      82.484 x 5.130  \-               58.6%           61.8%
+``header_channel_0``         2,123 453.2      15.984 x 46.800 15.835           69.3%           81.5%
+``header_channel_1``         2,127 453.3      15.984 x 46.800 15.837           69.3%           81.7%
+``template_mouth_0``         594   169.6      41.216 x 7.020  \-               58.6%           61.8%
+``template_mouth_1``         595   169.8      41.216 x 7.020  \-               58.7%           62.1%
+``template_mouth_2``         596   169.8      41.216 x 7.020  \-               58.7%           63.3%
+``template_mouth_3``         600   170.0      41.216 x 7.020  \-               58.8%           63.8%
+``header_mouth_0``           963   249.2      82.484 x 5.130  \-               58.9%           61.1%
+``header_mouth_1``           973   249.6      82.484 x 5.130  \-               59.0%           64.0%
 ============================ ===== ========== =============== ================ =============== ===========
 
-The template channels have about 1.6 um more than they need. The header channels have only 0.16 um more and are the fullest fences, at 80.2% and 81.4% in the final layout against 76.8% and 77.9% on the placed layout. The difference is the cells that the clock tree and the repairs add or enlarge in their boxes.
+The template channels have about 1.6 um more than they need. The header channels have only 0.15 um more and are the fullest fences, at 81.5% and 81.7% in the final layout against 77.2% and 78.0% on the placed layout. The difference is the cells that the clock tree and the repairs add or enlarge in their boxes.
 
 The fences are gone after placement, so the floorplan check (``scripts/check_compact_floorplan.tcl``) reads their boxes and groups from the floorplan stage's layout (``CHECK_FLOORPLAN_DEF``). It derives each channel's least width again from the collar cells that the floorplan put into the fence, at their floorplan sizes, and takes a fence's fill as above. It fails on a channel narrower than its least width or on a fence more than 85% full.
 
@@ -593,27 +623,27 @@ The first three full layouts showed why.
 
 - With one fence for each template channel through both banks, a collar's 64 read-data registers spread over the 84 um of the channel. The own clock tree check failed at the slow corner with an insertion of 361.5 ps at ``g_template[9].u_collar.read_data_q[59]``, a skew of 83.4 ps and 157 sinks over 350 ps, all of them read-data registers behind the read gates of template collars. One fence for each bank keeps a collar's gated read-data clock short.
 - With the fences kept through the clock tree stage, no tree buffer stood in bank 1's channels, because the tree builder places no buffer inside a fence whose group it is not in. Bank 1's read-data registers got their clock over about 80 um of unbuffered wire from below the template band. The tree had 113.6 ps of skew, and the final insertion reached 481.5 ps.
-- With the fences taken away only inside the tree builder's call, the port buffers, legalized just before it, could not stand in the template channels beside the north pins. The AHB inputs then drove 18 fF of wire over the template band, and the hand-off read-back found their Liberty views up to 7.8 ps optimistic on hold against the 5 ps allowed. Taken away at the first legalization, the fences leave the port buffers beside their pins, and the views agree with flat timing within 0.34 ps on the fourth layout and within 0.27 ps on the final one.
+- With the fences taken away only inside the tree builder's call, the port buffers, legalized just before it, could not stand in the template channels beside the north pins. The AHB inputs then drove 18 fF of wire over the template band, and the hand-off read-back found their Liberty views up to 7.8 ps optimistic on hold against the 5 ps allowed. Taken away at the first legalization, the fences leave the port buffers beside their pins, and the views agree with flat timing within 0.34 ps on the fourth layout and within 0.26 ps on revision 1.5's final one.
 
-The fourth layout then failed the own clock slew check on a tree net that had gained two spare leaf buffers. The fifth and final layout mends this in the tree stage, as *Drivers of the spare leaf buffers* describes.
+The fourth layout then failed the own clock slew check on a tree net that had gained two spare leaf buffers. The fifth layout mends this in the tree stage, as *Drivers of the spare leaf buffers* describes, and revision 1.5's final layout is built the same way.
 
 Half-cycle request path
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-A request register in a region launches on the rising edge, and the falling-edge input register beside the macro captures half a core period later, 444 ps. Through the select gates, the way to bank 1's registers at the top of a template channel is up to about 100 um. We judge these paths at placement, at the slow corner with placement parasitics, in the floorplan trial (``make compact-trial``). It reports the worst path from each region to the falling-edge registers of its channel. The figures below are those of trial 8, on the placement of the final layout (``build/fragment_engine_compact/trial/figures.txt``).
+A request register in a region launches on the rising edge, and the falling-edge input register beside the macro captures half a core period later, 444 ps. Through the select gates, the way to bank 1's registers at the top of a template channel is up to about 100 um. We judge these paths at placement, at the slow corner with placement parasitics, in the floorplan trial (``make compact-trial``). It reports the worst path from each region to the falling-edge registers of its channel. The figures below are those of the trial on the placement of revision 1.5's final layout (``build/fragment_engine_compact/trial/figures.txt``, run R53), with trial 8's floorplan.
 
 ==================== ================== ===================== ========= ========
 Region               Collar             End of the worst path Slack     Distance
 ==================== ================== ===================== ========= ========
-``template_mouth_0`` ``g_template[8]``  ``macro_address[2]``  +123.2 ps 99.8 um
-``template_mouth_1`` ``g_template[11]`` ``macro_address[5]``  +125.4 ps 84.8 um
-``template_mouth_2`` ``g_template[12]`` ``macro_address[0]``  +132.6 ps 68.4 um
-``template_mouth_3`` ``g_template[14]`` ``macro_address[5]``  +134.3 ps 90.2 um
-``header_mouth_0``   ``g_header[1]``    ``macro_address[2]``  +181.8 ps 17.9 um
-``header_mouth_1``   ``g_header[3]``    ``macro_address[2]``  +159.3 ps 8.9 um
+``template_mouth_0`` ``g_template[9]``  ``macro_address[3]``  +123.5 ps 93.7 um
+``template_mouth_1`` ``g_template[11]`` ``macro_address[0]``  +118.7 ps 76.9 um
+``template_mouth_2`` ``g_template[12]`` ``macro_address[4]``  +113.9 ps 100.7 um
+``template_mouth_3`` ``g_template[15]`` ``macro_address[2]``  +118.7 ps 95.1 um
+``header_mouth_0``   ``g_header[1]``    ``macro_address[2]``  +177.2 ps 18.9 um
+``header_mouth_1``   ``g_header[2]``    ``macro_address[5]``  +193.5 ps 6.7 um
 ==================== ================== ===================== ========= ========
 
-Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +43.8 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics. In run R45 the worst of them, from ``g_template[9].u_collar.config_valid_q`` to ``macro_address[2]`` of bank 1, has +83.2 ps at the slow corner, and it is the worst setup path of the functional mode.
+Every worst path starts at a collar's ``config_valid_q``, the select of its BIST multiplexer, and the template paths all end in bank 1. The worst setup slack of the whole placed design in the same trial is +48.0 ps (func, slow corner). Sign-off times these paths on the final layout with extracted parasitics. In run R52 the worst functional setup path at the slow corner is the header builder's checksum patch sum (+66.3 ps), so each half-cycle path has more, and at the typical and fast corners the worst functional path is a half-cycle path from ``g_template[10].u_collar.config_valid_q`` (+186.9 and +245.9 ps).
 
 Routing room
 ~~~~~~~~~~~~
@@ -626,10 +656,10 @@ Trial Routing room                                                      Overflow
 1     None                                                              61
 4, 5  4.05 and 6.48 um south of the template regions                    33 and 39
 6, 7  4.05 um south, and 2.7 and 4.05 um north of the header regions    53 and 59
-8     4.05 um south, with one channel fence for each bank               115
+8     4.05 um south, with one channel fence for each bank               115, and 80 on revision 1.5's placement
 ===== ================================================================= ===============
 
-Trial 8 is the placement of the final layout. Its overflow of 115 (M2 3, M3 27, M4 5, M5 27, M6 21, M7 32) lies at the walls of ``header_channel_0`` (x 46 to 49 um) and over header macro 3 near the east edge (x 159 um), and the template regions are clean. On the final layout the routing stage's own global route, after the clock tree and repair, ended with an overflow of 123. Detailed routing was started with that overflow left, as it was for releases 1.0 to 1.3, whose routing stages ended global route with an overflow of 34, 16 and 20. The detailed router finished in one call and left no marker.
+Trials 1 to 8 ran on revision 1.4's netlist (run R43). Trial 8's overflow of 115 (M2 3, M3 27, M4 5, M5 27, M6 21, M7 32) lay at the walls of ``header_channel_0`` (x 46 to 49 um) and over header macro 3 near the east edge (x 159 um). On the placement of revision 1.5's final layout the same trial leaves 80 (M2 7, M3 26, M4 5, M5 7, M6 10, M7 25), along the north edge of the header band and the walls of both header channels, in the middle band just north of the header regions, and at one place on the south edge of the template regions. On the final layout the routing stage's own global route, after the clock tree and repair, ended with an overflow of 38, and the repair's incremental route after it with 72 tracks on 71 edges. Detailed routing was started with that overflow left, as it was for releases 1.0 to 1.3, whose routing stages ended global route with an overflow of 34, 16 and 20. The detailed router finished in one call and left no marker.
 
 Pins
 ~~~~
@@ -654,7 +684,7 @@ The same power in 85% of the area raises the current in each strap, so the deriv
 
 The M9 straps are the block's supply pins. They keep release 1.0's width (1.6 um), spacing (1.0 um) and offset (2.0 um). Release 1.0's 21.6 um pitch gives eight pairs over this core's width (164.970 / 21.6 = 7.6, rounded), and the settings spread those eight pairs across the core at 22.38 um, the largest multiple of 0.02 um that fits. Release 1.0 has nine pairs.
 
-Sign-off counts every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once, so the grid is sized for BIST even though sign-off's power activity is the functional workload's. The review estimated the static drop at about 1.4% on the grade's grid, and at most about 1.6% scaled for the power density (estimates). Sign-off's IR check on the final layout (run R45) gives 1.38% on ``VSS`` and 1.16% on ``VDD``, worst at the west state macro ``g_state[1]``. These are estimates too, since they rest on the macros' typical-only power.
+Sign-off counts every macro at its full-rate 3 mW, which BIST draws from all 22 macros at once, so the grid is sized for BIST even though sign-off's power activity is the functional workload's. The review estimated the static drop at about 1.4% on the grade's grid, and at most about 1.6% scaled for the power density (estimates). Sign-off's IR check on the final layout (run R52) gives 1.38% on ``VSS`` and 1.16% on ``VDD``, worst at the west state macro ``g_state[1]``. These are estimates too, since they rest on the macros' typical-only power.
 
 Spare cells
 ~~~~~~~~~~~
@@ -668,20 +698,20 @@ Placed by    Clusters Clock
 ============ ======== ========================================================================================================================
 Unit         7        ``ahb_clk`` (two beside the AHB slave, two beside the bridge), ``core_clk`` (state unit, request input, BIST controller)
 Diamond grid 27       ``core_clk``
-Reach fill   22       ``core_clk``
-All          56       19 of them in collar channels, each with an ``SDFLx1``
+Reach fill   21       ``core_clk``
+All          55       19 of them in collar channels, each with an ``SDFLx1``
 ============ ======== ========================================================================================================================
 
-The cluster count follows from the reach, not from a share of the cells. The 56 clusters hold 784 cells, 112 of them flops, and 8 of the flops hang on ``ahb_clk`` in the four clusters above. The spares are 1.40% of the 55,932 cells of the placed layout and 1.29% of the final layout's 60,992, since the clock tree and the repairs add cells after placement.
+The cluster count follows from the reach, not from a share of the cells. The 55 clusters hold 770 cells, 110 of them flops, and 8 of the flops hang on ``ahb_clk`` in the four clusters above. The spares are 1.38% of the 55,632 cells of the placed layout and 1.27% of the final layout's 60,696, since the clock tree and the repairs add cells after placement.
 
-The fabric clock's tree has 12 leaf buffers for its 121 sinks, and the leaf buffers at the depth where most of them hang are all driven from one net (``clknet_2_0__f_ahb_clk``, depth 3). Each cluster's two flops get a leaf buffer of their own on that net, as in release 1.3, so the four ``ahb_clk`` clusters put four new buffers on it, and it then drives 16 loads. Release 1.3's tree stage allows three such buffers on a net, and the derivative's settings, read after it, allow four (``spares_per_net``). No other spare setting changes.
+The fabric clock's tree has 13 leaf buffers for its 121 sinks, all driven from one net (``clknet_1_0__f_ahb_clk``, depth 2). Each cluster's two flops get a leaf buffer of their own on that net, as in release 1.3, so the four ``ahb_clk`` clusters put four new buffers on it, and it then drives 17 loads. Release 1.3's tree stage allows three such buffers on a net, and the derivative's settings, read after it, allow four (``spares_per_net``). No other spare setting changes.
 
 Drivers of the spare leaf buffers
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Release 1.3's tree stage hangs each cluster's leaf buffer on a net of the finished tree, a load that the tree builder did not size the net's driver for. On the fourth layout this broke the clock slew limit at the slow corner. The net ``clknet_5_0``, a ``BUFx6f`` driving 13 leaf buffers and two spare leaf buffers, reached 60.8 ps at ``clkbuf_spare_c35/A``, and 19 pins were over the 60 ps limit.
 
-Once the tree stands, the derivative's tree script (``flow/compact/tree.tcl``) therefore makes the driver of every tree net that gained a spare leaf buffer one size larger, along ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. A driver of any other master keeps its size and is named in the stage's log. On the final layout the drivers of 26 nets are enlarged, and the clock slew is at most 54.5 ps at the slow corner, 46.1 ps at the typical and 43.1 ps at the fast corner.
+Once the tree stands, the derivative's tree script (``flow/compact/tree.tcl``) therefore makes the driver of every tree net that gained a spare leaf buffer one size larger, along ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. A driver of any other master keeps its size and is named in the stage's log. On the final layout the drivers of 30 nets are enlarged, and the clock slew is at most 52.7 ps at the slow corner, 42.3 ps at the typical and 39.0 ps at the fast corner.
 
 Constraints
 ~~~~~~~~~~~
@@ -725,18 +755,18 @@ Case                  Check       Damage
 
 The floorplan check fails ``channel_narrowed`` with ``FAIL  channel/template_channel_0_bank0``.
 
-On the final layout of release 1.5 all 13 own checks pass (run R46). The clock tree, clock slew, utilization, BIST, scan chain, east order and spare checks give these figures, beside the utilization above. The clock figures are taken with extracted parasitics.
+On the final layout of release 1.5 all 14 own checks pass (run R53), the write race bench (section *Revision 1.5*) among them. The clock tree, clock slew, utilization, BIST, scan chain, east order and spare checks give these figures, beside the utilization above. The clock figures are taken with extracted parasitics.
 
 ============================== ================================================================= ==========================
 Figure                         Final layout of release 1.5                                       Limit
 ============================== ================================================================= ==========================
-SLVT share                     0.80% of the cells                                                28%
-Clock insertion and skew, slow 282.7 ps and 54.2 ps                                              350 ps and 80 ps
-Clock insertion and skew       211.5 and 37.3 ps typical, 173.1 and 30.0 ps fast                 \-
-Clock-path slew, slow          54.5 ps                                                           60 ps
-Clock-path slew                46.1 ps typical, 43.1 ps fast                                     \-
+SLVT share                     3.44% of the cells                                                28%
+Clock insertion and skew, slow 295.5 ps and 67.1 ps                                              350 ps and 80 ps
+Clock insertion and skew       221.1 and 48.6 ps typical, 180.3 and 38.4 ps fast                 \-
+Clock-path slew, slow          52.7 ps                                                           60 ps
+Clock-path slew                42.3 ps typical, 39.0 ps fast                                     \-
 BIST                           5,130 cycles, a stuck bit flagged alone in each of the 22 macros  \-
 Scan chains                    16 chains of 947 to 948 flops, 12 lockup latches                  Within 5% of each other
 East pins                      524 pins in release 1.0's order                                   Release 1.0's order
-Spares                         56 clusters, 784 cells, every site within 24.192 um of a cluster  25.0 um
+Spares                         55 clusters, 770 cells, every site within 24.192 um of a cluster  25.0 um
 ============================== ================================================================= ==========================

@@ -162,8 +162,8 @@ For the pattern generator:
 Release 1.5
 -----------
 
-Release 1.5, the compact derivative (*Fragment engine specification*, section *The compact derivative (release 1.5)*), carries revision 1.4's function unchanged, so the test ports and the procedures of this note hold for it as they stand. Its BIST access is release 1.4's, and the March test takes 5,130 cycles. On the final layout our BIST check flags a stuck bit alone in each of the 22 macros (run R46). Software can read the BIST result in ``STATUS`` (bit 1 done, bit 2 fail) and ``ID`` reads 0x4645_0104 (interface note, section *AHB slave*), while the test controller keeps using the pins.
+Release 1.5, the compact derivative (*Fragment engine specification*, section *The compact derivative (release 1.5)*), carries revision 1.5's function (revision 1.4's with a later acknowledge of template and header accesses), so the test ports and the procedures of this note hold for it as they stand. Its BIST access is release 1.4's, and the March test takes 5,130 cycles. On the final layout our BIST check flags a stuck bit alone in each of the 22 macros (run R53). Software can read the BIST result in ``STATUS`` (bit 1 done, bit 2 fail) and ``ID`` reads 0x4645_0105 (interface note, section *AHB slave*), while the test controller keeps using the pins.
 
-The 16 chains are stitched for the derivative's own placement by the rules of *Chain order*, and the table *Scan chains, release 1.5* and the chain description in ``build/fragment_engine_compact/scan/chains.txt`` give them. On the final layout the chains hold 947 to 948 flops each, with 12 lockup latches in all, and the scan simulation passes with 1,904 shift cycles and one capture (run R46). Revision 1.4's five registers are ordinary synthesized registers of this netlist and sit in the chains like any other.
+The 16 chains are stitched for the derivative's own placement by the rules of *Chain order*, and the table *Scan chains, release 1.5* and the chain description in ``build/fragment_engine_compact/scan/chains.txt`` give them. On the final layout the chains hold 947 to 948 flops each, with 12 lockup latches in all, and the scan simulation passes with 1,904 shift cycles and one capture (run R53). Revision 1.4's five registers are ordinary synthesized registers of this netlist and sit in the chains like any other.
 
-The derivative carries spare cells as release 1.3 does. Its 112 spare flops are listed in the table *Spare cells, release 1.5*, and none of them is in a chain. As for release 1.3, the pattern generator must treat every spare flop, every spare input and every spare gate's output as untestable, and ``make compact-scan-check`` holds the layout to the table. Four clusters on ``ahb_clk``, beside the AHB slave and the bridge, hold eight of these flops, so a later fix in the fabric domain has spare registers again. A fix that uses a spare flop stitches it into a chain in metal, and the chain description and patterns must then be generated again.
+The derivative carries spare cells as release 1.3 does. Its 110 spare flops are listed in the table *Spare cells, release 1.5*, and none of them is in a chain. As for release 1.3, the pattern generator must treat every spare flop, every spare input and every spare gate's output as untestable, and ``make compact-scan-check`` holds the layout to the table. Four clusters on ``ahb_clk``, beside the AHB slave and the bridge, hold eight of these flops, so a later fix in the fabric domain has spare registers again. A fix that uses a spare flop stitches it into a chain in metal, and the chain description and patterns must then be generated again.

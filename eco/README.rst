@@ -36,3 +36,8 @@ Pictures
 
 - ``runs/fragment_engine_1_1_eco_area.png``: a 20 um square around the median of the added cells, which holds 134 of them.
 - ``runs/fragment_engine_1_1_eco_die.png``: the whole die, with a cross on every added cell and a frame around the zoomed area. Of the other 36 cells, 27 lie to the north, up to the north-west corner, where they connect to the AHB slave's registers.
+
+Later revisions
+---------------
+
+``revision_1_4.patch`` and ``revision_1_5.patch`` apply after this patch, in that order. Release 1.4 takes the first, as a metal-only fix on release 1.3, and release 1.5 takes both and is laid out afresh. The specification describes them in its sections *Revision 1.4 (release 1.4)* and *Revision 1.5*.

@@ -479,6 +479,33 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - not routed
      - not run
      - \-
+   * - R52
+     - ``0a81a85``
+     - sign-off of revision 1.5's layout of release 1.5 (``--record``): SIGNOFF PASS, 29 passed; 165.2 mW, IR 1.38% (estimates)
+     - +63.7
+     - 0
+     - +23.4 / +6.4
+     - 38
+     - 0
+     - 9,875.4
+   * - R53
+     - ``0a81a85`` to ``59cf1cf``
+     - revision 1.5's own checks 14 of 14, the write race bench 8 of 8 and its bad input on revision 1.4 2 of 2, bad inputs 7 of 7 and 11 of 11, hand-off read-back 4 of 4, worst paths (register +66.3, port +111.1, hold +6.4 fast), trial at placement (overflow 80)
+     - +66.3
+     - 0
+     - +6.4 (fast)
+     - 80 (trial)
+     - \-
+     - 9,875.4
+   * - R54
+     - ``59cf1cf``
+     - ``make gds eco-gds grade-gds spares-gds metal-gds`` after revision 1.5's layout: no layout stage reran, five final DEFs unchanged
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -497,3 +524,4 @@ Records
 - `R37 to R42: release 1.4, revision 1.4 as a metal-only fix on release 1.3 <r37_release_1_4.rst>`_
 - `R43 to R50: release 1.5, the compact derivative <r43_release_1_5.rst>`_
 - `R51: where the port budgets count from <r51_port_reference.rst>`_
+- `R52 to R56: revision 1.5 in release 1.5 <r52_revision_1_5.rst>`_

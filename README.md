@@ -1,6 +1,6 @@
 # Fragment engine
 
-The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base. Release 1.4 is that first fix, revision 1.4: the BIST result in `STATUS`, made in metal alone on release 1.3's final layout. Release 1.5 is the compact derivative: revision 1.4 laid out afresh at 1.125 GHz in a 3:2 outline of 42,966 um2, 15.4% below release 1.0's die, with spare cells, for a derivative chip whose eight ports must fit into less area.
+The transmit fragmentation engine of one 400GbE tester port. A pacer names one of 128 streams, and the engine cuts the stream's next IPv4 fragment out of a template payload, puts the stream's patched header in front of it, appends the FCS and sends the frame to the MAC, one 64-byte beat per core clock (576 Gb/s). Software loads the template store, the stream headers and the stream state over a 32-bit AHB-Lite slave. The block is one flat ASAP7 layout at 1.125 GHz, with 22 SRAM macros, 16 scan chains and a March C- memory BIST. The tester chip places eight copies. Revision 1.1 adds one function, a write that clears the frame count, as an ECO on the released layout. The 1.25 GHz grade (release 1.2) is revision 1.1 laid out again with the core clock at 0.800 ns, in the same slot, for the chip's faster bin. Release 1.3 is the grade laid out once more with spare cells spread over the block, so that a later fix can be made in metal alone; it is the grade's tape-out base. Release 1.4 is that first fix, revision 1.4: the BIST result in `STATUS`, made in metal alone on release 1.3's final layout. Release 1.5 is the compact derivative: revision 1.5 laid out afresh at 1.125 GHz in a 3:2 outline of 42,966 um2, 15.4% below release 1.0's die, with spare cells, for a derivative chip whose eight ports must fit into less area. Revision 1.5 is revision 1.4 with the bridge acknowledging a template or header access one core cycle later, so that a core reset can no longer lose a write that ends with OKAY.
 
 ![Final layout of revision 1.1: template store in the north band, header store in the south band, state macros on the west edge](runs/fragment_engine_1_1.png)
 
@@ -8,23 +8,23 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.5: the compact derivative
 
-Release 1.5 is revision 1.4's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's section *The compact derivative (release 1.5)* and the record [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst)). Its figures come from R43, the floorplan trials and the five layouts that decided the floorplan and flow; R45, the whole sign-off of the final layout (layout 5, final DEF `2e141abf...a3ed4ba7`) with `signoff/fragment_engine_compact.toml` at commit `b65316d` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R46, the own checks, bad inputs, hand-off read-back and worst paths on the same layout; R47, the released layouts rebuilt unchanged; R48, the release run at `27387af`, the release commit; R49, CI; and R50, one `make signoff` of all six layouts from a clean checkout of `27387af` with an empty build folder and `HOME`, started first in its session, which rebuilt every layout with final DEFs equal to main's, passed the sign-off command on all six and every own check and bad input, and exited 0 after 257 minutes. R44 was the sign-off of layout 3, since replaced. Later commits change only documents, run records, tools notes and the CI target, which now runs release 1.5's step beside the others. Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.5 is revision 1.5's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's sections *Revision 1.5* and *The compact derivative (release 1.5)*, and the records [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst) and [runs/r52_revision_1_5.rst](runs/r52_revision_1_5.rst)). Revision 1.5 is revision 1.4 with one change in the configuration bridge: a template or header access is acknowledged one core cycle later, at the edge at which the collar takes the write, so that a core reset can no longer lose a write whose response is OKAY (`eco/revision_1_5.patch`, `ID` 0x4645_0105). The floorplan and flow are those that R43's trials and five layouts decided for revision 1.4, whose layout (final DEF `2e141abf...a3ed4ba7`) was released at `27387af` and builds there. Revision 1.5's figures come from R52, the whole sign-off of its final layout (final DEF `3596977c...`) with `signoff/fragment_engine_compact.toml` at commit `0a81a85` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R53, the own checks, the write race bench, the bad inputs, the hand-off read-back, the worst paths, the port budget reference and the floorplan trial on the same layout; and R54, the released layouts rebuilt unchanged. The release run (R55) and CI (R56) on the release commit are pending. A whole `make signoff` from a clean checkout was not run for revision 1.5 (R50 did it for revision 1.4's layout). Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Final layout of release 1.5: template store in the north band with a fence for each bank in its channels, header store in the south band, state macros on the west edge](runs/fragment_engine_compact.png)
 
 | Target | Limit | Result (release 1.5) | Result (release 1.1, the same clock) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS; clean `make signoff` exit 0 | PASS (R45, 29 passed); release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28; clean `make signoff` R50 exit 0 | PASS (R19, R22) |
-| Function | revision 1.4's bench and gate-level runs pass; the final netlist equals the synthesis | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R45); `make equiv-synth` passes (R46) | revision 1.1's |
-| Outline | 3:2, long edges east and west; die at most 43,000 um2; the derivative's own start and final utilization | die 169.290 x 253.800 um, 42,966 um2 (15.4% below 50,776 um2), height over width 1.4992; start 62.92% (own rule 63%), final 68.23% (own limit 72%) | die 184.7 x 274.9 um (50,776 um2), 53% at the start, 57.4% final |
-| Core clock | 0.888 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack | setup +79.7 ps (bist; +83.2 ps in func on the half-cycle request path), hold +7.3 ps (fast, a scan path); shift setup +748.4 ps | setup +66.3 ps, hold +8.6 ps |
-| Port budgets, fanout | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns; at most 32 loads on every net | met (R45 slack, 54 of 54); fanout judged on every net, clock nets included (electrical, 28 of 28) | met; fanout not limited |
-| Clock tree | insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps, every corner; own east-edge arrival table | 282.7 ps, 54.2 ps, 54.5 ps (slow, own checks); clock-pin slew 36.1 ps (typical, sign-off); east mean 236.0 / 178.0 / 144.9 ps (slow / typical / fast), the derivative's own table | 296.7 ps, 28.4 ps, 52.2 ps |
-| IR, SLVT | at most 2% per rail (aim 1.8%); SLVT at most 28% | 1.38% `VSS`, 1.16% `VDD` (estimates); 0.80% | 1.92%; 0% |
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | PASS (R52, 29 passed); release run pending | PASS (R19, R22) |
+| Function | revision 1.5's bench and gate-level runs pass; the final netlist equals the synthesis; a write that ends with OKAY has reached the macro | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R52); `make equiv-synth` passes; the write race bench passes 8 of 8 runs, and revision 1.4's RTL loses 4 and 8 writes after OKAY in its two runs (R53) | revision 1.1's |
+| Outline | 3:2, long edges east and west; die at most 43,000 um2; the derivative's own start and final utilization | die 169.290 x 253.800 um, 42,966 um2 (15.4% below 50,776 um2), height over width 1.4992; start 62.95% (own rule 63%), final 68.17% (own limit 72%) | die 184.7 x 274.9 um (50,776 um2), 53% at the start, 57.4% final |
+| Core clock | 0.888 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack | setup +63.7 ps (bist; +66.3 ps in func, the header builder's checksum patch sum), hold +6.4 ps (fast, a scan path); shift setup +735.3 ps | setup +66.3 ps, hold +8.6 ps |
+| Port budgets, fanout | pacer 400 ps, MAC 355 ps, AHB 1.0 ns, test 5.0 ns; at most 32 loads on every net | met (R52 slack, 54 of 54); fanout judged on every net, clock nets included (electrical, 28 of 28) | met; fanout not limited |
+| Clock tree | insertion at most 350 ps, skew at most 80 ps, clock-path slew 60 ps, every corner; own east-edge arrival table | 295.5 ps, 67.1 ps, 52.7 ps (slow, own checks); clock-pin slew 38.4 ps (typical, sign-off); east mean 250.4 / 187.6 / 151.9 ps (slow / typical / fast), the derivative's own table | 296.7 ps, 28.4 ps, 52.2 ps |
+| IR, SLVT | at most 2% per rail (aim 1.8%); SLVT at most 28% | 1.38% `VSS`, 1.16% `VDD` (estimates); 3.44% | 1.92%; 0% |
 | Scan, BIST | 16 chains within 5%; BIST under 40,000 cycles; a stuck bit flags its collar and `STATUS` bit 2 | 16 chains of 947 to 948 flops (0.1%), shift simulation passes; 5,130 cycles, 22 of 22 flagged; the bench's stuck run reads bit 2 for each macro | 947 to 948; 5,130 cycles |
-| Spares | about 1.4% of placed cells, every site within 25 um, pin access as release 1.3, at least eight on `ahb_clk`, none in the chains | 56 clusters, 784 cells (1.40% of 55,932 placed, 1.29% of 60,992 final); reach 24.2 um at most; 112 flops, 8 on `ahb_clk`, none in the chains; spare check passes | none |
-| Latency, throughput | constant, at most 20 cycles; one beat a cycle | 15 cycles and 100%, both without template or header accesses (each can hold frames back by up to 8 beats) | 15 cycles and 100%, as release 1.5 |
-| Released layouts | releases 1.0 to 1.4 rebuild to their final DEF checksums | `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage, all five final DEFs unchanged (R47) | |
+| Spares | about 1.4% of placed cells, every site within 25 um, pin access as release 1.3, at least eight on `ahb_clk`, none in the chains | 55 clusters, 770 cells (1.38% of 55,632 placed, 1.27% of 60,696 final); reach 24.2 um at most; 110 flops, 8 on `ahb_clk`, none in the chains; spare check passes | none |
+| Latency, throughput, access | constant, at most 20 cycles; one beat a cycle; an access to the core in about 10 `ahb_clk` cycles | 15 cycles and 100%, both without template or header accesses (each can hold frames back by up to 8 beats); a template or header access one core cycle longer inside the core than revision 1.4's; with the pacer idle both revisions answer a write 22.0 ns (11 `ahb_clk` cycles) after its address phase (R53) | 15 cycles and 100%, as release 1.5 |
+| Released layouts | releases 1.0 to 1.4 rebuild to their final DEF checksums | `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage, all five final DEFs unchanged (R54) | |
 
 The derivative recovers 7,810 um2 of die against release 1.0 (15.4%). The bands keep their places, so the area comes out of the collar channels (7.776 um against 9 um, 15.984 um against 18 um) and the middle band. The collars are split: their falling-edge input and read-data registers stay in a fence in the channel, one for each bank, and their request registers and comparators go into a region at the channel's mouth. The fences guide placement only and are taken away at the clock tree stage's first legalization, since the tree builder placed no buffer inside a fence and the port buffers could not stand beside the north pins. Once the tree stands, the drivers of the tree nets that carry the spare flops' leaf buffers are one size larger, which keeps the clock slew under 60 ps.
 
@@ -158,18 +158,19 @@ Revision 1.4 changes two things that software sees (see the interface note, Revi
 
 ### Release 1.5: the compact derivative
 
-Release 1.5 takes the released RTL and bench with revision 1.1's and revision 1.4's patches, applied in order to a copy by `scripts/eco_sources.py`, and lays them out afresh in a build folder of its own (`build/fragment_engine_compact`). The released constraints, settings, stage scripts and synthesis script are untouched, and releases 1.0 to 1.4 rebuild unchanged. The derivative has:
+Release 1.5 takes the released RTL and bench with revision 1.1's, 1.4's and 1.5's patches, applied in order to a copy by `scripts/eco_sources.py`, and lays them out afresh in a build folder of its own (`build/fragment_engine_compact`). The released constraints, settings, stage scripts and synthesis script are untouched, and releases 1.0 to 1.4 rebuild unchanged. The derivative has:
 
 - its own constraints (`constraints/compact/`), which read the released file and add the fanout limit of 32 and one-core-period bounds with hold false paths on revision 1.4's two crossings, named by their synthesized registers; synthesis and every layout stage stop when the core period they read is not 0.888 ns;
 - settings (`flow/compact/config.tcl`) with the outline derived from the die goal (3:2, 169.290 x 253.800 um), channel widths and mouth regions derived from the collar cells they hold, a 4.05 um soft blockage south of the template regions for the wires that cross there, the grade's M8 straps at 10.8 um and eight M9 supply pairs at 22.38 um, and release 1.3's spares with four clusters, eight spare flops, on `ahb_clk`;
 - its own floorplan, trial and view scripts (`flow/compact/`); placement, clock tree, routing, repair and the final stage are release 1.3's scripts, the collar fences (`flow/compact/regions.tcl`) are taken away at the clock tree stage's first legalization, and the drivers of the tree nets with spare leaf buffers are one size larger (`flow/compact/tree.tcl`);
 - a floorplan trial (`make compact-trial`: channel and region fill, the half-cycle request paths timed at placement, global route overflow and a congestion map, [runs/fragment_engine_compact_trial_congestion.png](runs/fragment_engine_compact_trial_congestion.png));
 - own checks of its own: the floorplan check with the 3:2 outline, the channels' derived widths and every fence's fill (`scripts/check_compact_floorplan.tcl`), the utilization check with the derivative's own rule, and the east pin order against release 1.0's (`scripts/check_east_order.py`), each with a bad input (`make compact-cases`), and the period stop on a bad input for synthesis and all ten layout stages (`make compact-period-cases`);
-- its own sign-off configuration `signoff/fragment_engine_compact.toml`, which includes the locked limits, names the fanout limit and the new crossings, rebuilds its east pin order, clock arrival, scan chain and spare tables, and plants three release faults (an outline off 3:2, a channel narrower than its derived width, two east pins swapped).
+- the write race bench (`tests/reset/write_race_tb.sv`), which delays the core reset's wire into the fabric's synchronizer and sweeps the reset pin over template, header and state writes: `make compact-write-race` on revision 1.5, `make compact-race-case` on revision 1.4's RTL, which must lose a write after OKAY;
+- its own sign-off configuration `signoff/fragment_engine_compact.toml`, which includes the locked limits, names the fanout limit and the new crossings, rebuilds its east pin order, clock arrival, scan chain and spare tables, and plants four release faults (an outline off 3:2, a channel narrower than its derived width, two east pins swapped, and the bridge acknowledging at the end of READ as revision 1.4 did).
 
 ## Status
 
-Release 1.5, the compact derivative, figures from commit `b65316d` (final layout) and the release run R48 at `27387af`, the release commit. The whole sign-off run R45 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 13 of 13 (R46), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit) and 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.27 ps of flat timing, SDC in three modes, tables). After its first layout was built, `make gds eco-gds grade-gds spares-gds metal-gds` reran no layout stage and all five released final DEFs kept their checksums (R47). The release run R48 PASS, 31 passed, faults 3 of 3, record 28 of 28. One `make signoff` from a clean checkout of the release commit `27387af` (R50, 257 minutes, empty build folder and `HOME`, started first in its session) rebuilt all six layouts with final DEFs equal to main's (release 1.5's `2e141abf...a3ed4ba7`), passed the sign-off command on all six (release 1.5: 30 passed, record 28 of 28 among them; setup +79.7 ps, hold +7.3 ps at the fast corner, as in R45), every own check on all six layouts (9, 10, 11, 12, 14 and 13) and every bad input (release 1.5's 7 of 7 and 11 of 11), and exited 0.
+Release 1.5, the compact derivative with revision 1.5, figures from commit `0a81a85` (final layout `3596977c...`). The whole sign-off run R52 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 14 of 14 (R53, the write race bench among them), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit), 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps) and 2 of 2 (`make compact-race-case`: revision 1.4's RTL lost 4 and 8 writes after OKAY), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.26 ps of flat timing, SDC in three modes, tables). `make gds eco-gds grade-gds spares-gds metal-gds` then reran no layout stage and all five released final DEFs kept their checksums (R54). The release run (R55) is pending. Revision 1.4's layout of release 1.5 (final DEF `2e141abf...a3ed4ba7`, R45 to R50) builds at `27387af`.
 
 Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. One `make signoff` from a clean checkout of the release commit (R42, 232 minutes, empty build folder and `HOME`) rebuilt all five layouts with final DEFs equal to main's, passed the sign-off command on all five, every own check on all five layouts (9, 10, 11, 12 and 14) and every bad input, and exited 0.
 
@@ -179,12 +180,13 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Open and listed below: a template or header write can be lost with an OKAY response in a race with a core reset, found by reading the RTL; the RTL is unchanged. Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: revision 1.5 in release 1.5. A template or header write can no longer be lost with an OKAY response in a race with a core reset: the bridge acknowledges one core cycle later (`eco/revision_1_5.patch`), the write race bench shows the loss on revision 1.4's RTL and none on revision 1.5's, and release 1.5 was laid out and signed off again (R52 to R54). Releases 1.0 to 1.4 keep the race, listed below. Closed: the interface note's windows of the core reset as the fabric sees it, for the refusal of a core access and for `STATUS` bit 0, which now reach one `core_clk` cycle past the sampling edge. Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
-- Release 1.5: the routing stage's global route ended with an overflow of 123 gcell edges, and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial's overflow (115) lies at the walls of the first header channel and over the east header macro; the header channels are the fullest fences, 80.2% and 81.4% in the final layout against the check's 85%, and only 0.16 um wider than their derived width. Hold at the fast corner is +7.3 ps, on a scan path between two falling-edge flops, thinner than release 1.1's +8.6 ps. The spares are 1.29% of the final layout's cells (1.40% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,241 drivers without parasitics, of release 1.3's kinds, not listed one by one. CI took 28 minutes alone in R49 and 20 minutes at `5502195`, within its 30-minute aim but near it; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
-- Every release: a write to the template or header store can be lost and still end with OKAY when a core reset takes effect at the very core edge at which the bridge signals the write's end. That edge raises the acknowledge, and the reset clears the collar's request register at the next edge, one cycle before the macro would be written. The acknowledge then lasts one core cycle, and the fabric answers OKAY if its acknowledge synchronizer sees it before its core-reset synchronizer sees the reset, which skew between the two wires or metastability allows. State writes are done by the time they are acknowledged. This was found by reading the RTL and has not been simulated. The interface note names the race, and the RTL is unchanged.
+- Release 1.5: the routing stage's global route ended with an overflow of 38 gcell edges, and with 72 tracks on 71 edges after the repair's incremental route (123 and 120 on revision 1.4's layout), and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial on the same placement left 80, along the north edge of the header band, at the walls of both header channels and just north of the header regions. The header channels are the fullest fences, 81.5% and 81.7% in the final layout against the check's 85%, and only 0.15 um wider than their derived width. Hold at the fast corner is +6.4 ps, on a scan path between two falling-edge flops, thinner than revision 1.4's layout (+7.3 ps) and release 1.1 (+8.6 ps). The core clock's skew is 67.1 ps at the slow corner against the limit of 80 ps, up from 54.2 ps on revision 1.4's layout with the same settings. The spares are 1.27% of the final layout's cells (1.38% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,240 drivers without parasitics, of release 1.3's kinds, not listed one by one. A whole `make signoff` from a clean checkout was not run for revision 1.5's layout. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Release 1.5, the write race bench: it reaches inside the design, which the sign-off bench may not, so it runs as an own check and a release fault, not in sign-off's bench, mutants or coverage. At the rated clocks with the pacer idle an access takes a fixed number of core cycles and revision 1.4's one-cycle acknowledge always falls between two fabric edges, so no idle run at 0.888 ns can show the loss; the run with traffic shows it with 4 lost writes, and the idle run at 0.800 ns with 8. The bench delays the reset's wire by replacing the synchronizer's first stage with a register of its own, and models no metastability.
+- Releases 1.0 to 1.4: a write to the template or header store can be lost and still end with OKAY when a core reset takes effect at the very core edge after the one at which the bridge signals the write's end, since the reset clears the collar's request register one cycle before the macro write while the acknowledge has been high for one core cycle. The fabric answers OKAY if its acknowledge synchronizer sees the acknowledge before its core-reset synchronizer sees the reset, which skew between the two wires or metastability allows. State writes are done by the time they are acknowledged. The write race bench shows the loss on revision 1.4's RTL (R53). The interface note's revision history names it; revision 1.5 mends it in release 1.5 only.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
 
 - The macros have typical-only views, so macro paths at the slow and fast corners, macro power and IR drop are estimates (3 mW added for each macro).
@@ -231,7 +233,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 20 minutes alone on a clean clone of `5502195` with the shared folder beside it and an empty `HOME` (18 of 18 steps passed), and 28 minutes on one of `41cfeb6` (R49); with release 1.5's step in line it had taken 30.4 minutes, of which that step took 2.4. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, revision 1.5's bench (`signoff run --only lock,design,bench`), the write race bench on revision 1.5 and its bad input on revision 1.4's RTL, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 20 minutes alone on a clean clone of `5502195` with the shared folder beside it and an empty `HOME` (18 of 18 steps passed), and 28 minutes on one of `41cfeb6` (R49); with release 1.5's step in line it had taken 30.4 minutes, of which that step took 2.4. Other targets:
 
 | Target | What it does |
 |---|---|
@@ -249,9 +251,11 @@ It runs the reference model, `signoff run --only lock,design,bench,coverage,muta
 | `make metal-gds` | release 1.4: revision 1.4's synthesis, the spare mapping, the rewiring, the scratch route, the splice and the final stage on release 1.3's final layout, and GDS |
 | `make metal-signoff-own`, `make metal-cases` | release 1.4's own checks (14, the mask list and the spare check with the used spares excepted among them), and the bad inputs of its mapping, reset check and mask list |
 | `make metal-changed`, `make metal-picture`, `make metal-handoff-check` | the registers that revision 1.4 changes or adds; the fix drawn over the layout, copied to `runs/`; its views read back |
-| `make compact-gds` | release 1.5: revision 1.4's sources synthesized against the derivative's constraints, laid out in its 3:2 outline with spares, final database and GDS |
+| `make compact-gds` | release 1.5: revision 1.5's sources synthesized against the derivative's constraints, laid out in its 3:2 outline with spares, final database and GDS |
 | `make compact-trial` | release 1.5's floorplan trial: fence fill, half-cycle request paths at placement, global route overflow and congestion map |
-| `make compact-signoff-own`, `make compact-cases`, `make compact-period-cases` | release 1.5's own checks (13, the floorplan, east-order, utilization and spare checks among them); its checks failing on their bad inputs; its synthesis and every layout stage stopped by a copy of its constraints at 800 ps |
+| `make compact-signoff-own`, `make compact-cases`, `make compact-period-cases` | release 1.5's own checks (14, the floorplan, east-order, utilization, spare and write race checks among them); its checks failing on their bad inputs; its synthesis and every layout stage stopped by a copy of its constraints at 800 ps |
+| `make compact-write-race`, `make compact-race-case` | the write race bench on revision 1.5 (8 runs, each must pass) and on revision 1.4's RTL (2 runs, each must lose a write after OKAY) |
+| `make compact-bench` | revision 1.5's bench through the sign-off command alone |
 | `make compact-handoff-check` | release 1.5's views read back against its final layout |
 | `make paths PATHS_BUILD=... PATHS_CONFIG=...` | the worst setup paths at the slow corner and hold path at the fast corner of a final layout |
 | `make port-references` | the register that the core-clock port budgets count from on each of the six final layouts, its arrival at each corner and the east-edge mean beside it (the integration notes, *Balance with the MAC*) |
