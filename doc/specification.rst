@@ -434,17 +434,17 @@ Test
 Revision 1.5
 ------------
 
-Revision 1.5 closes a race between a template or header write and a core reset. Release 1.5 carries it, and releases 1.0 to 1.4 keep revision 1.0's, 1.1's or 1.4's bridge as they are.
+In revision 1.5 a template or header write that ends with OKAY has always reached the macro, also when a core reset comes at its end. Release 1.5 carries it, and releases 1.0 to 1.4 keep the bridge of their own revision.
 
 The change
 ~~~~~~~~~~
 
-A template or header access reads the macro word in its slot, merges the write into it and hands the merged word to the collar at the end of READ. The collar's request register (``config_valid_q``) takes it at the next edge, the falling-edge macro input registers half a cycle later, and the macro writes at the rising edge after that. Only the request register has a reset. Revision 1.4 raised the acknowledge at the edge that handed the word over, so a core reset taking effect at the next edge cleared the request register a cycle before the macro write, while the acknowledge had been high for one core cycle. The fabric sees the acknowledge and the core reset through two synchronizers whose wires are bounded to one core period each, with no bound on their skew. With the reset's wire the slower one, the fabric could answer OKAY for a word that never reached the macro.
+A template or header access reads the macro word in its slot, merges the write into it and hands the merged word to the collar at the end of READ. The collar's request register (``config_valid_q``) takes it at the next edge, the falling-edge macro input registers half a cycle later, and the macro writes at the rising edge after that. Only the request register has a reset. Revision 1.5 raises the acknowledge in a COMMIT step between READ and DONE, at the edge at which the request register takes the word. From that edge on nothing that a core reset clears stands between the word and the macro, so any acknowledge that the fabric can see reports a finished write. A reset that takes effect at or before that edge clears the acknowledge and the request register together, nothing is written, and the fabric answers ERROR.
 
-Revision 1.5 adds a COMMIT step between READ and DONE. The word still goes to the collar at the end of READ, and the acknowledge rises in COMMIT, at the edge at which the request register takes it. From that edge on nothing that a core reset clears stands between the word and the macro, so any acknowledge that the fabric can see reports a finished write. A reset that takes effect at or before that edge clears the acknowledge and the request register together, nothing is written, and the fabric answers ERROR.
+Revisions 1.0 to 1.4 raise the acknowledge one edge earlier, with the hand-over. A core reset that takes effect at the next edge then cancels the write after the acknowledge has been high for one core cycle, and the fabric, which sees the acknowledge and the core reset through two synchronizers whose wires are bounded to one core period each but not against each other, can answer OKAY.
 
 ================================== ================ ================
-Core edge                          Revision 1.4     Revision 1.5
+Core edge                          Revisions to 1.4 Revision 1.5
 ================================== ================ ================
 Merged word handed to the collar   E (end of READ)  E (end of READ)
 Acknowledge rises                  E                E + 1 (COMMIT)
@@ -452,7 +452,7 @@ Request register takes the word    E + 1            E + 1
 Macro writes                       E + 2            E + 2
 ================================== ================ ================
 
-State accesses and the ``FRAME_COUNT`` clear are unchanged. The state unit raises ``access_done`` at the edge that presents the write to the state collar, whose falling-edge registers take it half a cycle later with no reset between, and the bridge acknowledges at the next edge. The clear takes effect in DECODE, ahead of the acknowledge. Reads of the template and header store pass COMMIT too, so every such access takes one ``core_clk`` cycle (0.888 ns) longer and stays at about 10 ``ahb_clk`` cycles. The slot and its cycles do not change, so frames are still held back by at most 8 beats and the request-to-first-beat latency stays at 15 cycles, as the bench's scoreboard checks in every run. ``ID`` reads 0x4645_0105. The change is one patch, ``eco/revision_1_5.patch``, applied after revision 1.1's and 1.4's.
+State accesses and the ``FRAME_COUNT`` clear are unchanged. The state unit raises ``access_done`` at the edge that presents the write to the state collar, whose falling-edge registers take it half a cycle later with no reset between, and the bridge acknowledges at the next edge. The clear takes effect in DECODE, ahead of the acknowledge. Reads of the template and header store pass COMMIT too, so every such access takes one ``core_clk`` cycle (0.888 ns) longer inside the core and stays at about 10 ``ahb_clk`` cycles. The slot and its cycles do not change, so frames are still held back by at most 8 beats and the request-to-first-beat latency stays at 15 cycles, as the bench's scoreboard checks in every run. ``ID`` reads 0x4645_0105. The change is one patch, ``eco/revision_1_5.patch``, applied after revision 1.1's and 1.4's.
 
 Test
 ~~~~

@@ -506,6 +506,24 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - \-
      - \-
      - \-
+   * - R55
+     - ``2e65a0c``
+     - release run of release 1.5 with revision 1.5: SIGNOFF PASS, 31 passed, faults 4 of 4, record 28 of 28
+     - +63.7
+     - 0
+     - +23.4 / +6.4
+     - none
+     - 0
+     - 9,875.4
+   * - R56
+     - ``2e65a0c``
+     - ``make ci`` on a clean clone, 21 steps: 21 passed in 23 minutes, with R55 beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------

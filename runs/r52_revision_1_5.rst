@@ -86,6 +86,26 @@ R54: released layouts unchanged
 
 ``make gds eco-gds grade-gds spares-gds metal-gds`` reran no layout stage in 19 s, and the five final DEFs kept their checksums (``2ab629e4...``, ``639bb991...``, ``7377a3c6...``, ``eec7da80...``, ``b1b0dfed...``).
 
+R55: release run
+----------------
+
+``signoff run signoff/fragment_engine_compact.toml --release -j 8`` at ``2e65a0c``, the release commit, on the same layout, 27 minutes, with CI (R56) beside it for most of the time:
+
+.. code-block:: text
+
+   PASS  faults       4 of 4 items passed, 45 s
+   PASS  record       28 of 28 items passed, 0 s
+   SIGNOFF PASS fragment_engine_compact: 31 passed; not applicable: frozen, antenna, levels
+
+The faults are the three of revision 1.4's layout (a die off 3:2, a narrowed channel, two swapped east pins) and ``compact_acknowledge_at_read``, the bridge acknowledging at the end of READ, which the write race bench fails.
+
+R56: CI
+-------
+
+``.ci/run`` (``make ci``) on a clean clone of ``2e65a0c`` with the shared folder beside it and an empty ``HOME``: 21 of 21 steps passed, exit 0, in 23 minutes, with the release run R55 beside it for most of the time. The new steps are revision 1.5's bench (``make compact-bench``), the write race bench and its bad input. A first attempt, started with an emptied environment, could not find the kit (no ``FLOW_HOME``) and was stopped; it says nothing about the project.
+
+After CI, ``make compact-gds`` in the same clean clone (which had synthesis and the first placement from CI's step) ran the remaining stages in 4 minutes and gave a final DEF equal to the one signed off, ``3596977c...``.
+
 Not run
 -------
 

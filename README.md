@@ -8,13 +8,13 @@ The transmit fragmentation engine of one 400GbE tester port. A pacer names one o
 
 ### Release 1.5: the compact derivative
 
-Release 1.5 is revision 1.5's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's sections *Revision 1.5* and *The compact derivative (release 1.5)*, and the records [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst) and [runs/r52_revision_1_5.rst](runs/r52_revision_1_5.rst)). Revision 1.5 is revision 1.4 with one change in the configuration bridge: a template or header access is acknowledged one core cycle later, at the edge at which the collar takes the write, so that a core reset can no longer lose a write whose response is OKAY (`eco/revision_1_5.patch`, `ID` 0x4645_0105). The floorplan and flow are those that R43's trials and five layouts decided for revision 1.4, whose layout (final DEF `2e141abf...a3ed4ba7`) was released at `27387af` and builds there. Revision 1.5's figures come from R52, the whole sign-off of its final layout (final DEF `3596977c...`) with `signoff/fragment_engine_compact.toml` at commit `0a81a85` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R53, the own checks, the write race bench, the bad inputs, the hand-off read-back, the worst paths, the port budget reference and the floorplan trial on the same layout; and R54, the released layouts rebuilt unchanged. The release run (R55) and CI (R56) on the release commit are pending. A whole `make signoff` from a clean checkout was not run for revision 1.5 (R50 did it for revision 1.4's layout). Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
+Release 1.5 is revision 1.5's function laid out afresh at release 1.0's clocks and port budgets in a 3:2 outline of at most 43,000 um2, with spare cells as in release 1.3 (`make compact-gds`, notes in the specification's sections *Revision 1.5* and *The compact derivative (release 1.5)*, and the records [runs/r43_release_1_5.rst](runs/r43_release_1_5.rst) and [runs/r52_revision_1_5.rst](runs/r52_revision_1_5.rst)). Revision 1.5 is revision 1.4 with one change in the configuration bridge: a template or header access is acknowledged one core cycle later, at the edge at which the collar takes the write, so that a core reset can no longer lose a write whose response is OKAY (`eco/revision_1_5.patch`, `ID` 0x4645_0105). The floorplan and flow are those that R43's trials and five layouts decided for revision 1.4, whose layout (final DEF `2e141abf...a3ed4ba7`) was released at `27387af` and builds there. Revision 1.5's figures come from R52, the whole sign-off of its final layout (final DEF `3596977c...`) with `signoff/fragment_engine_compact.toml` at commit `0a81a85` (**SIGNOFF PASS**, 29 checks passed, figures recorded); R53, the own checks, the write race bench, the bad inputs, the hand-off read-back, the worst paths, the port budget reference and the floorplan trial on the same layout; R54, the released layouts rebuilt unchanged; R55, the release run at `2e65a0c`, the release commit; and R56, CI on a clean clone of the same commit. Later commits change only documents and run records. A whole `make signoff` from a clean checkout was not run for revision 1.5 (R50 did it for revision 1.4's layout). Macro paths, power and IR drop rest on the macros' typical-only views, so they are estimates.
 
 ![Final layout of release 1.5: template store in the north band with a fence for each bank in its channels, header store in the south band, state macros on the west edge](runs/fragment_engine_compact.png)
 
 | Target | Limit | Result (release 1.5) | Result (release 1.1, the same clock) |
 |---|---|---|---|
-| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | PASS (R52, 29 passed); release run pending | PASS (R19, R22) |
+| Sign-off | SIGNOFF PASS in func, shift and bist at the slow, typical and fast corners; `--release` PASS | PASS (R52, 29 passed); release run R55 PASS, 31 passed, faults 4 of 4, record 28 of 28 | PASS (R19, R22) |
 | Function | revision 1.5's bench and gate-level runs pass; the final netlist equals the synthesis; a write that ends with OKAY has reached the macro | bench 16 of 16, gate level 24 of 24, equiv and rtl pass (R52); `make equiv-synth` passes; the write race bench passes 8 of 8 runs, and revision 1.4's RTL loses 4 and 8 writes after OKAY in its two runs (R53) | revision 1.1's |
 | Outline | 3:2, long edges east and west; die at most 43,000 um2; the derivative's own start and final utilization | die 169.290 x 253.800 um, 42,966 um2 (15.4% below 50,776 um2), height over width 1.4992; start 62.95% (own rule 63%), final 68.17% (own limit 72%) | die 184.7 x 274.9 um (50,776 um2), 53% at the start, 57.4% final |
 | Core clock | 0.888 ns, 25 / 10 ps uncertainty, 5% OCV, no negative slack | setup +63.7 ps (bist; +66.3 ps in func, the header builder's checksum patch sum), hold +6.4 ps (fast, a scan path); shift setup +735.3 ps | setup +66.3 ps, hold +8.6 ps |
@@ -170,7 +170,7 @@ Release 1.5 takes the released RTL and bench with revision 1.1's, 1.4's and 1.5'
 
 ## Status
 
-Release 1.5, the compact derivative with revision 1.5, figures from commit `0a81a85` (final layout `3596977c...`). The whole sign-off run R52 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 14 of 14 (R53, the write race bench among them), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit), 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps) and 2 of 2 (`make compact-race-case`: revision 1.4's RTL lost 4 and 8 writes after OKAY), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.26 ps of flat timing, SDC in three modes, tables). `make gds eco-gds grade-gds spares-gds metal-gds` then reran no layout stage and all five released final DEFs kept their checksums (R54). The release run (R55) is pending. Revision 1.4's layout of release 1.5 (final DEF `2e141abf...a3ed4ba7`, R45 to R50) builds at `27387af`.
+Release 1.5, the compact derivative with revision 1.5, figures from commit `0a81a85` (final layout `3596977c...`) and the release run R55 at `2e65a0c`, the release commit. The whole sign-off run R52 passed 29 checks with 5 not applicable (frozen, antenna, levels, and faults and record, which only a release run judges). On the same layout the own checks passed 14 of 14 (R53, the write race bench among them), the bad inputs 7 of 7 (`make compact-cases`: three clean passes, the outline, a narrowed channel, two swapped east pins, the utilization over its limit), 11 of 11 (`make compact-period-cases`: synthesis and the ten layout stages stopped on a core period of 800 ps) and 2 of 2 (`make compact-race-case`: revision 1.4's RTL lost 4 and 8 writes after OKAY), and the hand-off read-back 4 of 4 (LEF, Liberty at three corners within 0.26 ps of flat timing, SDC in three modes, tables). `make gds eco-gds grade-gds spares-gds metal-gds` then reran no layout stage and all five released final DEFs kept their checksums (R54). The release run R55 PASS, 31 passed, faults 4 of 4 (the three of revision 1.4's layout and the bridge acknowledging at the end of READ), record 28 of 28. CI on a clean clone of `2e65a0c` passed 21 of 21 steps in 23 minutes, with the release run beside it for most of that time, and `make compact-gds` in that clone then gave the same final DEF (R56). Revision 1.4's layout of release 1.5 (final DEF `2e141abf...a3ed4ba7`, R45 to R50) builds at `27387af`.
 
 Release 1.4, revision 1.4 as a metal-only fix on release 1.3. Its whole sign-off run R37 passed 30 checks with 4 not applicable (antenna, levels, and faults and record, which only a release run judges), its frozen table 14 of 14 against release 1.3's final DEF with V5 to M9 among the layers, and its goals 10 of 10 (no cell added, removed, moved or resized, 132 nets rerouted). On the same layout the own checks passed 14 of 14 (the utilization check after it was pointed at release 1.3's placement, R38), the read-back of its views 4 of 4, its bad inputs 8 of 8 (the mapping's stop above M5, the reset check on an undriven first stage, the mask list on a moved flop, a moved macro and an M6 rectangle, and two clean passes), and the mask list found only V1 to M5 changed. After it was built, `make gds eco grade-gds spares-gds` reran no stage and all four released final DEFs kept their checksums (R40). The release run R41 at the release commit `91516c6` gave SIGNOFF PASS with 32 checks passed and 2 not applicable (antenna, levels), faults 3 of 3 (a fail OR that leaves out one macro, a tapped net with an M6 wire and a V5 via, a GDS with one flop moved) and record 28 of 28. One `make signoff` from a clean checkout of the release commit (R42, 232 minutes, empty build folder and `HOME`) rebuilt all five layouts with final DEFs equal to main's, passed the sign-off command on all five, every own check on all five layouts (9, 10, 11, 12 and 14) and every bad input, and exited 0.
 
@@ -180,11 +180,11 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: revision 1.5 in release 1.5. A template or header write can no longer be lost with an OKAY response in a race with a core reset: the bridge acknowledges one core cycle later (`eco/revision_1_5.patch`), the write race bench shows the loss on revision 1.4's RTL and none on revision 1.5's, and release 1.5 was laid out and signed off again (R52 to R54). Releases 1.0 to 1.4 keep the race, listed below. Closed: the interface note's windows of the core reset as the fabric sees it, for the refusal of a core access and for `STATUS` bit 0, which now reach one `core_clk` cycle past the sampling edge. Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: revision 1.5 in release 1.5. A template or header write can no longer be lost with an OKAY response in a race with a core reset: the bridge acknowledges one core cycle later (`eco/revision_1_5.patch`), the write race bench shows the loss on revision 1.4's RTL and none on revision 1.5's, and release 1.5 was laid out, signed off and released again (R52 to R56). Releases 1.0 to 1.4 keep the race, listed below. Closed: the interface note's windows of the core reset as the fabric sees it, for the refusal of a core access and for `STATUS` bit 0, which now reach one `core_clk` cycle past the sampling edge. Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
-- Release 1.5: the routing stage's global route ended with an overflow of 38 gcell edges, and with 72 tracks on 71 edges after the repair's incremental route (123 and 120 on revision 1.4's layout), and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial on the same placement left 80, along the north edge of the header band, at the walls of both header channels and just north of the header regions. The header channels are the fullest fences, 81.5% and 81.7% in the final layout against the check's 85%, and only 0.15 um wider than their derived width. Hold at the fast corner is +6.4 ps, on a scan path between two falling-edge flops, thinner than revision 1.4's layout (+7.3 ps) and release 1.1 (+8.6 ps). The core clock's skew is 67.1 ps at the slow corner against the limit of 80 ps, up from 54.2 ps on revision 1.4's layout with the same settings. The spares are 1.27% of the final layout's cells (1.38% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,240 drivers without parasitics, of release 1.3's kinds, not listed one by one. A whole `make signoff` from a clean checkout was not run for revision 1.5's layout. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Release 1.5: the routing stage's global route ended with an overflow of 38 gcell edges, and with 72 tracks on 71 edges after the repair's incremental route (123 and 120 on revision 1.4's layout), and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial on the same placement left 80, along the north edge of the header band, at the walls of both header channels and just north of the header regions. The header channels are the fullest fences, 81.5% and 81.7% in the final layout against the check's 85%, and only 0.15 um wider than their derived width. Hold at the fast corner is +6.4 ps, on a scan path between two falling-edge flops, thinner than revision 1.4's layout (+7.3 ps) and release 1.1 (+8.6 ps). The core clock's skew is 67.1 ps at the slow corner against the limit of 80 ps, up from 54.2 ps on revision 1.4's layout with the same settings. The spares are 1.27% of the final layout's cells (1.38% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,240 drivers without parasitics, of release 1.3's kinds, not listed one by one. A whole `make signoff` from a clean checkout was not run for revision 1.5's layout. CI took 23 minutes at `2e65a0c` with the release run beside it for most of the time, within its 30-minute aim but near it, and was not timed alone; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
 - Release 1.5, the write race bench: it reaches inside the design, which the sign-off bench may not, so it runs as an own check and a release fault, not in sign-off's bench, mutants or coverage. At the rated clocks with the pacer idle an access takes a fixed number of core cycles and revision 1.4's one-cycle acknowledge always falls between two fabric edges, so no idle run at 0.888 ns can show the loss; the run with traffic shows it with 4 lost writes, and the idle run at 0.800 ns with 8. The bench delays the reset's wire by replacing the synchronizer's first stage with a register of its own, and models no metastability.
 - Releases 1.0 to 1.4: a write to the template or header store can be lost and still end with OKAY when a core reset takes effect at the very core edge after the one at which the bridge signals the write's end, since the reset clears the collar's request register one cycle before the macro write while the acknowledge has been high for one core cycle. The fabric answers OKAY if its acknowledge synchronizer sees the acknowledge before its core-reset synchronizer sees the reset, which skew between the two wires or metastability allows. State writes are done by the time they are acknowledged. The write race bench shows the loss on revision 1.4's RTL (R53). The interface note's revision history names it; revision 1.5 mends it in release 1.5 only.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
@@ -233,7 +233,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, revision 1.5's bench (`signoff run --only lock,design,bench`), the write race bench on revision 1.5 and its bad input on revision 1.4's RTL, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 20 minutes alone on a clean clone of `5502195` with the shared folder beside it and an empty `HOME` (18 of 18 steps passed), and 28 minutes on one of `41cfeb6` (R49); with release 1.5's step in line it had taken 30.4 minutes, of which that step took 2.4. Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, revision 1.5's bench (`signoff run --only lock,design,bench`), the write race bench on revision 1.5 and its bad input on revision 1.4's RTL, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 23 minutes on a clean clone of `2e65a0c` with the shared folder beside it and an empty `HOME`, 21 of 21 steps passed, with release 1.5's release run beside it for most of that time (R56). Before revision 1.5's three steps it took 20 minutes alone at `5502195` (18 steps) and 28 minutes at `41cfeb6` (R49). Other targets:
 
 | Target | What it does |
 |---|---|
