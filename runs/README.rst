@@ -517,7 +517,7 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - 9,875.4
    * - R56
      - ``2e65a0c``
-     - ``make ci`` on a clean clone, 21 steps: 21 passed in 23 minutes, with R55 beside it
+     - ``make ci`` on a clean clone, 21 steps: 21 passed in 23 minutes, with R55 beside it, and in 23 minutes alone at ``8cfd156``
      - \-
      - \-
      - \-

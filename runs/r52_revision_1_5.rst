@@ -104,7 +104,9 @@ R56: CI
 
 ``.ci/run`` (``make ci``) on a clean clone of ``2e65a0c`` with the shared folder beside it and an empty ``HOME``: 21 of 21 steps passed, exit 0, in 23 minutes, with the release run R55 beside it for most of the time. The new steps are revision 1.5's bench (``make compact-bench``), the write race bench and its bad input. A first attempt, started with an emptied environment, could not find the kit (no ``FLOW_HOME``) and was stopped; it says nothing about the project.
 
-After CI, ``make compact-gds`` in the same clean clone (which had synthesis and the first placement from CI's step) ran the remaining stages in 4 minutes and gave a final DEF equal to the one signed off, ``3596977c...``.
+The same target on a clean clone of ``8cfd156``, which changes only documents and records after ``2e65a0c``, passed 21 of 21 in 23 minutes alone.
+
+After CI, ``make compact-gds`` in the first clean clone (which had synthesis and the first placement from CI's step) ran the remaining stages in 4 minutes and gave a final DEF equal to the one signed off, ``3596977c...``.
 
 Not run
 -------

@@ -184,7 +184,7 @@ Closed: revision 1.5 in release 1.5. A template or header write can no longer be
 
 What was not run or stays an estimate:
 
-- Release 1.5: the routing stage's global route ended with an overflow of 38 gcell edges, and with 72 tracks on 71 edges after the repair's incremental route (123 and 120 on revision 1.4's layout), and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial on the same placement left 80, along the north edge of the header band, at the walls of both header channels and just north of the header regions. The header channels are the fullest fences, 81.5% and 81.7% in the final layout against the check's 85%, and only 0.15 um wider than their derived width. Hold at the fast corner is +6.4 ps, on a scan path between two falling-edge flops, thinner than revision 1.4's layout (+7.3 ps) and release 1.1 (+8.6 ps). The core clock's skew is 67.1 ps at the slow corner against the limit of 80 ps, up from 54.2 ps on revision 1.4's layout with the same settings. The spares are 1.27% of the final layout's cells (1.38% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,240 drivers without parasitics, of release 1.3's kinds, not listed one by one. A whole `make signoff` from a clean checkout was not run for revision 1.5's layout. CI took 23 minutes at `2e65a0c` with the release run beside it for most of the time, within its 30-minute aim but near it, and was not timed alone; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
+- Release 1.5: the routing stage's global route ended with an overflow of 38 gcell edges, and with 72 tracks on 71 edges after the repair's incremental route (123 and 120 on revision 1.4's layout), and detailed routing was started with it, as it was for releases 1.0 to 1.3 (overflow 34, 16 and 20 there); the detailed router finished in one call with no marker. The trial on the same placement left 80, along the north edge of the header band, at the walls of both header channels and just north of the header regions. The header channels are the fullest fences, 81.5% and 81.7% in the final layout against the check's 85%, and only 0.15 um wider than their derived width. Hold at the fast corner is +6.4 ps, on a scan path between two falling-edge flops, thinner than revision 1.4's layout (+7.3 ps) and release 1.1 (+8.6 ps). The core clock's skew is 67.1 ps at the slow corner against the limit of 80 ps, up from 54.2 ps on revision 1.4's layout with the same settings. The spares are 1.27% of the final layout's cells (1.38% of the placed ones). The fabric clock's four spare leaf buffers hang on one net, one more than release 1.3 allows on a net; the own clock slew check covers it. The congestion map divides demand by the average capacity of a gcell, so it marks crowded places rather than the router's overflow, which is crossed on it. The worst-path report counts 2,240 drivers without parasitics, of release 1.3's kinds, not listed one by one. A whole `make signoff` from a clean checkout was not run for revision 1.5's layout. CI took 23 minutes alone at `8cfd156`, within its 30-minute aim but near it; most of it is the earlier releases' steps, release 1.3's whole layout for revision 1.4's mapping among them. R44, the sign-off of layout 3, passed but that layout was replaced.
 - Release 1.5, the write race bench: it reaches inside the design, which the sign-off bench may not, so it runs as an own check and a release fault, not in sign-off's bench, mutants or coverage. At the rated clocks with the pacer idle an access takes a fixed number of core cycles and revision 1.4's one-cycle acknowledge always falls between two fabric edges, so no idle run at 0.888 ns can show the loss; the run with traffic shows it with 4 lost writes, and the idle run at 0.800 ns with 8. The bench delays the reset's wire by replacing the synchronizer's first stage with a register of its own, and models no metastability.
 - Releases 1.0 to 1.4: a write to the template or header store can be lost and still end with OKAY when a core reset takes effect at the very core edge after the one at which the bridge signals the write's end, since the reset clears the collar's request register one cycle before the macro write while the acknowledge has been high for one core cycle. The fabric answers OKAY if its acknowledge synchronizer sees the acknowledge before its core-reset synchronizer sees the reset, which skew between the two wires or metastability allows. State writes are done by the time they are acknowledged. The write race bench shows the loss on revision 1.4's RTL (R53). The interface note's revision history names it; revision 1.5 mends it in release 1.5 only.
 - Release 1.4: hold at the fast corner is +4.4 ps on the pacer port path, which the fix does not touch, 0.7 ps below release 1.3's +5.1 ps: sign-off counts the port budgets from the register nearest the mean clock arrival, and the fix's wires move clock arrivals by up to 0.2 ps by coupling, enough for it to pick another register 0.5 ps earlier. So "untouched paths at release 1.3's slack" holds only within 0.7 ps. For the same reason the arrival table is release 1.4's own, held within 0.5 ps of release 1.3's by an own check instead of equal to it. The fail OR tree uses 28 gates, more than the plan's estimate of about 30 spares in all, because the collar-channel clusters hold two NAND functions each and the tree is built one level at a time with repeaters to meet one core period. The fabric domain has no spare flop left. The mask list judges a mask by its drawn shapes: the M1 layer gained 35 via pads inside cell pins and is counted unchanged. The stitches of the new flops were timed by sign-off in shift mode as a whole; our own per-stitch hold figures come from a func-mode session. The three SRAM macros are empty in the GDS, so the mask list sees a moved macro only through the list of placed cells.
@@ -233,7 +233,7 @@ Required tools: the machine's sign-off command `signoff`, and the synthesis, lay
 
     make ci
 
-It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, revision 1.5's bench (`signoff run --only lock,design,bench`), the write race bench on revision 1.5 and its bad input on revision 1.4's RTL, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 23 minutes on a clean clone of `2e65a0c` with the shared folder beside it and an empty `HOME`, 21 of 21 steps passed, with release 1.5's release run beside it for most of that time (R56). Before revision 1.5's three steps it took 20 minutes alone at `5502195` (18 steps) and 28 minutes at `41cfeb6` (R49). Other targets:
+It runs the reference model, `signoff run --only lock,design,bench,coverage,mutants` for release 1.0, revision 1.1 and the 1.25 GHz grade, the flow through global placement with its checks, the equivalence of that netlist with the RTL and the early sign-off of the placed design for release 1.0 and for the grade, revision 1.1's bridge test and broken copies, the grade's period stops on a bad input for synthesis and the placement stages, release 1.3's placement with its spare clusters, revision 1.4's bench (`signoff run --only lock,design,bench`), release 1.3's final layout with revision 1.4's mapping and its bad input, revision 1.5's bench (`signoff run --only lock,design,bench`), the write race bench on revision 1.5 and its bad input on revision 1.4's RTL, and release 1.5's synthesis, floorplan and first placement with its floorplan check, which runs beside the other steps from the start. It took 23 minutes alone on a clean clone of `8cfd156` with the shared folder beside it and an empty `HOME`, 21 of 21 steps passed, and as long on one of `2e65a0c` with release 1.5's release run beside it for most of that time (R56). Before revision 1.5's three steps it took 20 minutes alone at `5502195` (18 steps) and 28 minutes at `41cfeb6` (R49). Other targets:
 
 | Target | What it does |
 |---|---|
