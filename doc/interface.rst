@@ -59,7 +59,7 @@ Each reset pin may fall and rise at any time. It is synchronized into its own do
 - The request register, stream state pipeline, descriptor queue, frame datapath, BIST controller and the frame counter are cleared.
 - ``pacer_ready`` and ``mac_valid`` go low while the core is in reset, and every other ``mac_`` output is zero. A frame that is leaving at the time is cut off without an end. The MAC discards a frame that has no end.
 - The template, header and state memories keep their contents. The state of a stream is the one written back by its requests that were accepted at least six cycles before the reset took effect. Requests accepted later may or may not have written their state back. The frames of requests taken before the reset that had not ended are lost, although their requests have moved their streams' state on. Software rewrites the state of every stream that had such a request before it restarts it.
-- The fabric side sees the core in reset through a synchronizer. An AHB access that needs the core gets ERROR when the core domain was in reset at some instant from one ``ahb_clk`` cycle before the edge that ends its address phase to one ``core_clk`` cycle after that, or is in reset later while the access waits (see `Where requests meet`_ for an access that the core has finished). Such a write either has taken full effect or none. ``STATUS.core_reset`` reads 1.
+- The fabric side sees the core in reset through a synchronizer. The fabric sees the core domain's reset as it was at one instant, which can lie anywhere from one ``ahb_clk`` cycle before the edge that ends an access's address phase to one ``core_clk`` cycle after that. An AHB access that needs the core gets ERROR when the domain was in reset at that instant, or is in reset later while the access waits (see `Where requests meet`_ for an access that the core has finished). Such a write either has taken full effect or none. ``STATUS.core_reset`` reads 1.
 - ``pacer_ready`` rises within 8 ``core_clk`` cycles after the reset pin rises, unless the engine is in BIST mode.
 
 **Fabric reset alone** (``ahb_rst_n`` low):
@@ -196,7 +196,7 @@ Writes to ID and STATUS are ignored with an OKAY response. A write of any size t
 
 The upper half steps at the frame end that wraps the lower half, through a flag that is high while the lower half is 0xFFFF. A clear clears the flag too: after a clear at 0x0000_FFFF, one frame end reads 1.
 
-**BIST result.** From revision 1.4 on, ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes ``STATUS`` at the ``ahb_clk`` edge that ends its address phase and returns it in its data phase. At that edge bit 0 shows whether the core domain was in reset at some instant from two ``ahb_clk`` cycles earlier to one ``core_clk`` cycle after that, bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
+**BIST result.** From revision 1.4 on, ``STATUS`` bits 1 and 2 give the result of the memory BIST (see `Memory BIST`_). In BIST mode bit 1 follows ``test_mbist_done`` and bit 2 the OR of the 22 bits of ``test_mbist_fail``. A read takes ``STATUS`` at the ``ahb_clk`` edge that ends its address phase and returns it in its data phase. At that edge bit 0 shows the core domain's reset as it was at one instant, which can lie anywhere from two ``ahb_clk`` cycles earlier to one ``core_clk`` cycle after that. Bit 1 shows ``test_mbist_done`` as it was two to three ``ahb_clk`` cycles earlier, and bit 2 shows the OR as it was up to one ``core_clk`` cycle earlier still. The last fail bit settles before done rises, so a read that shows done also shows the final fail bit. ``STATUS`` is served in BIST mode like the other fabric registers, so software can poll it while the test runs.
 
 Outside BIST mode both bits read 0. BIST mode changes only while the core is in reset, and a core reset clears both bits with the same delay. A fabric reset leaves them as they are.
 

@@ -180,7 +180,7 @@ Release 1.2 (commit `78d9208`, runs R26 to R28) is the grade without spares and 
 
 The released RTL is locked as of release 1.0 (frozen at commit `bcc9f72`), and revision 1.1's RTL change lives only in `eco/revision_1_1.patch`.
 
-Closed: revision 1.5 in release 1.5. A template or header write can no longer be lost with an OKAY response in a race with a core reset: the bridge acknowledges one core cycle later (`eco/revision_1_5.patch`), the write race bench shows the loss on revision 1.4's RTL and none on revision 1.5's, and release 1.5 was laid out, signed off and released again (R52 to R56). Releases 1.0 to 1.4 keep the race, listed below. Closed: the interface note's windows of the core reset as the fabric sees it, for the refusal of a core access and for `STATUS` bit 0, which now reach one `core_clk` cycle past the sampling edge. Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
+Closed: revision 1.5 in release 1.5. A template or header write can no longer be lost with an OKAY response in a race with a core reset: the bridge acknowledges one core cycle later (`eco/revision_1_5.patch`), the write race bench shows the loss on revision 1.4's RTL and none on revision 1.5's, and release 1.5 was laid out, signed off and released again (R52 to R56). Releases 1.0 to 1.4 keep the race, listed below. Closed: the interface note's statement of how the fabric sees the core reset, for the refusal of a core access and for `STATUS` bit 0: as the reset was at one instant, which can lie anywhere in a window that reaches one `core_clk` cycle past the sampling edge. Closed: the interface note's corrections of four false statements (recovery after a core reset, the rate with template or header accesses, the FRAME_COUNT carry, a write that gets ERROR) and twelve rules it had left open, and the integration notes' clock offset of the MAC with the register that the port budgets count from, measured on all six final layouts by `make port-references` (R51, commit `9142bad`, layouts equal to R50's). Closed: release 1.5, the compact derivative, with its sources, constraints, synthesis, floorplan derived from the die goal, collar channels and regions, floorplan trial, layout stages, sign-off configuration, own checks, bad inputs, hand-off views and release faults, in `make signoff`, `make handoff` and CI. Closed: release 1.4, revision 1.4 as a metal-only fix on release 1.3, with its patch, mapping script, layout stages, constraints, sign-off configuration, own checks, mask list, hand-off views and release faults; the review findings of release 1.3 (the worst-path report now extracts the final DEF as sign-off does and finds its +5.1 ps hold path; the 1,805 drivers without parasitics are listed by kind in release 1.3's record, section Review findings); release 1.3, the spare cells of the grade, with its sign-off configuration, own checks, spare check, trials, hand-off views and release faults; the worst paths of release 1.2 and the relabelled slot table of its configuration; the release run of revision 1.1 with its fourth fault; the 1.25 GHz grade with its constraints, sign-off configuration, own checks, hand-off views and release faults; the ECO of revision 1.1 with its sign-off configuration, frozen table, goals and release faults; its own checks, wiring check and hand-off views; the list of what sign-off did not judge. Open: nothing on the pending list, so the project keeps no `signoff/pending` list. The flow is one level, so flat timing across a hierarchy does not arise.
 
 What was not run or stays an estimate:
 
