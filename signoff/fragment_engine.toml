@@ -146,7 +146,7 @@ name = "clock_slew_tight_limit"
 build = "cat tests/cases/checks/clock_slew_tight.sdc >> constraints/fragment_engine.sdc"
 command = "make -o build/fragment_engine/final/fragment_engine.def check-clock-slew"
 says = "FAIL  clock slew (typical): worst"
-needs = ["build/fragment_engine/checks/parasitics/fragment_engine.spef"]
+needs = ["build/fragment_engine/checks/parasitics/fragment_engine_vias.spef"]
 release = true
 
 [[fault]]
