@@ -26,6 +26,12 @@ CHECK_RTL_CELL_MODELS := tb/models/ICGx1_ASAP7_75t_L.sv
 # Parasitics of the final layout for the clock checks. Set CHECK_SPEF, or CHECK_SPEF_SLOW,
 # _TYPICAL and _FAST, to time with another extraction, such as the sign-off run's.
 CHECK_SPEF ?= $(CHECK_DIR)/parasitics/$(CHECK_DESIGN).spef
+# The clock slew check reads an extraction of its own, in which each via has the
+# resistance that the kit's RC file gives it (CHECK_VIA_RC, read by
+# scripts/check_parasitics.tcl). The clock tree check, the port reference and the clock
+# arrival tables read the one above, with every via at 0 ohm.
+CHECK_VIA_RC ?= $(FLOW_HOME)/platforms/asap7/setRC.tcl
+CHECK_SLEW_SPEF ?= $(CHECK_DIR)/parasitics/$(CHECK_DESIGN)_vias.spef
 CHECK_CORNERS ?= slow typical fast
 CHECK_MODES ?= func shift bist
 export CHECK_SPEF_SLOW CHECK_SPEF_TYPICAL CHECK_SPEF_FAST
@@ -76,18 +82,23 @@ $(CHECK_DIR)/parasitics/$(CHECK_DESIGN).spef: $(CHECK_FINAL_DEF) scripts/check_p
 	@CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SPEF=$@ $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit \
 	  scripts/check_parasitics.tcl > $(@D)/extraction.log 2>&1 || { tail -n 5 $(@D)/extraction.log; rm -f $@; exit 1; }
 
+$(CHECK_DIR)/parasitics/$(CHECK_DESIGN)_vias.spef: $(CHECK_FINAL_DEF) scripts/check_parasitics.tcl $(CHECK_VIA_RC)
+	@mkdir -p $(@D)
+	@CHECK_DEF=$(CHECK_FINAL_DEF) CHECK_SPEF=$@ CHECK_VIA_RC=$(CHECK_VIA_RC) $(OPENROAD) -no_init -threads $(CHECK_THREADS) \
+	  -exit scripts/check_parasitics.tcl > $(@D)/extraction_vias.log 2>&1 || { tail -n 5 $(@D)/extraction_vias.log; rm -f $@; exit 1; }
+
 # CLOCK TREE AND CLOCK SLEW
 # One session for each corner, side by side. Arguments: script, layout, parasitics, corner,
 # log, report, further settings.
 clock_check = CHECK_DEF=$(2) CHECK_SPEF=$(3) CHECK_CORNER=$(4) CHECK_REPORT=$(6) CHECK_MODES="$(CHECK_MODES)" \
   CHECK_THREADS=$(CHECK_THREADS) $(7) $(OPENROAD) -no_init -threads $(CHECK_THREADS) -exit $(1) > $(5) 2>&1
 
-# Arguments: file name, script, check name.
+# Arguments: file name, script, check name, parasitics.
 define clock_corners
 	@mkdir -p $(CHECK_DIR)
 	@pids=""; \
 	for corner in $(CHECK_CORNERS); do \
-	  $(call clock_check,$(2),$(CHECK_FINAL_DEF),$(CHECK_SPEF),$$corner,$(CHECK_DIR)/$(1)_$$corner.log,$(CHECK_DIR)/$(1)_$$corner.txt,) & \
+	  $(call clock_check,$(2),$(CHECK_FINAL_DEF),$(4),$$corner,$(CHECK_DIR)/$(1)_$$corner.log,$(CHECK_DIR)/$(1)_$$corner.txt,) & \
 	  pids="$$pids $$!"; \
 	done; \
 	status=0; for pid in $$pids; do wait $$pid || status=1; done; \
@@ -102,10 +113,10 @@ define clock_corners
 endef
 
 check-clock-tree: $(CHECK_FINAL_DEF) $(CHECK_SPEF)
-	$(call clock_corners,clock_tree,scripts/check_clock_tree.tcl,clock tree)
+	$(call clock_corners,clock_tree,scripts/check_clock_tree.tcl,clock tree,$(CHECK_SPEF))
 
-check-clock-slew: $(CHECK_FINAL_DEF) $(CHECK_SPEF)
-	$(call clock_corners,clock_slew,scripts/check_clock_slew.tcl,clock slew)
+check-clock-slew: $(CHECK_FINAL_DEF) $(CHECK_SLEW_SPEF)
+	$(call clock_corners,clock_slew,scripts/check_clock_slew.tcl,clock slew,$(CHECK_SLEW_SPEF))
 
 # PORT BUDGET REFERENCE
 # The register that the core_clk port budgets count from, in the functional mode, with its
@@ -172,6 +183,7 @@ scan-chain-table: $(CHECK_CHAINS)
 CHECK_CASE_DIR := $(CHECK_DIR)/cases
 CHECK_CASE_DEF ?= $(CHECK_FINAL_DEF)
 CHECK_CASE_SPEF ?= $(CHECK_SPEF)
+CHECK_CASE_SLEW_SPEF ?= $(CHECK_SLEW_SPEF)
 CHECK_CASE_CLOCK := CHECK_MODES=func
 
 check-case-reset-rtl: $(CHECK_CELL_MODELS)
@@ -195,14 +207,23 @@ check-case-clock-tree: $(CHECK_CASE_DEF) $(CHECK_CASE_SPEF)
 	  $(call clock_check,scripts/check_clock_tree.tcl,$(CHECK_CASE_DEF),$(CHECK_CASE_DIR)/$@/parasitics.spef,typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK)); \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
-check-case-clock-slew: $(CHECK_CASE_DEF) $(CHECK_CASE_SPEF)
+check-case-clock-slew: $(CHECK_CASE_DEF) $(CHECK_CASE_SLEW_SPEF)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
-	@$(call clock_check,scripts/check_clock_slew.tcl,$(CHECK_CASE_DEF),$(CHECK_CASE_SPEF),typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK) CHECK_EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc); \
+	@$(call clock_check,scripts/check_clock_slew.tcl,$(CHECK_CASE_DEF),$(CHECK_CASE_SLEW_SPEF),typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK) CHECK_EXTRA_SDC=tests/cases/checks/clock_slew_tight.sdc); \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-clock-no-layout: $(CHECK_CASE_SPEF)
 	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
 	@$(call clock_check,scripts/check_clock_tree.tcl,$(CHECK_CASE_DIR)/$@/missing.def,$(CHECK_CASE_SPEF),typical,$(CHECK_CASE_DIR)/$@/log,,$(CHECK_CASE_CLOCK)); \
+	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
+
+# The extraction for the clock slew check, given an RC file whose one via line cannot be
+# read and one that sets no via resistance
+check-case-via-rc-unread check-case-via-rc-none: $(CHECK_CASE_DEF)
+	@rm -rf $(CHECK_CASE_DIR)/$@ && mkdir -p $(CHECK_CASE_DIR)/$@
+	@CHECK_DEF=$(CHECK_CASE_DEF) CHECK_SPEF=$(CHECK_CASE_DIR)/$@/parasitics.spef \
+	  CHECK_VIA_RC=tests/cases/checks/$(patsubst check-case-%,%,$@).tcl $(OPENROAD) -no_init -threads $(CHECK_THREADS) \
+	  -exit scripts/check_parasitics.tcl > $(CHECK_CASE_DIR)/$@/log 2>&1; \
 	  echo "exit $$?" >> $(CHECK_CASE_DIR)/$@/log
 
 check-case-utilization: $(CHECK_PLACED_DEF)
