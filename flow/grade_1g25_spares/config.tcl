@@ -51,3 +51,11 @@ set spare_units {
 set spare_default_clock core_clk
 
 
+
+# DRIVERS OF THE SPARE LEAF BUFFERS
+# The tree stage hangs each cluster's leaf buffer on a net of the built tree, a load that
+# the tree builder did not size that net's driver for, and the far pins of such a net
+# then lay over the 60 ps clock-path limit at the slow corner. Once the tree stands, the
+# derivative's tree script makes the driver of every tree net that gained a spare leaf
+# buffer one size larger, here as there.
+source flow/compact/tree.tcl
