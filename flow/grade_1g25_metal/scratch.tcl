@@ -48,6 +48,46 @@ foreach net [$block getNets] {
 }
 puts "scratch: $held nets held as special wiring with $shapes shapes, [dict size $fix_nets] nets to route"
 
+# FENCES OVER THE SPARES LEFT FREE
+# The spares that the fix does not use must keep the pin access that release 1.3 gave
+# them: no site under two or more M2 wires of other nets (the spare check). For this
+# session alone, release 1.3's M2 fences go over the islands, and those over a used spare,
+# or over a free site beside one, are taken away again, so that the fix reaches the pins
+# it joins. The splice takes the fix's wiring alone, so no fence reaches the layout.
+source flow/grade_1g25_spares/spares.tcl
+set used_file $build_dir/map/spares_used.txt
+if {[catch {open $used_file} handle]} {
+  error "scratch: cannot read $used_file"
+}
+set used {}
+while {[gets $handle line] >= 0} {
+  set name [lindex [split $line "\t"] 0]
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} {
+    error "scratch: used spare $name of $used_file is not in the layout"
+  }
+  lappend used [$inst getBBox]
+}
+close $handle
+spare_place_fences
+set freed 0
+foreach obstruction [$block getObstructions] {
+  set box [$obstruction getBBox]
+  if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} {
+    continue
+  }
+  foreach spare $used {
+    # Inside the used spare, or in a free site that touches it
+    if {[$box xMax] >= [$spare xMin] - [$box getDX] && [$box xMin] <= [$spare xMax] + [$box getDX]
+        && [$box yMin] >= [$spare yMin] && [$box yMax] <= [$spare yMax]} {
+      odb::dbObstruction_destroy $obstruction
+      incr freed
+      break
+    }
+  }
+}
+puts "scratch: [llength $used] used spares, $freed of their M2 fences taken away"
+
 # ROUTE
 set_routing_layers -signal [join $metal_layers -] -clock [join $metal_layers -]
 set_global_routing_layer_adjustment [join $metal_layers -] $layer_adjustment
