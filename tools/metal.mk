@@ -107,7 +107,8 @@ $(call pnr_sdc_check,$(METAL_BUILD)/$(1)/$(1).log,$$@)
 endef
 
 $(eval $(call metal_stage,rewire,$(METAL_FLOW)/rewire.tcl,$(METAL_START_DEF) $(METAL_BUILD)/map/rewire.tcl))
-$(eval $(call metal_stage,scratch,$(METAL_FLOW)/scratch.tcl,$(call metal_def,rewire) $(METAL_BUILD)/rewire/nets.txt))
+$(eval $(call metal_stage,scratch,$(METAL_FLOW)/scratch.tcl,$(call metal_def,rewire) $(METAL_BUILD)/rewire/nets.txt \
+  $(METAL_BUILD)/map/spares_used.txt $(SPARES_FLOW)/spares.tcl))
 
 $(METAL_BUILD)/rewire/nets.txt: $(call metal_def,rewire)
 	@test -f $@ || { echo "$@ is missing after the rewiring"; exit 1; }
