@@ -64,19 +64,19 @@ fragment_engine_1g25_metal,bench_same_stream_distance_3_pairs,769
 fragment_engine_1g25_metal,bench_same_stream_distance_3_written,163
 fragment_engine_1g25_metal,bench_traffic_end_ns,18533
 fragment_engine_1g25_metal,bench_traffic_start_ns,15679.5
-fragment_engine_1g25_metal,cell_area_um2,9832.64
+fragment_engine_1g25_metal,cell_area_um2,9769.93
 fragment_engine_1g25_metal,core_area_um2,48809.2
 fragment_engine_1g25_metal,die_area_um2,50776
 fragment_engine_1g25_metal,excepted_endpoints,490
 fragment_engine_1g25_metal,exceptions,33
-fragment_engine_1g25_metal,hold_slack_ns,0.004384
+fragment_engine_1g25_metal,hold_slack_ns,0.008247
 fragment_engine_1g25_metal,max_delays_ns,0.8
 fragment_engine_1g25_metal,period_ns,0.8
-fragment_engine_1g25_metal,power_mw,183.31
-fragment_engine_1g25_metal,setup_slack_ns,0.060239
+fragment_engine_1g25_metal,power_mw,183.314
+fragment_engine_1g25_metal,setup_slack_ns,0.052594
 fragment_engine_1g25_metal,synth_cells,50624
 fragment_engine_1g25_metal,timed_endpoints,115134
-fragment_engine_1g25_metal,wire_length_um,693362
+fragment_engine_1g25_metal,wire_length_um,693819
 fragment_engine_1g25_spares,bench_beat_rate_pct,100
 fragment_engine_1g25_spares,bench_frames,1140
 fragment_engine_1g25_spares,bench_held_frames,62
@@ -90,19 +90,19 @@ fragment_engine_1g25_spares,bench_same_stream_distance_3_pairs,769
 fragment_engine_1g25_spares,bench_same_stream_distance_3_written,163
 fragment_engine_1g25_spares,bench_traffic_end_ns,18533
 fragment_engine_1g25_spares,bench_traffic_start_ns,15679.5
-fragment_engine_1g25_spares,cell_area_um2,9832.64
+fragment_engine_1g25_spares,cell_area_um2,9769.93
 fragment_engine_1g25_spares,core_area_um2,48809.2
 fragment_engine_1g25_spares,die_area_um2,50776
 fragment_engine_1g25_spares,excepted_endpoints,482
 fragment_engine_1g25_spares,exceptions,29
-fragment_engine_1g25_spares,hold_slack_ns,0.005082
+fragment_engine_1g25_spares,hold_slack_ns,0.008247
 fragment_engine_1g25_spares,max_delays_ns,0.8
 fragment_engine_1g25_spares,period_ns,0.8
-fragment_engine_1g25_spares,power_mw,183.306
-fragment_engine_1g25_spares,setup_slack_ns,0.060639
+fragment_engine_1g25_spares,power_mw,183.309
+fragment_engine_1g25_spares,setup_slack_ns,0.052258
 fragment_engine_1g25_spares,synth_cells,50515
 fragment_engine_1g25_spares,timed_endpoints,115099
-fragment_engine_1g25_spares,wire_length_um,691357
+fragment_engine_1g25_spares,wire_length_um,691802
 fragment_engine_compact,bench_beat_rate_pct,100
 fragment_engine_compact,bench_frames,1061
 fragment_engine_compact,bench_held_frames,55
