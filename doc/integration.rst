@@ -111,10 +111,10 @@ Release 1.3
 Release 1.3 is the 1.25 GHz grade laid out once more with spare cells for metal-only fixes (*Fragment engine specification*, section *Spare cells (release 1.3)*). Its function, netlist before layout, constraints, timing views and port budgets are the grade's. Its views lie under ``build/fragment_engine_1g25_spares/`` with the same names as above, in ``final/``, ``views/`` and ``handoff/``, and ``make spares-handoff`` builds them. Release 1.3 is the grade's tape-out base; release 1.2 stays buildable as the grade without spares.
 
 - **Slot.** The outline, every pin with the M9 supply straps, and the east pin order are release 1.0's, which sign-off's frozen check compares with release 1.0's final DEF. The copies are placed as before.
-- **Clock arrival.** The table *Core clock arrival at the east edge, release 1.3* gives this layout's mean arrival at the east-edge registers, 256.4, 192.6 and 156.1 ps at the slow, typical and fast corners (+0.3, +0.6 and +0.6 ps), within 5 ps of release 1.0's table at each corner (``make spares-check-east-arrival``). The MAC's tree keeps release 1.0's arrival. The core-clock root is the tree builder's own ``BUFx24``, since the layout met the table without a resize.
+- **Clock arrival.** The table *Core clock arrival at the east edge, release 1.3* gives this layout's mean arrival at the east-edge registers, 256.0, 192.4 and 155.9 ps at the slow, typical and fast corners (-0.1, +0.4 and +0.4 ps), within 5 ps of release 1.0's table at each corner (``make spares-check-east-arrival``). The MAC's tree keeps release 1.0's arrival. The core-clock root is the tree builder's own ``BUFx24``, since the layout met the table without a resize.
 - **Scan chains.** The 16 chains are stitched again for this placement, and the table *Scan chains, release 1.3* gives them. The spare flops are outside the chains, and the test controller must treat them as untestable (*BIST and scan access*, section *Spare flops of release 1.3*).
 - **Spares.** The table *Spare cells, release 1.3* lists every spare cell with its instance, cell, place and clock. There are 60 clusters of 14 LVT cells each (840 cells), every standard-cell site lies within 25 um of one (the farthest, 23.1 um), and every spare keeps a free site on each side and free M2 over its sites. A fix routes to a spare output after cutting nothing; to use a spare input it cuts the input from its cluster's tie net. A fix that uses a spare flop stitches it into the nearest chain and moves its SE to that chain's scan enable, and the chain description and patterns must then be generated again. The spare flops of each cluster hang on a leaf buffer of their own (``clkbuf_spare_cNN``) on an ungated branch of ``core_clk``, or of ``ahb_clk`` for clusters 0 and 1, beside the AHB slave and the bridge.
-- **Power.** Sign-off's power run R32 on the final layout reads 183.3 mW in the workload at the typical corner, 0.5 mW over the grade, and 2.94 mW of leakage, both estimates. A copy draws about 262 mA at 0.7 V, and eight copies about 1.47 W. The static drop is 1.52% on ``VSS`` and 1.28% on ``VDD`` (estimates), at the west state macro as in the grade.
+- **Power.** Sign-off's power run R60 on the final layout reads 183.3 mW in the workload at the typical corner, 0.5 mW over the grade, and 2.93 mW of leakage, both estimates. A copy draws about 262 mA at 0.7 V, and eight copies about 1.47 W. The static drop is 1.52% on ``VSS`` and 1.28% on ``VDD`` (estimates), at the west state macro as in the grade.
 
 .. figure:: ../runs/fragment_engine_1g25_spares.png
    :width: 60%
@@ -128,7 +128,7 @@ Release 1.4 is revision 1.4, a metal-only fix on release 1.3 that lets software 
 
 - **Registers.** ``ID`` reads 0x4645_0104. ``STATUS`` bit 1 shows that the BIST has finished and bit 2 that it has found a fault, two to three ``ahb_clk`` cycles after the test pins show it, and both bits read 0 outside BIST mode (interface note, section *AHB slave*). The test pins and the BIST procedure do not change.
 - **Slot and timing.** The outline, every pin with the M9 supply straps and the east pin order are release 1.3's, which sign-off's frozen check compares with release 1.3's final DEF. No pin and no port budget changes. The written constraints add the two new crossings into ``ahb_clk``, which lie inside the block, each bounded by one core period. The fix's gates lie on paths from the AHB inputs to the read data registers, so the AHB input arcs of the timing views can move, within the 1.0 ns budget that sign-off holds them to. No other change of the timing views is expected.
-- **Clock arrival.** The clock tree keeps its cells, wires and sinks. The table *Core clock arrival at the east edge, release 1.4* differs from release 1.3's by at most 0.2 ps in any column, from new wires that couple onto clock wires, and its east-edge means are release 1.3's (256.4, 192.6 and 156.1 ps). ``make metal-arrival-as-1-3`` holds every figure of the table within 0.5 ps of release 1.3's, and ``make metal-check-east-arrival`` the east-edge means within 5 ps of release 1.0's. The MAC's tree keeps release 1.0's arrival.
+- **Clock arrival.** The clock tree keeps its cells, wires and sinks. The table *Core clock arrival at the east edge, release 1.4* differs from release 1.3's by at most 0.1 ps in any column, from new wires that couple onto clock wires, and its east-edge means are release 1.3's (256.0, 192.4 and 155.9 ps). ``make metal-arrival-as-1-3`` holds every figure of the table within 0.5 ps of release 1.3's, and ``make metal-check-east-arrival`` the east-edge means within 5 ps of release 1.0's. The MAC's tree keeps release 1.0's arrival.
 - **Scan chains.** The five spare flops that the fix uses are stitched into chains 1 and 7, which now hold 951 and 949 flops. The table *Scan chains, release 1.4* gives the chains, and the test controller's patterns must be generated again from this netlist (*BIST and scan access*, section *Spare flops of release 1.4*).
 - **Spares.** The fix uses 55 of the 840 spares (5 flops and 50 gates), and 785 are left. The table *Spare cells, release 1.4* marks each used spare with its use. The fabric domain had four spare flops, in clusters 0 and 1, and the fix uses all of them, so no spare flop on ``ahb_clk`` is left. A later fix that needs a new ``ahb_clk`` register cannot be made in metal alone on this layout.
 - **Masks.** Only the masks from V1 to M5 may change. ``make metal-masks`` (``scripts/mask_list.py``) compares release 1.3's and release 1.4's GDS layer by layer and fails if any layer outside V1 to M5 differs. It is seen to fail on a GDS with one cell moved. The list below is its result on the two final layouts.
@@ -136,18 +136,18 @@ Release 1.4 is revision 1.4, a metal-only fix on release 1.3 that lets software 
 .. code-block:: text
 
    layer             gds     before   after    xor_polygons  xor_area_um2  result
-   M1 drawing        19/0    1328227  1328262  0             0.0000        same drawing, +35 shapes
-   V1 drawing        21/0    3443409  3443444  575           0.1863        changed
-   M2 drawing        20/0    883012   883151   533           2.0424        changed
-   V2 drawing        25/0    387302   387365   711           0.2304        changed
-   M3 drawing        30/0    726538   727031   642           3.0776        changed
-   V3 drawing        35/0    191992   192221   639           0.2760        changed
-   M4 drawing        40/0    367956   369275   564           23.8478       changed
-   V4 drawing        45/0    168999   169630   645           0.3715        changed
-   M5 drawing        50/0    229676   230645   302           32.4958       changed
+   M1 drawing        19/0    1330591  1330624  0             0.0000        same drawing, +33 shapes
+   V1 drawing        21/0    3444400  3444433  519           0.1682        changed
+   M2 drawing        20/0    885075   885242   517           1.7635        changed
+   V2 drawing        25/0    388261   388367   662           0.2145        changed
+   M3 drawing        30/0    727364   727989   597           2.9496        changed
+   V3 drawing        35/0    191795   192055   598           0.2583        changed
+   M4 drawing        40/0    367637   369147   597           23.7946       changed
+   V4 drawing        45/0    168988   169704   736           0.4239        changed
+   M5 drawing        50/0    229732   230828   348           33.6106       changed
    masks changed: V1, M2, V2, M3, V3, M4, V4, M5
 
-The masks to make again are V1, M2, V2, M3, V3, M4, V4 and M5. The 35 new M1 shapes are the M1 pads of new V1 vias and lie inside the cells' M1 pins, so the M1 mask is unchanged, as is every other layer, and all 180,106 placed cells keep their master and place (run R38).
+The masks to make again are V1, M2, V2, M3, V3, M4, V4 and M5. The 33 new M1 shapes are the M1 pads of new V1 vias and lie inside the cells' M1 pins, so the M1 mask is unchanged, as is every other layer, and all 180,937 placed cells keep their master and place (run R63).
 
 Release 1.5
 ~~~~~~~~~~~
@@ -219,7 +219,7 @@ These change from release 1.4:
 Figures
 """""""
 
-The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R38 and those of release 1.5 from run R53. Clock insertion and skew are at the slow corner.
+The die size and area follow from the derivative's outline. Cells, utilization, SLVT share, clock tree and chains come from our own checks on each final layout, those of release 1.4 from run R63 and those of release 1.5 from run R53. Clock insertion and skew are at the slow corner.
 
 .. list-table::
    :header-rows: 1
@@ -238,16 +238,16 @@ The die size and area follow from the derivative's outline. Cells, utilization, 
      - 180.4 by 270.5 um
      - 164.970 by 249.480 um
    * - Cells, final layout
-     - 60,104
+     - 59,994
      - 60,696
    * - Utilization, final
-     - 57.54%
+     - 57.41%
      - 68.17%
    * - SLVT share
-     - 4.58%
+     - 5.77%
      - 3.44%
    * - Clock insertion, skew
-     - 294.7 ps, 34.3 ps
+     - 294.1 ps, 34.7 ps
      - 295.5 ps, 67.1 ps
    * - Scan chains
      - 947 to 951 flops, 14 lockup latches

@@ -315,6 +315,8 @@ The block's registers are scan flops, so the spare flops are ``SDFHx1`` and, in 
 
 A fix must not change the clock tree, so the spare flops are on the tree before routing, and they are not dont_touch. They are not sinks of the tree builder, however. As its sinks they made every register later: on the same placement the mean arrival at the east-edge registers after the clock tree stage read +10.1 ps against release 1.0's with the spare flops as sinks, and -3.7 ps without them, and the spare flops of the edge strips alone moved it by 18 ps on an earlier placement. Once the tree stands, each cluster's two flops get a leaf buffer of their own (``clkbuf_spare_cNN``, a ``BUFx6f``), placed beside the nearest leaf buffer of their clock at the depth where most leaf buffers hang and driven from the same net, where that net has fewer than 32 loads and no more than three such buffers. The new buffer drives the wire to its flops, so the net of the tree gains no long branch. The flops then arrive close to the other registers of the tree, every net stays within the fanout limit, and the repairs after the tree see them like any register.
 
+The tree builder did not size a net's driver for the spare leaf buffers that join the net after it. Once they stand, the driver of every tree net that gained one is therefore one size larger, by the same tree script as release 1.5's (section *Drivers of the spare leaf buffers*): of the 21 such nets (20 on ``core_clk``, one on ``ahb_clk``), 19 drivers are enlarged, and the other two are already ``BUFx24`` and keep their size. With one size less, the far pins of one such net (``clknet_5_14__f_core_clk_tree6359``, a ``BUFx12f`` driving 15 leaf buffers and three spare ones) reached 62.3 ps of slew at the slow corner, over the 60 ps limit. The clock slew is judged on parasitics in which every via has the resistance of the kit's RC file; the vias alone add about 5 ps at such a pin.
+
 Pin access
 ~~~~~~~~~~
 
@@ -327,7 +329,7 @@ Gates and tie cells are created under dont_touch with their tie nets, so no repa
 Clock arrival
 ~~~~~~~~~~~~~
 
-The core-clock root is sized on this layout's own routed database, in its own stage script (``spares_clock_root_trim`` in ``flow/grade_1g25_spares/eco.tcl``). The mean arrival at the east-edge registers must stay within 5 ps of release 1.0's table (256.1, 192.0 and 155.5 ps at the slow, typical and fast corners). The final layout met it with the tree builder's own ``BUFx24`` root (256.4, 192.6 and 156.1 ps), so the setting is empty. A smaller root would only make the arrival later.
+The core-clock root is sized on this layout's own routed database, in its own stage script (``spares_clock_root_trim`` in ``flow/grade_1g25_spares/eco.tcl``). The mean arrival at the east-edge registers must stay within 5 ps of release 1.0's table (256.1, 192.0 and 155.5 ps at the slow, typical and fast corners). The final layout met it with the tree builder's own ``BUFx24`` root (256.0, 192.4 and 155.9 ps), so the setting is empty. A smaller root would only make the arrival later.
 
 Revision 1.4 (release 1.4)
 --------------------------
@@ -402,7 +404,7 @@ Each synchronizer pair is stitched into one chain link between two rising-edge `
 The layout stages of ``make metal-gds`` are these:
 
 1. Rewiring on release 1.3's final DEF. The stage checks that no cell is added, removed, moved or resized.
-2. A scratch route of the nets whose pins change on M2 to M5, with every other net held as special wiring. Of the 132 nets, 122 are routed and ten are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
+2. A scratch route of the nets whose pins change on M2 to M5, with every other net held as special wiring. Release 1.3's M2 fences stand over the islands for this session, except over the used spares and the free sites beside them, so that the fix's wires keep off the spares it leaves free. Of the 132 nets, 122 are routed and ten are left with one pin and lose their wiring. One detailed route call ends with 0 markers.
 3. The splice of the routed nets into the rewired DEF.
 4. Release 1.3's final stage. Its filler step adds nothing, and it reports 0 DRC markers and 0 antenna faults. Fill and fillers are kept.
 
@@ -711,7 +713,7 @@ Drivers of the spare leaf buffers
 
 Release 1.3's tree stage hangs each cluster's leaf buffer on a net of the finished tree, a load that the tree builder did not size the net's driver for. On the fourth layout this broke the clock slew limit at the slow corner. The net ``clknet_5_0``, a ``BUFx6f`` driving 13 leaf buffers and two spare leaf buffers, reached 60.8 ps at ``clkbuf_spare_c35/A``, and 19 pins were over the 60 ps limit.
 
-Once the tree stands, the derivative's tree script (``flow/compact/tree.tcl``) therefore makes the driver of every tree net that gained a spare leaf buffer one size larger, along ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. A driver of any other master keeps its size and is named in the stage's log. On the final layout the drivers of 30 nets are enlarged, and the clock slew is at most 52.7 ps at the slow corner, 42.3 ps at the typical and 39.0 ps at the fast corner.
+Once the tree stands, the derivative's tree script (``flow/compact/tree.tcl``, which release 1.3's settings read too) therefore makes the driver of every tree net that gained a spare leaf buffer one size larger, along ``BUFx4``, ``BUFx6f``, ``BUFx8``, ``BUFx12f``, ``BUFx16f`` and ``BUFx24``. A driver of any other master keeps its size and is named in the stage's log. On the final layout the drivers of 30 nets are enlarged, and the clock slew, with the kit's via resistance in the extraction, is at most 55.7 ps at the slow corner, 47.6 ps at the typical and 45.2 ps at the fast corner (run R61).
 
 Constraints
 ~~~~~~~~~~~
@@ -755,7 +757,7 @@ Case                  Check       Damage
 
 The floorplan check fails ``channel_narrowed`` with ``FAIL  channel/template_channel_0_bank0``.
 
-On the final layout of release 1.5 all 14 own checks pass (run R53), the write race bench (section *Revision 1.5*) among them. The clock tree, clock slew, utilization, BIST, scan chain, east order and spare checks give these figures, beside the utilization above. The clock figures are taken with extracted parasitics.
+On the final layout of release 1.5 all 14 own checks pass (run R53), the write race bench (section *Revision 1.5*) among them. The clock tree, clock slew, utilization, BIST, scan chain, east order and spare checks give these figures, beside the utilization above. The clock figures are taken with extracted parasitics, the slew with the kit's via resistance (run R61; without it, as in R53, 52.7, 42.3 and 39.0 ps).
 
 ============================== ================================================================= ==========================
 Figure                         Final layout of release 1.5                                       Limit
@@ -763,8 +765,8 @@ Figure                         Final layout of release 1.5                      
 SLVT share                     3.44% of the cells                                                28%
 Clock insertion and skew, slow 295.5 ps and 67.1 ps                                              350 ps and 80 ps
 Clock insertion and skew       221.1 and 48.6 ps typical, 180.3 and 38.4 ps fast                 \-
-Clock-path slew, slow          52.7 ps                                                           60 ps
-Clock-path slew                42.3 ps typical, 39.0 ps fast                                     \-
+Clock-path slew, slow          55.7 ps                                                           60 ps
+Clock-path slew                47.6 ps typical, 45.2 ps fast                                     \-
 BIST                           5,130 cycles, a stuck bit flagged alone in each of the 22 macros  \-
 Scan chains                    16 chains of 947 to 948 flops, 12 lockup latches                  Within 5% of each other
 East pins                      524 pins in release 1.0's order                                   Release 1.0's order

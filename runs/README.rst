@@ -524,6 +524,96 @@ Each row is one run of the flow or of the sign-off command. Times are in ps at t
      - \-
      - \-
      - \-
+   * - R57
+     - ``3a07010``
+     - ``make ci`` on a clean clone, 21 steps: 21 passed in 19 minutes alone
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R58
+     - ``3a07010``
+     - releases 1.3 and 1.4's first layouts: sign-off's electrical check passes, the own clock slew check 57.2 ps on its own extraction and 62.3 ps (5 pin edges over 60 ps) on sign-off's parasitics
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R59
+     - ``52f8fb3``
+     - release 1.3 laid out again with the drivers of the tree nets with spare leaf buffers one size larger (trial folder and main, equal final DEFs); clock slew 55.2 ps with via resistance
+     - +53.9 (flow's report)
+     - 0
+     - +28.7 / +9.4 (flow's report)
+     - 45
+     - 0
+     - 9,769.9
+   * - R60
+     - ``52f8fb3``
+     - whole sign-off of release 1.3's new layout: SIGNOFF PASS, 30 passed, figures recorded
+     - +52.3
+     - 0
+     - +28.1 / +8.2
+     - 45
+     - 0
+     - 9,769.9
+   * - R61
+     - ``52f8fb3`` to ``4c649ef``
+     - own checks of release 1.3 12 of 12, bad inputs 11 of 11, read-back 4 of 4; check cases 10 of 10 on release 1.0; clock slew with via resistance on releases 1.0, 1.1, 1.2 and 1.5 (53.8, 53.8, 53.7, 55.7), all rebuilt to their final DEFs
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+   * - R62
+     - ``4c649ef``
+     - release 1.4's first build on the new release 1.3: SIGNOFF PASS, 30 passed; own spare check failed (a free spare under two M2 wires); replaced
+     - +52.6
+     - 0
+     - +28.1 / +8.2
+     - \-
+     - 0
+     - 9,769.9
+   * - R63
+     - ``32a8286``, ``0ef7943``
+     - release 1.4's new layout with fences over the free spares in the scratch route: SIGNOFF PASS, 30 passed, figures recorded; own checks 14 of 14, bad inputs 8 of 8, masks V1 to M5, read-back 4 of 4
+     - +52.6
+     - 0
+     - +28.1 / +8.2
+     - \-
+     - 0
+     - 9,769.9
+   * - R64
+     - ``2a915b3``
+     - release run of release 1.3's new layout: SIGNOFF PASS, 32 passed, faults 2 of 2, record 28 of 28
+     - +52.3
+     - 0
+     - +28.1 / +8.2
+     - \-
+     - 0
+     - 9,769.9
+   * - R65
+     - ``2a915b3``
+     - release run of release 1.4's new layout: SIGNOFF PASS, 32 passed, faults 3 of 3, record 28 of 28
+     - +52.6
+     - 0
+     - +28.1 / +8.2
+     - \-
+     - 0
+     - 9,769.9
+   * - R66
+     - ``2a915b3``
+     - ``make ci`` on a clean clone, 21 steps: 21 passed in 27 minutes, with R65 beside it
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
 
 Records
 -------
@@ -543,3 +633,4 @@ Records
 - `R43 to R50: release 1.5, the compact derivative <r43_release_1_5.rst>`_
 - `R51: where the port budgets count from <r51_port_reference.rst>`_
 - `R52 to R56: revision 1.5 in release 1.5 <r52_revision_1_5.rst>`_
+- `R58 to R66: releases 1.3 and 1.4 laid out again for the clock-path slew <r58_clock_slew.rst>`_
